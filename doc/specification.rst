@@ -1,0 +1,469 @@
+Azimuth reconstruction filter bank: specification
+=================================================
+
+The filter bank takes the azimuth spectra of four along-track receive channels, each
+undersampled at the PRF, and rebuilds the unambiguous spectrum. For every Doppler bin
+``f`` (0 to 511) of every 8-gate range block it forms the 4x4 complex matrix ``H`` of
+channel transfer functions over four PRF segments, inverts it by Gauss-Jordan
+elimination with diagonal loading, and multiplies each gate's four channel samples by
+the inverse ``P``. The four results are the samples at unambiguous bins ``f``,
+``f+512``, ``f+1024`` and ``f+1536``.
+
+The block is built in IHP SG13G2 at 115 MHz. The top ``arf_top`` holds the input
+distributor, the calibration store and sine table behind a crossbar, the output merge
+and the register ring. Four identical hardened lane partitions ``u_lane0`` to
+``u_lane3`` (module ``arf_lane``) each hold a spectrum buffer, the steering generator,
+the solver and the apply MAC. Lane ``l`` handles the bins ``f`` with ``f mod 4 = l``.
+
+This document is the plan of record. Ports and registers are listed in the interface
+specification (*Azimuth reconstruction filter bank: interface*), and the review of the
+plan is kept in *Azimuth reconstruction filter bank: design review*.
+
+Normal operation
+----------------
+
+Software first loads the calibration store and the sine table through the input stream,
+then sends range blocks. A range block is one header beat and exactly 4,096 sample
+beats. Within a block the samples come in 128 groups of four bins. Group ``m`` holds
+bins ``4m`` to ``4m+3``, and beat ``32m + 4g + l`` of the block's samples carries gate
+``g`` (0 to 7) of bin ``4m + l``. Lane ``l`` therefore receives one beat in four, and the
+four lanes work in lock step, 4 cycles apart.
+
+For every group the top starts one solve in each lane. The lane reads its 16
+calibration values and four sine-table phasors, builds ``H``, inverts it and writes
+``P`` into one of its two coefficient entries. The solver runs one group ahead of the
+data, so in steady flow ``P`` is ready before the group's first gate arrives. Once all
+four beats of a gate are in the lane buffers and ``P`` is ready, the top starts the
+apply of that gate in every lane, lane ``l`` ``4l`` cycles after lane 0. Each lane
+produces one output beat per gate, and the output merge sends them in the input order.
+
+One beat enters every 4 cycles, and one leaves every 4 cycles. A header costs one
+4-cycle beat slot and nothing more in steady flow, so a block of 4,097 input beats takes
+16,388 cycles.
+
+Data formats
+------------
+
+A beat is 128 bits, four 32-bit lanes. Complex values are 32 bits with the real part in
+bits 15:0 and the imaginary part in bits 31:16, both two's complement.
+``s_axis_tuser[1:0]`` gives the beat kind.
+
+.. list-table:: Input beat kinds
+   :header-rows: 1
+
+   * - kind
+     - meaning
+     - lane ``c`` (bits ``32c+31`` to ``32c``)
+   * - 0
+     - spectrum sample
+     - channel ``c``'s sample, Q1.15
+   * - 1
+     - range-block header
+     - channel ``c``'s phase slope (bits 15:0) and phase offset (bits 31:16), unsigned,
+       in units of 2\ :sup:`-16` turn
+   * - 2
+     - calibration load, beat ``n`` of 2,048
+     - channel ``c``'s response at unambiguous bin ``fa = n``, Q2.14
+   * - 3
+     - sine table load, beat ``n`` of 64
+     - table entry ``4n + c``: cosine in bits 15:0, sine in bits 31:16, Q1.15
+
+In the output, lane ``k`` carries unambiguous bin ``f + 512k`` of the gate, Q1.15
+scaled by the block's output shift. ``m_axis_tuser[11:0]`` is ``{gate[2:0], bin[8:0]}``
+and ``m_axis_tlast`` marks gate 7 of the block's last bin (bin 511 in a full block).
+
+The sine table holds a quarter wave. Entry ``i`` (0 to 255) is expected to hold
+``(round(32767 cos(2 pi i/1024)), round(32767 sin(2 pi i/1024)))``; the block uses
+whatever is loaded.
+
+Calibration bank ``2s+h`` (``s`` the segment ``fa >> 9``, ``h = c >> 1``) holds word
+``f = fa mod 512``, with channel ``2h`` in bits 31:0 and channel ``2h+1`` in bits 63:32.
+Banks 0 to 3 (segments 0 and 1) sit in the north band and banks 4 to 7 (segments 2
+and 3) in the south band.
+
+Stream rules
+------------
+
+The distributor takes at most one beat every 4 cycles. It registers the beat and then
+handles it by kind, in order. A beat that must wait stays in the input register, and
+``s_axis_tready`` stays low meanwhile.
+
+Range blocks
+~~~~~~~~~~~~
+
+- A header opens a block if both tables are valid. With either table invalid the
+  header is dropped and sets ``header_dropped``.
+- A header waits until the solves of every group of the previous block have been
+  started, and until the last solve started has passed its steering step in all four
+  lanes (lane cycle 40 of lane 3). In steady flow this never waits.
+- When the header is taken, the block's control (diagonal loading and output shift) is
+  copied from the control shadow. The top then reads the 12 step phasors of the block
+  in a slot of its own and broadcasts them to the lanes, and only then starts the
+  solve of group 0.
+- Sample beats of an open block go to lane ``p mod 4``, where ``p`` is the sample's
+  position in the block. The 4,096th sample closes the block. If it has no TLAST,
+  ``tlast_missing`` is set.
+- A sample outside an open block (no header since the last close, or after a core
+  reset) is dropped and sets ``orphan_sample``.
+- A block closes early on a sample with TLAST before position 4095, or on any header or
+  load beat while it is open. The open group is then padded with zero samples, which
+  the distributor generates at one beat every 4 cycles, and ``early_close`` is set. The
+  padded group is processed and output like any other, and its last gate carries
+  TLAST. A solve started for a group beyond the block's last group is discarded, and
+  its coefficient entry is freed. Group and bin counting restart with the next block.
+- The beat that closed a block early is then handled by its own kind.
+- A block with no samples produces no output.
+
+Table loads
+~~~~~~~~~~~
+
+- A calibration beat (kind 2) with no calibration load in progress starts one. A load
+  start waits until no block is open, the solves of all groups of earlier blocks have
+  been started and have finished in all four lanes, and no solve is running. The
+  table's valid bit clears when the load starts.
+- Beat ``n`` of the load writes entry ``n``. The load ends on TLAST. The valid bit sets
+  only if TLAST falls on the last beat (2,047 for calibration, 63 for the sine table);
+  otherwise ``load_error`` is set.
+- Beats past the last index are dropped and set ``load_error``. A beat of another kind
+  ends the load without setting the valid bit and sets ``load_error``.
+- Sine table loads (kind 3) follow the same rules. Each beat writes its four entries in
+  four consecutive cycles.
+- After a core reset both valid bits are clear, and load beats are taken at once.
+
+A table load therefore never changes a table that an accepted group still needs: every
+group accepted before the load has been solved before the first write.
+
+Dropped beats
+~~~~~~~~~~~~~
+
+Every dropped beat (orphan samples, headers without valid tables, load beats past the
+end) counts in the ``DROPPED`` register.
+
+Numerical definition
+--------------------
+
+All arithmetic is on integers. The model and the RTL give the same bits.
+
+``rnd(x, n)`` is ``floor((x + 2^(n-1)) / 2^n)`` for ``n >= 1`` and ``x`` for
+``n = 0`` (an arithmetic right shift with rounding half up). ``sat_w(x)`` clamps ``x``
+to ``[-2^(w-1), 2^(w-1) - 1]``, and the value *saturates* if it was outside.
+``cmul_n(a, b)`` is the complex product with each part's exact integer sum rounded:
+``(rnd(ar br - ai bi, n), rnd(ar bi + ai br, n))``. Saturation of a complex value is
+applied to each part.
+
+Phasors
+~~~~~~~
+
+A phase ``phi`` is 16 bits, in units of 2\ :sup:`-16` turn. Its table address is
+``a = ((phi + 32) >> 6) mod 1024``. With ``q = a >> 8``, ``i = a mod 256`` and
+``(c, s)`` the table entry ``i``, ``phasor(phi)`` is ``(c, s)``, ``(-s, c)``,
+``(-c, -s)`` or ``(s, -c)`` for ``q`` = 0, 1, 2, 3. Negation is ``sat_16(-x)`` and
+sets no flag. The top forms the phasor, so the sine bus always carries ``phasor(phi)``.
+
+Steering
+~~~~~~~~
+
+For bin ``f`` and channel ``c``:
+
+- base phase ``phi_c = (offset_c + slope_c * f) mod 2^16`` and base phasor
+  ``b_c = phasor(phi_c)``, read from the table at the address that the lane presents;
+- step phases ``psi_ck = (slope_c * 512 * k) mod 2^16`` for ``k`` = 1, 2, 3, and step
+  phasors ``t_ck = phasor(psi_ck)``, read once per block by the top;
+- steering ``e_c0 = b_c`` and ``e_ck = sat_16(cmul_15(b_c, t_ck))``.
+
+The matrix element for channel ``c`` and segment ``s`` is
+``H[c][s] = sat_18(cmul_16(cal_c(f + 512s), e_cs))``.
+
+Solver
+~~~~~~
+
+The solver's words are 18 bits with 13 fractional bits (Q5.13, range about +/-16).
+The loading ``ld`` is computed from the block's ``LAMBDA`` register value ``L`` (Q.13,
+unsigned) as ``ld = (L * 46341 + 2^15) >> 16``, which is ``L/sqrt(2)``.
+
+With ``A = H``, for each pivot ``k`` = 0, 1, 2, 3 in turn:
+
+1. Loading. With ``(a, b) = A[k][k]``, the loaded pivot is
+   ``(sat_18(a + sgn(a) ld), sat_18(b + sgn(b) ld))`` where ``sgn(x)`` is +1 for
+   ``x >= 0`` and -1 otherwise. The loading moves the pivot away from zero along its own
+   quadrant, so its magnitude is at least ``L``.
+2. Reciprocal ``r`` of the loaded pivot ``(a, b)``:
+
+   - ``n = a^2 + b^2``. If ``n = 0``, ``r = (2^17 - 1, 0)`` and ``pivot_underflow`` is set.
+   - Otherwise ``z`` is the number of leading zeros of ``n`` as a 36-bit number,
+     ``u = (n << z) >> 20`` (16 bits, ``2^15 <= u < 2^16``).
+   - Seed ``y0 = floor(2^31 / (2^15 + 512 j + 256))`` with ``j = (u >> 9) mod 64``.
+   - One Newton-Raphson step: ``t = u * y0``, ``e = (2^32 - t) >> 15``,
+     ``y1 = min((y0 * e + 2^15) >> 16, 2^16 - 1)``.
+   - ``r = (sat_18(sh(a * y1, 25 - z)), sat_18(sh(-b * y1, 25 - z)))``, where
+     ``sh(x, d)`` is ``rnd(x, d)`` for ``d > 0`` and ``x * 2^(-d)`` otherwise. If
+     either part saturates, ``pivot_underflow`` is set.
+
+3. Row scale: ``A[k][j] = sat_18(cmul_13(A[k][j], r))`` for every ``j != k``.
+4. Elimination: for every ``i != k``, with ``m = A[i][k]`` as it was before this pivot,
+   ``A[i][j] = sat_18(A[i][j] - cmul_13(m, A[k][j]))`` for every ``j != k`` (using the
+   scaled row), then ``A[i][k] = sat_18(-cmul_13(m, r))``.
+5. ``A[k][k] = r``.
+
+After the fourth pivot ``P = A``, with ``P[s][c]`` the weight of channel ``c`` in
+segment ``s``. Saturation in steps 1, 3, 4 and in the steering and ``H`` sets
+``solve_saturation``. There is no row exchange: a singular ``H`` with ``L = 0`` ends in
+a saturated reciprocal and the flag.
+
+Apply
+~~~~~
+
+For each gate with channel samples ``X_c`` (Q1.15), the accumulator of segment ``s`` is
+the exact sum ``acc_s = sum_c P[s][c] X_c`` (products in Q.28), and the output is
+``sat_16(rnd(acc_s, 13 - sh))`` for each part, where ``sh`` (0 to 7) is the block's
+output shift, a gain of 2\ :sup:`sh`. Saturation sets ``output_saturation``.
+
+Accuracy
+~~~~~~~~
+
+The accuracy of this definition against a double-precision reconstruction of the same
+cases is measured by the reference model and given in section Verification.
+
+Scheduling
+----------
+
+All scheduling decisions are made by the group sequencer in the distributor. The lanes
+follow the sequencer's start pulses, so the lanes and their coefficient entries stay
+aligned through any gap in the input and any stall at the output. Every start pulse
+and the data that belong to it reach lane ``l`` ``4l`` cycles after lane 0.
+
+Spectrum buffer
+~~~~~~~~~~~~~~~
+
+Gates are numbered in the order they enter, padding included, from 0 after a core
+reset. Gate ``G`` uses buffer slot ``G mod 64``: bin slot ``(G >> 3) mod 8`` and gate
+``G mod 8``. Even bin slots are in the ping macro and odd ones in the pong macro, at
+word ``{slot[2:1], gate, w}``, where word ``w = 0`` holds channels 0 and 1 and
+``w = 1`` channels 2 and 3. A sample beat is taken from the input register only while
+fewer than 63 gates are buffered (entered and not yet started for apply), so a slot is
+never written before the apply of its previous gate has read it.
+
+Within a lane, a buffer read has priority over a write, and a write that meets a read
+waits in the lane's input register. A lane gets at most one sample beat every 4
+cycles, and both of its words are written within 4 cycles.
+
+Coefficient entries
+~~~~~~~~~~~~~~~~~~~
+
+Each lane has two coefficient entries. An entry holds ``P`` (16 complex words of 18
+bits), the bin and the output shift of its group. The sequencer starts the solve of
+the next group when all of these hold:
+
+- fewer than two entries are in use (solved or being solved, and not yet released by
+  the apply);
+- the group belongs to the open block (any of its 128 groups) or to a closed block
+  whose last group has not yet been solved;
+- the solver is idle (121 cycles since the last solve start);
+- the block's step phasors have been broadcast.
+
+An entry is released when gate 7 of its group has been started for apply.
+
+Gate starts
+~~~~~~~~~~~
+
+The sequencer starts the apply of the next gate when all four of its beats have been
+written to the lanes, its group's solve started at least 121 cycles before, the output
+merge has room for four more beats (credits), and at least 16 cycles have passed since
+the previous gate start.
+
+Lane timing
+~~~~~~~~~~~
+
+Lane cycle 0 is the cycle in which the lane's input flops hold a start pulse.
+
+.. list-table:: Solve, in lane cycles after ``solve_start``
+   :header-rows: 1
+
+   * - cycle
+     - event
+   * - 0
+     - ``solve_start`` with ``solve_bin``, ``solve_entry``, ``solve_loading`` and
+       ``solve_shift``, captured by the lane
+   * - 2 + c
+     - ``sine_addr`` holds the table address of base phase ``phi_c`` (c = 0 to 3)
+   * - 8 + b
+     - ``sine_data`` holds ``phasor(phi_b)``; ``cal_north`` holds bank ``b`` and
+       ``cal_south`` bank ``4+b`` at word ``f`` (b = 0 to 3)
+   * - after 24
+     - the first word of ``P`` may be written to the entry
+   * - by 40
+     - the last read of the steering registers (slopes, offsets, step phasors)
+   * - by 120
+     - ``P`` complete in the entry; the solver is idle from cycle 121
+
+.. list-table:: Apply, in lane cycles after ``gate_start``
+   :header-rows: 1
+
+   * - cycle
+     - event
+   * - 0
+     - ``gate_start`` with ``gate_slot``, ``gate_index``, ``gate_entry`` and
+       ``gate_last``
+   * - by 20
+     - the last read of the coefficient entry
+   * - at most 28
+     - ``out_valid`` with the gate's output beat, ``out_gate``, ``out_bin`` (from the
+       entry) and ``out_last``
+
+The top holds its own side of this contract: no header or step broadcast reaches a lane
+between lane cycles 0 and 40 of a solve, and a solve never starts into an entry whose
+group's last gate started less than one cycle before. With ``APPLY_MACS = 2`` the
+apply uses two MACs and finishes sooner; the contract is unchanged.
+
+Output merge
+~~~~~~~~~~~~
+
+The merge writes every lane output beat into a 12-beat FIFO and drives ``m_axis_*``
+from its head. A gate start reserves four beats of the FIFO, and each beat's
+reservation ends when it leaves. The latest lane output (lane 3 at cycle 28, plus two
+flops) gives at most 11 reserved beats at a gate start in steady flow, so the FIFO
+never stops a 16-cycle gate rate while ``m_axis_tready`` is high. When
+``m_axis_tready`` is low, gate starts stop as credits run out, buffered samples pile up
+in the lane buffers, and ``s_axis_tready`` falls when 63 gates are buffered.
+
+Register ring
+-------------
+
+The ring is an 8-bit daisy chain on ``ring_clk``. Each valid byte on ``ring_in`` is
+forwarded to ``ring_out`` one cycle later, changed where this node answers. A packet is
+four valid bytes, counted from the ring reset: a command byte (bit 7 set for a write,
+bits 6:0 the register address), a hop count, and the register's low and high bytes.
+The node answers a packet whose hop count is 0 and forwards every packet with the hop
+count decremented by one (0 becomes 255). For a read it replaces the two data bytes by
+the register's value; for a write it forwards the bytes unchanged and writes the
+register after the fourth byte. Registers are listed in the interface specification.
+
+Control crosses to ``core_clk`` by a four-phase request and acknowledge with the
+payload held by the ring (enable, output shift, lambda and a status clear mask). The
+core copies the payload when it sees the request, applies ``enable`` and the clear mask
+at once, and places lambda and the output shift in its control shadow, which a header
+copies into the block's control. A new control value therefore never changes a block
+in flight. A write to ``CONTROL``, ``LAMBDA`` or ``STATUS`` starts a transfer, or marks
+one pending while another is in flight.
+
+Status crosses back the same way: the core sends a snapshot of its flags, valid bits
+and counters in a continuous series of four-phase transfers, and ``STATUS``, ``BLOCKS``
+and ``DROPPED`` read the latest snapshot. A snapshot is at most about 16 ring cycles
+old.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a two-flop
+synchronizer in their own domain. ``scan_mode`` bypasses both synchronizers.
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - ``core_rst_n``
+     - Clears all core state: open block, loads, valid bits of both tables, buffers,
+       coefficient entries, merge FIFO, flags, counters and the control shadow. SRAM
+       contents are kept but unused until reloaded. ``s_axis_tready`` and
+       ``m_axis_tvalid`` are low. After release the core raises ``control_needed``;
+       the ring sees it through a synchronizer and resends all control.
+       ``s_axis_tready`` stays low until that transfer has landed.
+   * - ``ring_rst_n``
+     - Returns the ring's registers to their reset values and drops any partial
+       packet. Bytes that arrive before the internal reset is released (two
+       ``ring_clk`` edges after ``ring_rst_n`` rises) are neither forwarded nor read.
+       After release the ring sends its control to the core once. The core goes on
+       working throughout, and the new control takes effect at the next header.
+
+A four-phase transfer in flight when either side resets completes or restarts cleanly:
+the sender raises a request only while the acknowledge is low, and the receiver drops
+its acknowledge when it sees the request low.
+
+Clocks, modes and test
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func
+     - shift
+   * - ``core_clk``
+     - 8.695 ns (115.01 MHz)
+     - 40 ns
+   * - ``ring_clk``
+     - 40 ns, asynchronous to ``core_clk``
+     - 40 ns
+
+In ``func``, ``scan_mode`` and ``scan_en`` are 0. In ``shift`` both are 1 and both
+clocks run at 25 MHz. Every clock gate is an ``sg13g2_slgcp_1`` behind
+``arf_clock_gate``, with ``scan_en`` on its test enable. Full scan uses 11 chains: two
+in each lane, two in the top's ``core_clk`` domain and one on ``ring_clk``. No chain
+crosses a clock domain or ends on a synchronizer's first stage. Chains are stitched by
+location after global placement.
+
+Timing budgets: uncertainty 260 ps for setup and 50 ps for hold, 5% on-chip variation
+on cells and nets, corners slow_1p08V_125C (setup and hold), typ_1p20V_25C and
+fast_1p32V_m40C (hold). The SRAMs have no fast_1p32V_m40C view and use their
+fast_1p32V_m55C view there. External delays are 3.9 ns on the input stream, 3.5 ns on
+the output stream and 18 ns on the ring and on the scan ports in shift.
+
+SRAM timing
+~~~~~~~~~~~
+
+At the slow corner the 512x64 macro's clock-to-output is 6.45 to 6.6 ns, and the
+64x64 and 256x32 macros' about 5.2 ns. The read data therefore goes straight into a
+flop inside the wrapper, next to the macro pins. The macro inputs need 1.0 ns (data)
+and 0.85 ns (address) of hold at the slow corner, so the macros' clock pins are clocked
+about 0.8 ns ahead of the registers around them. That meets the hold without delay
+cells and adds the same margin to the read path.
+
+Floorplan
+---------
+
+The block is a 4:1 strip between the corner-turn memory (north) and the azimuth
+compressor (south), with data flowing north to south. The first outline is
+5,420 x 1,355 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - y (um)
+     - contents
+   * - north
+     - 1,055 to 1,355
+     - calibration banks 0 to 3 in R0 with pins facing south, two west and two east of a
+       1,000 um centre that holds the input pins, distributor, sine table and clock
+       entry; ring logic at the west end by the ring pins; a 95 um strip between the
+       banks and the lanes for the capture flops and buses
+   * - lanes
+     - 300 to 1,055
+     - ``u_lane0`` to ``u_lane3`` west to east, each 1,325 x 755 um in R0, with 30 um
+       channels
+   * - south
+     - 0 to 300
+     - calibration banks 4 to 7 in MX with pins facing north, around a centre that
+       holds the output merge and output pins
+
+A lane holds about 18,000 cells. With a sixth of them scan flops (64 um2 each), about
+10.5 um2 for the others, and 15 to 20% of growth from the clock tree and repair, the
+cells take about 0.40 mm2. The two 64x64 macros add 0.10 mm2. At 52% utilization the
+lane's core is about 1.0 mm2, hence 1,325 x 755 um. Its buffer macros sit in the
+north-west corner (R0) and the south-west corner (MX), both facing open core. Lanes
+route on Metal1 to Metal5 with their grid on Metal5 and TopMetal1; the top routes up to
+TopMetal1 and leaves TopMetal2 to the chip. The 3% static IR budget is split as 2.0%
+inside a lane and 1.0% in the top.
+
+Every bus between the top and a lane has a flop at each end. The far lanes are about
+2 mm from the centre, and a repeated bus of that length takes well under half a cycle.
+
+Verification
+------------
+
+The reference model (``model/``) implements the numerical definition and the stream
+rules, and writes the testbench's stimulus and expected output. The self-checking
+testbench compares every output beat with the model and checks status over the ring.
+Assertions in the RTL check the solve deadline and that ``P`` is ready before its first
+use, and that no SRAM gets two requests in one cycle.

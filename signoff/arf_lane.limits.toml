@@ -1,0 +1,28 @@
+# Lane partition of the azimuth reconstruction filter bank.
+# Targets from the requirements: slow corner 1.08 V 125 C, hold also at fast.
+kind = "block"
+kit = "ihp-sg13g2"
+
+# Ceiling: twice the 18,000-cell estimate of one partition.
+cells = 36000
+
+# Share of the 3% static IR budget left to the partition; the top keeps 1.0%.
+[limits]
+ir_drop_pct = 2.0
+
+# Partition signals on Metal1 to Metal5, its grid on Metal5 and TopMetal1.
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 8.695
+uncertainty_ns = [0.05, 0.26]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.26]

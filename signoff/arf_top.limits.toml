@@ -1,0 +1,87 @@
+# Top of the azimuth reconstruction filter bank, with four hardened lanes.
+# Targets from the requirements: slow corner 1.08 V 125 C, hold also at fast.
+kind = "block"
+kit = "ihp-sg13g2"
+
+# Ceiling: twice the 11,000-cell estimate of the top's own logic.
+cells = 22000
+
+# Share of the 3% static IR budget left to the top; each lane keeps 2.0%.
+[limits]
+ir_drop_pct = 1.0
+
+# Top up to TopMetal1; TopMetal2 is left to the chip's power.
+[routing]
+top_layer = "TopMetal1"
+top_supply_layer = "TopMetal1"
+
+# Bound on ring-to-core crossings and the asynchronous resets: one core period.
+[timing]
+max_delay_ns = 8.695
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 8.695
+uncertainty_ns = [0.05, 0.26]
+
+[[timing.clock]]
+name = "ring_clk"
+modes = ["func"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.26]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.26]
+
+[[timing.port]]
+name = "s_axis_*"
+modes = ["func"]
+input_ns = [0.0, 3.9]
+output_ns = [0.0, 3.9]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["func"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["func"]
+input_ns = [0.0, 18.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["func"]
+output_ns = [0.0, 18.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# Scan ports in shift take the ring's 18 ns: both are 25 MHz tester-side interfaces.
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 18.0]
+output_ns = [0.0, 18.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# One beat enters every 4 cycles, header beats included (sustained workload run).
+[[goal]]
+figure = "bench_beat_cycles"
+max = 4.0
