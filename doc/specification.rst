@@ -113,6 +113,11 @@ Range blocks
   its coefficient entry is freed. Group and bin counting restart with the next block.
 - The beat that closed a block early is then handled by its own kind.
 - A block with no samples produces no output.
+- TLAST goes out on the last gate of a block only where the block's end is known before
+  that gate starts: the 4,096th sample, a sample with TLAST (on the last beat of a group
+  nothing is padded), or a padded group. A block that a header or load beat closes
+  exactly at a group boundary has already sent its last gate, so its output has no
+  TLAST and it does not count in ``BLOCKS``.
 
 Table loads
 ~~~~~~~~~~~
@@ -124,8 +129,10 @@ Table loads
 - Beat ``n`` of the load writes entry ``n``. The load ends on TLAST. The valid bit sets
   only if TLAST falls on the last beat (2,047 for calibration, 63 for the sine table);
   otherwise ``load_error`` is set.
-- Beats past the last index are dropped and set ``load_error``. A beat of another kind
-  ends the load without setting the valid bit and sets ``load_error``.
+- Beats past the last index are dropped, counted and set ``load_error``; one with
+  TLAST ends the load with the valid bit clear. A beat at the last index without TLAST
+  leaves the load open. A beat of another kind ends the load without setting the valid
+  bit, sets ``load_error``, and is then handled by its own kind.
 - Sine table loads (kind 3) follow the same rules. Each beat writes its four entries in
   four consecutive cycles.
 - After a core reset both valid bits are clear, and load beats are taken at once.
@@ -218,11 +225,6 @@ the exact sum ``acc_s = sum_c P[s][c] X_c`` (products in Q.28), and the output i
 ``sat_16(rnd(acc_s, 13 - sh))`` for each part, where ``sh`` (0 to 7) is the block's
 output shift, a gain of 2\ :sup:`sh`. Saturation sets ``output_saturation``.
 
-Accuracy
-~~~~~~~~
-
-The accuracy of this definition against a double-precision reconstruction of the same
-cases is measured by the reference model and given in section Verification.
 
 Scheduling
 ----------
@@ -467,3 +469,39 @@ rules, and writes the testbench's stimulus and expected output. The self-checkin
 testbench compares every output beat with the model and checks status over the ring.
 Assertions in the RTL check the solve deadline and that ``P`` is ready before its first
 use, and that no SRAM gets two requests in one cycle.
+
+Accuracy
+~~~~~~~~
+
+The reference model (``model/reference.py``, model of the first landing) rebuilds the workload run
+in double precision: it inverts the same ``H``, built from the loaded calibration and the
+exact phases without loading, and applies it to the same quantized samples. The run has
+three full range blocks (49,152 output values at output shift 0, ``LAMBDA`` 0) with an RMS
+signal of 0.100 of full scale, and the condition number of ``H`` is 1.31 (median) and
+1.37 (largest) over its bins. Errors are RMS relative to the RMS signal, and the largest
+error of one part in output LSB (2\ :sup:`-15`). Saturated output parts: 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - comparison
+     - RMS error (dB)
+     - largest error (LSB)
+   * - bit-exact output against the double-precision reconstruction
+     - -54.7
+     - 26.7
+   * - bit-exact output against the double-precision reconstruction with the table's steering phasors
+     - -67.9
+     - 6.2
+   * - bit-exact output against the true spectrum
+     - -53.5
+     - 29.4
+   * - double-precision reconstruction against the true spectrum
+     - -59.8
+     - 11.1
+
+Most of the difference from the double-precision reconstruction comes from the steering
+phasors, whose table address resolves 2\ :sup:`-10` turn. With the table's phasors in
+the double-precision ``H`` as well (second row), what is left is the fixed-point solve
+and apply. The error against the true spectrum also holds the channel noise (-59.9 dB
+relative to the samples) and the quantization of the samples and of the calibration.

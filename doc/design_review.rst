@@ -1,0 +1,155 @@
+Azimuth reconstruction filter bank: design review
+=================================================
+
+The plan was reviewed before design work by reviewers who had no part in it. They
+worked concrete cases through it and reported only faults they could show. A second
+round of cases came later from a reading of the plan and the requirements. Each row
+gives the failing case, the fix now in the specification, and the bench run, assertion
+or layout run that covers it. Runs are the testbench's ``+test`` names.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - A flipped beat kind or a late TLAST locked the input, and a core reset in mid-block
+       or mid-load left a shifted table marked valid.
+     - serious
+     - A block is one header and exactly 4,096 samples. Early close pads the open group
+       and flags it, extra samples are dropped and flagged, and a valid bit sets only when
+       TLAST falls on the table's last beat.
+     - runs ``malformed``, ``loads``, ``core_reset``
+   * - D2
+     - Under a long output stall the last groups of a block were solved with the next
+       block's steering.
+     - serious
+     - A header waits until every group of the previous block has started its solve and
+       the last one has passed its steering step.
+     - run ``stalls`` (stall across a block boundary)
+   * - D3
+     - The step-phasor reads had no slot on the single-port sine table.
+     - serious
+     - The top reads the 12 step phasors in a slot of its own after each header, before
+       the block's first solve.
+     - every run's first group; assertion of one request per table per cycle
+   * - D4
+     - After a reset of one domain the control and status handshakes depended on the
+       parity of earlier writes.
+     - serious
+     - Four-phase transfers. The ring resends control after its own reset, and the core
+       holds ``control_needed`` from its reset until a transfer lands, with
+       ``s_axis_tready`` low meanwhile.
+     - runs ``core_reset``, ``ring_reset``
+   * - D5
+     - Buffer writes and apply reads shared a single-port macro at fixed cycles, and a
+       stall or gap lost a gate.
+     - serious
+     - Reads have priority and a colliding write waits in the lane's input register. The
+       apply is started centrally per gate, so gaps and stalls do not shift the phases.
+     - run ``stalls`` with random gaps and stalls; buffer assertions in the lane
+   * - D6
+     - Hold into the SRAM inputs needed about 1,200 delay cells that the late kit bans.
+     - serious
+     - The macros' clock pins are clocked about 0.8 ns early.
+     - clock tree of the first full pass (open)
+   * - D7
+     - A lambda update could land between lanes' solves of one group.
+     - minor
+     - Control is shadowed and taken whole at a header.
+     - run ``control``
+   * - D8
+     - A real loading on a complex diagonal could cancel a pivot.
+     - serious
+     - Each pivot is loaded along its own quadrant, so its magnitude is at least lambda.
+     - run ``singular``
+   * - D9
+     - ``solve_start`` waited for lane 3, so the real deadline was about 113 cycles.
+     - minor
+     - The sequencer starts solves per lane, 4 cycles apart, and lanes present their sine
+       addresses themselves. ``P`` is complete by lane cycle 120.
+     - lane assertions on the solve deadline and on ``P`` ready before use; ``workload``
+       throughput figure
+   * - D10
+     - A second apply MAC cannot raise throughput on 8-gate blocks.
+     - minor
+     - ``APPLY_MACS`` stays 1 unless the first synthesis puts the lane far below its
+       estimate.
+     - cell count at first synthesis in the run records
+   * - D11
+     - The lane's buffer macros faced each other across a narrow channel.
+     - serious
+     - North-west macro in R0 and south-west macro in MX, both facing open core.
+     - lane placement run and floorplan check
+   * - D12
+     - The first lane outline held 18,000 cells at 52% only with unrealistically small
+       cells.
+     - serious
+     - The lane is planned at about 1.0 mm2 (1,325 x 755 um).
+     - floorplan check on the placed lane
+   * - D13
+     - The SRAMs have no fast_1p32V_m40C view.
+     - minor
+     - The fast_1p32V_m55C view stands in at the fast corner.
+     - sign-off configuration's corners
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A 300-cycle input pause after beat ``32m+28`` let lane 0 free its coefficient entry
+       while lane 1 still needed it, and bin ``4(m+1)+1`` used the wrong inverse.
+     - serious
+     - One sequencer starts each gate once its four beats are in, reaching lane ``l``
+       ``4l`` cycles later, and releases an entry only at its group's gate 7 start in all
+       lanes.
+     - run ``stalls`` (idle after beat ``32m+28`` and one beat into a group)
+   * - R2
+     - A table load accepted while accepted groups were still unsolved changed the table
+       under them.
+     - serious
+     - A load start waits until every accepted group has been solved.
+     - run ``loads`` (reload under an output stall)
+   * - R3
+     - Control taken at the next header reached the previous block's last group.
+     - serious
+     - Loading and output shift travel with the block: each solve carries its block's
+       values, and each coefficient entry its output shift.
+     - run ``control``
+   * - R4
+     - After an early close a solve already started for the next group was used for the
+       next block's first bins, and the shift carried on.
+     - serious
+     - Solves beyond the closed block's last group are discarded and their entries freed,
+       and counting restarts with the next block.
+     - run ``malformed`` (correct block after each early close)
+   * - R5
+     - A core reset shorter than a ring period was never seen by the ring, so control was
+       never resent and the input stayed blocked.
+     - serious
+     - The core holds a ``control_needed`` level from its reset until a transfer lands,
+       and the ring synchronizes the level.
+     - run ``core_reset`` (one-cycle reset)
+   * - R6
+     - After a core reset the first table load was dropped, because beats were dropped up
+       to a TLAST or a header.
+     - serious
+     - After a core reset only samples outside an open block are dropped; load beats are
+       taken at once.
+     - run ``core_reset`` (loads first after each reset)

@@ -1,0 +1,295 @@
+# Stream-level model of arf_top: stimulus operations in, expected beats and register values out
+
+import arf_numerics as numerics
+
+CONTROL = 0x00
+LAMBDA = 0x01
+STATUS = 0x02
+BLOCKS = 0x03
+DROPPED = 0x04
+
+CONTROL_RESET = 0x0001
+LAMBDA_RESET = 0x0000
+
+PIVOT_UNDERFLOW = 1 << 0
+SOLVE_SATURATION = 1 << 1
+OUTPUT_SATURATION = 1 << 2
+EARLY_CLOSE = 1 << 3
+ORPHAN_SAMPLE = 1 << 4
+TLAST_MISSING = 1 << 5
+LOAD_ERROR = 1 << 6
+HEADER_DROPPED = 1 << 7
+CAL_VALID = 1 << 8
+SINE_VALID = 1 << 9
+CONTROL_LANDED = 1 << 10
+
+SAMPLE = 0
+HEADER = 1
+CAL_LOAD = 2
+SINE_LOAD = 3
+
+GROUPS = 128
+GROUP_BEATS = 32
+BLOCK_SAMPLES = GROUPS * GROUP_BEATS
+LOAD_BEATS = {CAL_LOAD: 2048, SINE_LOAD: 64}
+
+# control_landed is left unchecked, and the reserved bits are checked as 0
+STATUS_MASK = 0xFFFF & ~CONTROL_LANDED
+
+
+class ModelError(Exception):
+    pass
+
+
+class Block:
+    def __init__(self, data, sine, ld, shift):
+        self.slopes = [(data >> (32 * c)) & 0xFFFF for c in range(4)]
+        self.offsets = [(data >> (32 * c + 16)) & 0xFFFF for c in range(4)]
+        self.steps = numerics.step_phasors(self.slopes, sine)
+        self.ld = ld
+        self.shift = shift
+        self.count = 0
+        self.group = []
+        self.solves = {}
+
+    def solve(self, f, cal, sine):
+        if f not in self.solves:
+            self.solves[f] = numerics.solve_bin(f, self.slopes, self.offsets, cal, sine, self.ld, self.steps)
+        return self.solves[f]
+
+    def group_solve_flags(self, m, cal, sine):
+        flags = 0
+        for lane in range(4):
+            _, underflow, saturated = self.solve(4 * m + lane, cal, sine)
+            flags |= PIVOT_UNDERFLOW if underflow else 0
+            flags |= SOLVE_SATURATION if saturated else 0
+        return flags
+
+
+class StreamModel:
+    def __init__(self):
+        self.control = CONTROL_RESET
+        self.lam = LAMBDA_RESET
+        self.cal = [[(0, 0)] * 2048 for c in range(4)]
+        self.sine = [(0, 0)] * 256
+        self.stimulus = []
+        self.expected = []
+        self.outputs = []
+        self.clear_core()
+
+    def clear_core(self):
+        self.flags = 0
+        self.uncertain = 0
+        self.blocks = 0
+        self.dropped = 0
+        self.cal_valid = False
+        self.sine_valid = False
+        self.load_kind = None
+        self.load_index = 0
+        self.block = None
+        self.settled = True
+
+    # Flags and counters
+
+    def drop(self, flag):
+        self.flags |= flag
+        self.dropped = (self.dropped + 1) & 0xFFFF
+
+    def status(self):
+        value = self.flags
+        value |= CAL_VALID if self.cal_valid else 0
+        value |= SINE_VALID if self.sine_valid else 0
+        return value
+
+    def pending_solve_flags(self):
+        # The open group and the one after it may or may not have been solved yet.
+        block = self.block
+        if block is None:
+            return 0
+        flags = 0
+        first = block.count // GROUP_BEATS
+        for m in range(first, min(first + 2, GROUPS)):
+            flags |= block.group_solve_flags(m, self.cal, self.sine)
+        return flags
+
+    # Groups and blocks
+
+    def emit_group(self, last):
+        block = self.block
+        m = (block.count - 1) // GROUP_BEATS
+        for q, x in enumerate(block.group):
+            lane = q % 4
+            gate = q // 4
+            f = 4 * m + lane
+            p, underflow, saturated = block.solve(f, self.cal, self.sine)
+            self.flags |= PIVOT_UNDERFLOW if underflow else 0
+            self.flags |= SOLVE_SATURATION if saturated else 0
+            values, out_saturated = numerics.apply(p, x, block.shift)
+            self.flags |= OUTPUT_SATURATION if out_saturated else 0
+            tlast = 1 if last and q == GROUP_BEATS - 1 else 0
+            tuser = (gate << 9) | f
+            data = numerics.pack_beat(values)
+            self.expected.append("O %d %03x %032x" % (tlast, tuser, data))
+            self.outputs.append((tlast, tuser, data))
+            if tlast:
+                self.blocks = (self.blocks + 1) & 0xFFFF
+        block.group = []
+
+    def close_early(self):
+        block = self.block
+        self.flags |= EARLY_CLOSE
+        if block.count % GROUP_BEATS:
+            while block.count % GROUP_BEATS:
+                block.group.append([(0, 0)] * 4)
+                block.count += 1
+            self.emit_group(True)
+        self.close_block()
+
+    def close_block(self):
+        # Solves started beyond the last group are discarded, but their flags may have fired.
+        block = self.block
+        last_group = (block.count - 1) // GROUP_BEATS if block.count else -1
+        for m in range(last_group + 1, min(last_group + 3, GROUPS)):
+            self.uncertain |= block.group_solve_flags(m, self.cal, self.sine)
+        self.block = None
+
+    def end_load(self, valid):
+        if self.load_kind == CAL_LOAD:
+            self.cal_valid = valid
+        else:
+            self.sine_valid = valid
+        if not valid:
+            self.flags |= LOAD_ERROR
+        self.load_kind = None
+
+    # Beat handling by kind
+
+    def take_sample(self, last, data):
+        block = self.block
+        if block is None:
+            self.drop(ORPHAN_SAMPLE)
+            return
+        block.group.append(numerics.unpack_beat(data))
+        block.count += 1
+        if block.count == BLOCK_SAMPLES:
+            self.emit_group(True)
+            if not last:
+                self.flags |= TLAST_MISSING
+            self.close_block()
+        elif last:
+            if block.count % GROUP_BEATS == 0:
+                self.emit_group(True)
+            self.close_early()
+        elif block.count % GROUP_BEATS == 0:
+            self.emit_group(False)
+
+    def take_header(self, data):
+        if not (self.cal_valid and self.sine_valid):
+            self.drop(HEADER_DROPPED)
+            return
+        shift = (self.control >> 1) & 7
+        self.block = Block(data, self.sine, numerics.loading(self.lam), shift)
+
+    def take_load(self, kind, last, data):
+        if self.load_kind is None:
+            self.load_kind = kind
+            self.load_index = 0
+            if kind == CAL_LOAD:
+                self.cal_valid = False
+            else:
+                self.sine_valid = False
+        index = self.load_index
+        self.load_index += 1
+        if index >= LOAD_BEATS[kind]:
+            self.drop(LOAD_ERROR)
+            if last:
+                self.end_load(False)
+            return
+        values = numerics.unpack_beat(data)
+        if kind == CAL_LOAD:
+            for c in range(4):
+                self.cal[c][index] = values[c]
+        else:
+            for c in range(4):
+                self.sine[4 * index + c] = values[c]
+        if last:
+            self.end_load(index == LOAD_BEATS[kind] - 1)
+
+    # Operations
+
+    def beat(self, kind, last, data):
+        if not self.control & 1:
+            raise ModelError("beat while CONTROL.enable is 0 would never be taken")
+        self.stimulus.append("B %d %d %032x" % (kind, last, data))
+        self.settled = False
+
+        if self.load_kind is not None and kind != self.load_kind:
+            self.end_load(False)
+        if self.block is not None and kind != SAMPLE:
+            self.close_early()
+
+        if kind == SAMPLE:
+            self.take_sample(last, data)
+        elif kind == HEADER:
+            self.take_header(data)
+        else:
+            self.take_load(kind, last, data)
+
+    def write(self, address, value):
+        self.stimulus.append("W %02x %04x" % (address, value))
+        if address == CONTROL:
+            self.control = value
+        elif address == LAMBDA:
+            self.lam = value
+        elif address == STATUS:
+            mask = value & 0xFF
+            if not self.settled:
+                raise ModelError("a STATUS clear must follow a read, so that every earlier event has landed")
+            if self.pending_solve_flags() & mask:
+                raise ModelError("a STATUS clear would race a solve of the open block")
+            self.flags &= ~mask
+            self.uncertain &= ~mask
+
+    def read(self, address):
+        if address == CONTROL:
+            value, mask = self.control, 0xFFFF
+        elif address == LAMBDA:
+            value, mask = self.lam, 0xFFFF
+        elif address == STATUS:
+            unknown = (self.uncertain | self.pending_solve_flags()) & ~self.flags
+            value, mask = self.status(), STATUS_MASK & ~unknown
+        elif address == BLOCKS:
+            value, mask = self.blocks, 0xFFFF
+        elif address == DROPPED:
+            value, mask = self.dropped, 0xFFFF
+        else:
+            value, mask = 0, 0xFFFF
+        value &= mask
+        self.stimulus.append("R %02x %04x %04x" % (address, value, mask))
+        self.settled = True
+        return value, mask
+
+    def drain(self):
+        self.stimulus.append("D")
+
+    def core_reset(self, cycles):
+        self.stimulus.append("C %x" % cycles)
+        self.expected.append("K")
+        self.clear_core()
+
+    def ring_reset(self, cycles):
+        self.stimulus.append("X %x" % cycles)
+        self.control = CONTROL_RESET
+        self.lam = LAMBDA_RESET
+
+    def idle(self, cycles):
+        self.stimulus.append("I %x" % cycles)
+
+    def stall(self, cycles):
+        self.stimulus.append("S %x" % cycles)
+
+    def end(self):
+        self.stimulus.append("E")
+
+    def input_beats(self):
+        return sum(1 for line in self.stimulus if line.startswith("B "))
