@@ -276,7 +276,9 @@ the previous gate start.
 Lane timing
 ~~~~~~~~~~~
 
-Lane cycle 0 is the cycle in which the lane's input flops hold a start pulse.
+Lane cycle 0 is the cycle in which the lane's input flops hold a start pulse. An input
+is given by the cycle in which the lane's input flops hold it, so it is on the port one
+cycle earlier; an output is given by the cycle in which it is on the port.
 
 .. list-table:: Solve, in lane cycles after ``solve_start``
    :header-rows: 1
