@@ -1,0 +1,227 @@
+// Register ring node on ring_clk.
+// Every valid byte is forwarded one cycle later; bytes are counted in packets of four (command,
+// hop, low, high) from the ring reset. A packet with hop 0 is ours: a read replaces the two data
+// bytes with the register, a write lands after the fourth byte. Control goes to the core in
+// four-phase transfers with a held payload, and status comes back the same way.
+module arf_ring (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  input  logic [7:0]  ring_in_data,
+  input  logic        ring_in_valid,
+  output logic [7:0]  ring_out_data,
+  output logic        ring_out_valid,
+
+  output logic        control_req,
+  output logic [27:0] control_payload,
+  input  logic        control_ack,
+  input  logic        control_needed,
+
+  input  logic        status_req,
+  input  logic [42:0] status_payload,
+  output logic        status_ack
+);
+
+  localparam logic [6:0] ADDRESS_CONTROL = 7'h00;
+  localparam logic [6:0] ADDRESS_LAMBDA = 7'h01;
+  localparam logic [6:0] ADDRESS_STATUS = 7'h02;
+  localparam logic [6:0] ADDRESS_BLOCKS = 7'h03;
+  localparam logic [6:0] ADDRESS_DROPPED = 7'h04;
+
+  logic [1:0]  byte_count;
+  logic [7:0]  command;
+  logic        answer;
+  logic [7:0]  write_low;
+  logic        register_write;
+  logic [15:0] write_value;
+  logic [15:0] read_value;
+  logic [7:0]  out_byte;
+
+  logic [3:0]  control;
+  logic [15:0] lambda;
+  logic [7:0]  clear_mask;
+  logic        control_write;
+  logic        status_write;
+  logic        pending;
+  logic        ack_seen;
+  logic        needed_seen;
+  logic        launch;
+  logic        launch_clk;
+
+  logic        request_seen;
+  logic        snapshot;
+  logic        snapshot_clk;
+  logic [42:0] status_snapshot;
+
+  // Packet bytes
+  assign register_write = ring_in_valid && byte_count == 2'd3 && answer && command[7];
+  assign write_value = {ring_in_data, write_low};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      byte_count <= 2'd0;
+      command <= 8'd0;
+      answer <= 1'b0;
+      write_low <= 8'd0;
+    end else if (ring_in_valid) begin
+      byte_count <= byte_count + 2'd1;
+      if (byte_count == 2'd0) begin
+        command <= ring_in_data;
+      end
+      if (byte_count == 2'd1) begin
+        answer <= ring_in_data == 8'd0;
+      end
+      if (byte_count == 2'd2) begin
+        write_low <= ring_in_data;
+      end
+    end
+  end
+
+  always_comb begin
+    case (command[6:0])
+      ADDRESS_CONTROL: read_value = {12'd0, control};
+      ADDRESS_LAMBDA: read_value = lambda;
+      ADDRESS_STATUS: read_value = {5'd0, status_snapshot[10:0]};
+      ADDRESS_BLOCKS: read_value = status_snapshot[26:11];
+      ADDRESS_DROPPED: read_value = status_snapshot[42:27];
+      default: read_value = 16'd0;
+    endcase
+  end
+
+  // The hop count is forwarded less one, so 0 becomes 255.
+  always_comb begin
+    out_byte = ring_in_data;
+    if (byte_count == 2'd1) begin
+      out_byte = ring_in_data - 8'd1;
+    end else if (byte_count == 2'd2 && answer && !command[7]) begin
+      out_byte = read_value[7:0];
+    end else if (byte_count == 2'd3 && answer && !command[7]) begin
+      out_byte = read_value[15:8];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_out_valid <= 1'b0;
+      ring_out_data <= 8'd0;
+    end else begin
+      ring_out_valid <= ring_in_valid;
+      if (ring_in_valid) begin
+        ring_out_data <= out_byte;
+      end
+    end
+  end
+
+  // Registers
+  assign control_write = register_write && (command[6:0] == ADDRESS_CONTROL || command[6:0] == ADDRESS_LAMBDA || command[6:0] == ADDRESS_STATUS);
+  assign status_write = register_write && command[6:0] == ADDRESS_STATUS;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      control <= 4'b0001;
+      lambda <= 16'd0;
+    end else if (register_write) begin
+      if (command[6:0] == ADDRESS_CONTROL) begin
+        control <= write_value[3:0];
+      end
+      if (command[6:0] == ADDRESS_LAMBDA) begin
+        lambda <= write_value;
+      end
+    end
+  end
+
+  // Control crossing
+  // We send once after our own reset, after every control write, and while the core asks for it.
+  arf_sync u_control_ack_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (control_ack),
+    .q     (ack_seen)
+  );
+
+  arf_sync u_control_needed_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (control_needed),
+    .q     (needed_seen)
+  );
+
+  assign launch = (pending || needed_seen) && !control_req && !ack_seen;
+
+  arf_clock_gate u_launch_gate (
+    .clk         (clk),
+    .enable      (launch),
+    .test_enable (scan_en),
+    .gated_clk   (launch_clk)
+  );
+
+  always_ff @(posedge launch_clk) begin
+    control_payload <= {clear_mask, lambda, control};
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending <= 1'b1;
+      clear_mask <= 8'd0;
+      control_req <= 1'b0;
+    end else begin
+      if (control_write) begin
+        pending <= 1'b1;
+      end else if (launch) begin
+        pending <= 1'b0;
+      end
+
+      if (status_write && launch) begin
+        clear_mask <= write_value[7:0];
+      end else if (status_write) begin
+        clear_mask <= clear_mask | write_value[7:0];
+      end else if (launch) begin
+        clear_mask <= 8'd0;
+      end
+
+      if (launch) begin
+        control_req <= 1'b1;
+      end else if (ack_seen) begin
+        control_req <= 1'b0;
+      end
+    end
+  end
+
+  // Status crossing
+  arf_sync u_status_req_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (status_req),
+    .q     (request_seen)
+  );
+
+  assign snapshot = request_seen && !status_ack;
+
+  arf_clock_gate u_snapshot_gate (
+    .clk         (clk),
+    .enable      (snapshot),
+    .test_enable (scan_en),
+    .gated_clk   (snapshot_clk)
+  );
+
+  // The core holds the snapshot while its request is up, so the synchronized request qualifies it.
+  always_ff @(posedge snapshot_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_snapshot <= 43'd0;
+    end else begin
+      status_snapshot <= status_payload;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_ack <= 1'b0;
+    end else if (snapshot) begin
+      status_ack <= 1'b1;
+    end else if (!request_seen) begin
+      status_ack <= 1'b0;
+    end
+  end
+
+endmodule
