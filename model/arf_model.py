@@ -114,10 +114,10 @@ class StreamModel:
 
     # Groups and blocks
 
-    def emit_group(self, last):
+    def emit_group(self, last, gates=GROUP_BEATS // 4):
         block = self.block
         m = (block.count - 1) // GROUP_BEATS
-        for q, x in enumerate(block.group):
+        for q, x in enumerate(block.group[:4 * gates]):
             lane = q % 4
             gate = q // 4
             f = 4 * m + lane
@@ -273,6 +273,9 @@ class StreamModel:
         self.stimulus.append("D")
 
     def core_reset(self, cycles):
+        # Gates whose four beats are in may leave before the reset lands; the bench skips the rest.
+        if self.block is not None and len(self.block.group) >= 4:
+            self.emit_group(False, len(self.block.group) // 4)
         self.stimulus.append("C %x" % cycles)
         self.expected.append("K")
         self.clear_core()
