@@ -1,0 +1,50 @@
+# arf_lane constraints shared by both modes; the mode file sets sdc_mode
+
+# Clock
+if {$sdc_mode eq "func"} {
+  set core_period 8.695
+} else {
+  set core_period 40.0
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup 0.26 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Test control
+if {$sdc_mode eq "func"} {
+  # Functional mode holds scan_en low.
+  set_case_analysis 0 [get_ports scan_en]
+} else {
+  # Shift mode holds scan_en high.
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# Loads and drivers
+set_load 0.020 [all_outputs]
+if {![info exists ::sdc_ideal_drivers]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
+
+# Port budgets
+# Every lane port has a flop in the top and a flop at the lane's edge. The outside part is the top
+# flop's clock-to-output (about 0.4 ns slow), up to 2.7 mm of repeated wire to the far lane (about
+# 1.5 ns) and the skew between the top's and the lane's trees, so we give it 60% of the period
+# (5.2 ns in func, 24 ns in shift). That leaves the lane 3.5 ns, less uncertainty, from its pin
+# to its edge flop, where it needs only a buffer and a short wire.
+if {$sdc_mode eq "func"} {
+  set outside_budget 5.2
+} else {
+  set outside_budget 24.0
+}
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set_input_delay {*}$core -max $outside_budget [all_inputs -no_clocks]
+set_input_delay {*}$core -min 0.0 [all_inputs -no_clocks]
+set_output_delay {*}$core -max $outside_budget [all_outputs]
+set_output_delay {*}$core -min 0.0 [all_outputs]

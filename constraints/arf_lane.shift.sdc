@@ -1,0 +1,3 @@
+# arf_lane, scan shift mode
+set sdc_mode shift
+source [file join [file dirname [info script]] arf_lane.sdc]
