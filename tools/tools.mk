@@ -1,0 +1,7 @@
+# Tool commands for the flow's make rules
+
+SYNTH_RUN ?= gatesyn tools/synth.tcl
+PNR_RUN ?= laypnr -exit
+SIMULATE ?= poppy
+EQUIVALENCE ?= eqcheck
+TOOLS_MK_INCLUDED := 1
