@@ -1,0 +1,394 @@
+# Holds a placed level and the flow's settings to the floorplan and scan targets; exits 1 on a miss.
+# Run as: FLOW_LEVEL=arf_lane FLOW_BUILD=build/flow/arf_lane CHECK_DEF=placed.def openroad -exit scripts/check_floorplan.tcl
+
+source flow/config.tcl
+read_lef $tech_lef
+read_lef $cell_lef
+foreach macro $macros {
+  read_lef $kit/sg13g2_sram/lef/$macro.lef
+}
+if {$level eq "arf_top"} {
+  read_lef $lane_abstract_dir/arf_lane.lef
+}
+read_def $::env(CHECK_DEF)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+set failures 0
+proc report {ok message} {
+  global failures
+  if {$ok} {
+    puts "PASS $message"
+  } else {
+    puts "FAIL $message"
+    incr failures
+  }
+}
+proc um {value} {
+  return [ord::dbu_to_microns $value]
+}
+proc near {a b} {
+  return [expr {abs($a - $b) < 0.01}]
+}
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set blocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend blocks $inst
+  }
+}
+
+# Utilization of cells and macros over the core
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master getType] ni {CORE_SPACER CORE_WELLTAP}} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+if {$level eq "arf_lane"} {
+  set low [expr {$utilization_target - $utilization_tolerance}]
+  set high [expr {$utilization_target + $utilization_tolerance}]
+  report [expr {$utilization >= $low && $utilization <= $high}] \
+    [format "utilization %.1f%% within %.0f%% +/- %.0f%%" $utilization $utilization_target $utilization_tolerance]
+} else {
+  puts [format "INFO top utilization %.1f%% (cells %.0f um2, macros and lanes %.0f um2)" $utilization $cell_area $macro_area]
+}
+
+# Keep-outs: no cell and no row within the halo of a macro or lane
+set intruders 0
+set halo_dbu [ord::microns_to_dbu [expr {$halo - 0.01}]]
+foreach macro $blocks {
+  set box [$macro getBBox]
+  set x1 [expr {[$box xMin] - $halo_dbu}]
+  set y1 [expr {[$box yMin] - $halo_dbu}]
+  set x2 [expr {[$box xMax] + $halo_dbu}]
+  set y2 [expr {[$box yMax] + $halo_dbu}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} {
+      continue
+    }
+    set cell [$inst getBBox]
+    if {[$cell xMax] > $x1 && [$cell xMin] < $x2 && [$cell yMax] > $y1 && [$cell yMin] < $y2} {
+      incr intruders
+      if {$intruders <= 5} {
+        puts "  [$inst getName] lies within the halo of [$macro getName]"
+      }
+    }
+  }
+  foreach row [$block getRows] {
+    set area [$row getBBox]
+    if {[$area xMax] > $x1 && [$area xMin] < $x2 && [$area yMax] > $y1 && [$area yMin] < $y2} {
+      incr intruders
+    }
+  }
+}
+report [expr {$intruders == 0}] "no cell or row within the $halo um halo of [llength $blocks] blocks ($intruders found)"
+
+# Pin sides
+proc side_of {bterm die} {
+  set box [$bterm getBBox]
+  if {[$box yMax] == [$die yMax]} { return north }
+  if {[$box yMin] == [$die yMin]} { return south }
+  if {[$box xMin] == [$die xMin]} { return west }
+  if {[$box xMax] == [$die xMax]} { return east }
+  return inside
+}
+if {$level eq "arf_lane"} {
+  set pin_rules {
+    {cal_south* out_valid out_data* out_gate* out_bin* out_last} south
+    {*} north
+  }
+  set centre_rules {}
+} else {
+  set pin_rules {
+    {core_clk core_rst_n s_axis_*} north
+    {m_axis_*} south
+    {ring_clk ring_rst_n ring_in_* ring_out_* scan_*} west
+  }
+  set centre_x [expr {([um [$core xMin]] + [um [$core xMax]]) / 2.0}]
+  set centre_rules [list north south]
+}
+set misplaced 0
+set checked 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set expected ""
+  foreach {patterns side} $pin_rules {
+    foreach pattern $patterns {
+      if {$expected eq "" && [string match $pattern $name]} {
+        set expected $side
+      }
+    }
+  }
+  set actual [side_of $bterm $die]
+  incr checked
+  set ok [expr {$expected eq $actual}]
+  if {$ok && $expected in $centre_rules} {
+    set x [um [[$bterm getBBox] xCenter]]
+    set ok [expr {abs($x - $centre_x) <= $centre_width / 2.0}]
+  }
+  if {!$ok} {
+    incr misplaced
+    if {$misplaced <= 5} {
+      puts "  $name is on the $actual edge, expected $expected"
+    }
+  }
+}
+report [expr {$misplaced == 0 && $checked > 0}] "pin sides of $checked ports ($misplaced misplaced)"
+
+# Macro orientations and places
+proc check_macro {inst orient x y what} {
+  set box [$inst getBBox]
+  set ok [expr {[$inst getOrient] eq $orient && [near [um [$box xMin]] $x] && [near [um [$box yMin]] $y]}]
+  report $ok "$what [$inst getName] at ([format %.2f [um [$box xMin]]], [format %.2f [um [$box yMin]]]) [$inst getOrient], expected ([format %.2f $x], [format %.2f $y]) $orient"
+}
+if {$level eq "arf_lane"} {
+  set names [lsort -dictionary [lmap inst $blocks {$inst getName}]]
+  report [expr {[llength $names] == 2}] "two buffer macros ([llength $names])"
+  if {[llength $names] == 2} {
+    set ping [$block findInst [lindex $names 0]]
+    set pong [$block findInst [lindex $names 1]]
+    set height [um [[$ping getMaster] getHeight]]
+    check_macro $ping R0 [um [$core xMin]] [expr {[um [$core yMax]] - $height}] "north-west buffer"
+    check_macro $pong MX [um [$core xMin]] [um [$core yMin]] "south-west buffer"
+  }
+} else {
+  set lanes {}
+  set banks {}
+  set sine {}
+  foreach inst $blocks {
+    set master [[$inst getMaster] getName]
+    if {$master eq "arf_lane"} {
+      lappend lanes [$inst getName]
+    } elseif {[string match RM_IHPSG13_1P_512x64* $master]} {
+      regexp {bank[^0-9]*([0-9]+)} [$inst getName] -> number
+      lappend banks [list $number $inst]
+    } else {
+      lappend sine $inst
+    }
+  }
+  set lanes [lsort -dictionary $lanes]
+  report [expr {[llength $lanes] == 4}] "four lanes ([llength $lanes])"
+  set index 0
+  set previous ""
+  foreach name $lanes {
+    set inst [$block findInst $name]
+    check_macro $inst R0 [expr {$lane_origin_x + $index * $lane_step}] $lane_origin_y "lane"
+    if {$previous ne ""} {
+      set channel [expr {[um [[$inst getBBox] xMin]] - [um [[$previous getBBox] xMax]]}]
+      report [expr {$channel > 0 && $channel <= 40.0}] [format "channel of %.1f um west of %s (at most 40)" $channel $name]
+    }
+    set previous $inst
+    incr index
+  }
+  set lane_top [expr {$lane_origin_y + [um [[[$block findInst [lindex $lanes 0]] getMaster] getHeight]]}]
+  report [expr {[llength $banks] == 8}] "eight calibration banks ([llength $banks])"
+  foreach entry $banks {
+    lassign $entry number inst
+    set box [$inst getBBox]
+    if {$number < 4} {
+      set ok [expr {[$inst getOrient] eq "R0" && [um [$box yMin]] >= $lane_top}]
+      report $ok "bank $number [$inst getName] in the north band, R0 ([$inst getOrient])"
+    } else {
+      set ok [expr {[$inst getOrient] eq "MX" && [um [$box yMax]] <= $lane_origin_y}]
+      report $ok "bank $number [$inst getName] in the south band, MX ([$inst getOrient])"
+    }
+  }
+  report [expr {[llength $sine] == 1}] "one sine table ([llength $sine])"
+  foreach inst $sine {
+    set box [$inst getBBox]
+    set ok [expr {[$inst getOrient] eq "R0" && [um [$box yMin]] >= $lane_top && abs(([um [$box xMin]] + [um [$box xMax]]) / 2.0 - $centre_x) < 1.0}]
+    report $ok "sine table [$inst getName] in the north centre, R0 ([$inst getOrient])"
+  }
+}
+
+# Scan chains
+set scan_masters [dict values $scan_map]
+proc clock_source {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        foreach pin {CLK A} {
+          set input [[$iterm getInst] findITerm $pin]
+          if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+            set next [$input getNet]
+            break
+          }
+        }
+      }
+    }
+    if {$next eq ""} {
+      return ""
+    }
+    set net $next
+  }
+  return ""
+}
+
+# Loads of a net, looked for through buffers that repair put in
+proc loads_through_buffers {net} {
+  set loads {}
+  set pending [list $net]
+  set seen {}
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net in $seen} {
+      continue
+    }
+    lappend seen $net
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend loads [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master]} {
+        set out [$inst findITerm X]
+        if {[$out getNet] ne "NULL"} {
+          lappend pending [$out getNet]
+        }
+      } else {
+        lappend loads [list pin $iterm]
+      }
+    }
+  }
+  return $loads
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $scan_masters} {
+    incr scan_flops
+  }
+}
+if {$level eq "arf_lane"} {
+  set own_chains {0 1}
+  set lane_chains {}
+} else {
+  set own_chains {8 9 10}
+  set lane_chains {0 1 2 3 4 5 6 7}
+}
+set complete 0
+set chained 0
+foreach chain $own_chains {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  set clocks {}
+  set ended 0
+  while {$net ne "NULL" && $length <= $scan_flops} {
+    set next "NULL"
+    foreach load [loads_through_buffers $net] {
+      lassign $load kind object
+      if {$kind eq "port" && $object eq "scan_out\[$chain\]"} {
+        set ended 1
+      }
+      if {$kind eq "pin" && [[$object getMTerm] getName] eq "SCD" && [[[$object getInst] getMaster] getName] in $scan_masters} {
+        set flop [$object getInst]
+        incr length
+        lappend clocks [clock_source [[$flop findITerm CLK] getNet]]
+        set next [[$flop findITerm Q] getNet]
+      }
+    }
+    if {$ended} {
+      break
+    }
+    set net $next
+  }
+  set clocks [lsort -unique $clocks]
+  set ok [expr {$ended && $length > 0 && [llength $clocks] == 1}]
+  report $ok "chain $chain: $length flops from scan_in to scan_out on clock [join $clocks {, }]"
+  if {$ok} {
+    incr complete
+    incr chained $length
+  }
+}
+report [expr {$chained == $scan_flops}] "every scan flop of the level on a chain ($chained of $scan_flops)"
+foreach chain $lane_chains {
+  set lane [lindex $lanes [expr {$chain / 2}]]
+  set bit [expr {$chain % 2}]
+  set into 0
+  foreach load [loads_through_buffers [[$block findBTerm "scan_in\[$chain\]"] getNet]] {
+    lassign $load kind object
+    if {$kind eq "pin" && [[$object getInst] getName] eq $lane && [[$object getMTerm] getName] eq "scan_in\[$bit\]"} {
+      set into 1
+    }
+  }
+  set out 0
+  set lane_out [[[$block findInst $lane] findITerm "scan_out\[$bit\]"] getNet]
+  if {$lane_out ne "NULL"} {
+    foreach load [loads_through_buffers $lane_out] {
+      if {[lindex $load 0] eq "port" && [lindex $load 1] eq "scan_out\[$chain\]"} {
+        set out 1
+      }
+    }
+  }
+  set ok [expr {$into && $out}]
+  report $ok "chain $chain through $lane scan_in\[$bit\] and scan_out\[$bit\]"
+  if {$ok} {
+    incr complete
+  }
+}
+set expected_chains [expr {[llength $own_chains] + [llength $lane_chains]}]
+report [expr {$complete == $expected_chains}] "scan chains: $complete of $expected_chains"
+
+# Routing layers against the locked limits
+set limits [read [open signoff/$level.limits.toml]]
+regexp {top_layer\s*=\s*"([^"]+)"} $limits -> limit_layer
+regexp {top_supply_layer\s*=\s*"([^"]+)"} $limits -> limit_supply_layer
+report [expr {$max_layer eq $limit_layer}] "signal layers up to $max_layer (limit $limit_layer)"
+report [expr {$strap_layer_v eq $limit_supply_layer}] "supply straps up to $strap_layer_v (limit $limit_supply_layer)"
+set supply_level [[$tech findLayer $limit_supply_layer] getRoutingLevel]
+set signal_level [[$tech findLayer $limit_layer] getRoutingLevel]
+set high_shapes 0
+foreach net [$block getNets] {
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > $supply_level} {
+        incr high_shapes
+      }
+    }
+  }
+}
+report [expr {$high_shapes == 0}] "no supply shape above $limit_supply_layer ($high_shapes found)"
+set high_pins 0
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set limit [expr {[[$bterm getNet] getSigType] in {POWER GROUND} ? $supply_level : $signal_level}]
+      if {[[$box getTechLayer] getRoutingLevel] > $limit} {
+        incr high_pins
+      }
+    }
+  }
+}
+report [expr {$high_pins == 0}] "no pin above its layer limit ($high_pins found)"
+
+puts "check_floorplan $level: $failures failed"
+if {$failures > 0} {
+  exit 1
+}
