@@ -5,3 +5,4 @@ PNR_RUN ?= laypnr -exit
 SIMULATE ?= poppy
 EQUIVALENCE ?= eqcheck
 TOOLS_MK_INCLUDED := 1
+EQUIVALENCE_LANE ?= tools/equivalence_lane.sh
