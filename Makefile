@@ -1,0 +1,62 @@
+# Azimuth reconstruction filter bank: build, checks and sign-off
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+include flow/flow.mk
+-include tb/bench.mk
+
+CI_OUT := build/ci
+LANE_PLACED_DEF := build/flow/arf_lane/place.def
+TOP_SYNTH := build/flow/synth_top/arf_top.v
+CHECK_PLACED = FLOW_LEVEL=$(1) FLOW_BUILD=build/flow/$(1) CHECK_DEF=$(2) CHECK_MODE=$(3) openroad -exit -no_splash scripts/check_placed.tcl
+
+.PHONY: help check-tools ci cases cases-check function-lane function-top mutants-lane mutants-top \
+	check-placed-lane equivalence-lane early-lane early-top check-floorplan-lane
+
+help:
+	@echo "make ci                 checks of every landing"
+	@echo "make bench              the testbench's runs in Verilator"
+	@echo "make cases              regenerate tests/cases from the reference model"
+	@echo "make place-lane         synthesis, floorplan and placement of the lane (flow/flow.mk has every stage)"
+
+check-tools:
+	@for tool in signoff openroad yosys verilator klayout python3 $(firstword $(SYNTH_RUN)) $(firstword $(PNR_RUN)) $(SIMULATE) $(EQUIVALENCE); do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+
+# Reference model and cases
+cases:
+	python3 model/gen_cases.py
+
+cases-check:
+	python3 model/gen_cases.py --check
+
+# Function: lock, design and bench at both levels, then mutants
+function-lane function-top: function-%:
+	signoff run signoff/arf_$*.toml --only lock,design,bench --out $(CI_OUT)/function_$*
+
+mutants-lane mutants-top: mutants-%:
+	signoff run signoff/arf_$*.toml --only mutants --out $(CI_OUT)/mutants_$*
+
+# Placed lane: flow gate, floorplan targets, equivalence, early sign-off
+check-placed-lane: $(LANE_OUT)/place.odb
+	$(call CHECK_PLACED,arf_lane,$(LANE_PLACED_DEF),func)
+	$(call CHECK_PLACED,arf_lane,$(LANE_PLACED_DEF),shift)
+
+check-floorplan-lane: $(LANE_OUT)/place.odb
+	FLOW_LEVEL=arf_lane FLOW_BUILD=$(LANE_OUT) CHECK_DEF=$(LANE_PLACED_DEF) openroad -exit -no_splash scripts/check_floorplan.tcl
+
+equivalence-lane: $(LANE_OUT)/place.odb
+	$(EQUIVALENCE_LANE) build/flow/arf_lane/place.v
+
+early-lane: $(LANE_OUT)/place.odb
+	signoff run signoff/arf_lane.toml --early $(LANE_PLACED_DEF) --out $(CI_OUT)/early_lane
+
+early-top: $(TOP_SYNTH)
+	signoff run signoff/arf_top.toml --early $(TOP_SYNTH) --out $(CI_OUT)/early_top
+
+# Every landing
+ci:
+	bash scripts/ci.sh
