@@ -153,3 +153,86 @@ Second round
      - After a core reset only samples outside an open block are dropped; load beats are
        taken at once.
      - run ``core_reset`` (loads first after each reset)
+
+Review of the changed plan
+--------------------------
+
+The central sequencer, the credit-based merge and the larger outline were reviewed in
+the same way, by a reviewer who had no part in them and read only the requirements and
+the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - C1
+     - A load or a second header accepted four cycles after a header met the header's
+       step reads on the single-port sine table.
+     - serious
+     - A header and a load start also wait until the previous header's step reads and
+       broadcast have finished (the RTL already waited; the specification now says so).
+     - sine-table assertion of one request per cycle; header-then-load case in the test
+       plan (open)
+   * - C2
+     - The contract barred only ``P`` writes before lane cycle 24, so an entry's bin and
+       shift could be overwritten while gate 7 of its group still read them.
+     - serious
+     - No field of an entry is written before lane cycle 24, and the apply reads bin and
+       shift by cycle 20 (the RTL writes all fields together at cycle 91).
+     - lane assertion ``coefficient_stable``
+   * - C3
+     - Flags from a solve that an early close discards may or may not be set, depending
+       on how far the solver ran ahead.
+     - minor
+     - Accepted and stated: the flags report real events in the data. The model masks
+       them.
+     - run ``malformed`` (flag reads masked)
+   * - C4
+     - The TLAST rule for a block closed at a group boundary was stated by timing and
+       contradicted itself.
+     - minor
+     - Stated by the stream alone: no TLAST, whatever the timing (as built).
+     - run ``malformed``
+   * - C5
+     - The first group of every block waits about 140 cycles for its solve, which the
+       text did not say.
+     - minor
+     - Stated in the specification.
+     - ``workload`` throughput figure
+   * - C6
+     - The 63-gate limit needs the apply's buffer reads to end early in the gate.
+     - minor
+     - The reads are in lane cycles 0 and 1, now in the contract.
+     - lane buffer assertions
+   * - C7
+     - An in-order merge needs the same output latency in every lane.
+     - minor
+     - Fixed at lane cycle 23 (15 with two MACs), now in the contract.
+     - merge assertion ``capture_not_overwritten``
+   * - C8
+     - A crossing payload reset while its request was pending could be copied half
+       reset.
+     - minor
+     - The payload registers have no reset (as built); only request and acknowledge do.
+     - runs ``ring_reset``, ``core_reset``
+   * - C9
+     - The lifetime of the ``STATUS`` clear mask was not defined.
+     - minor
+     - Writes accumulate until a transfer starts, which takes and clears the mask (as
+       built).
+     - run ``malformed`` (clears)
+   * - C10
+     - The new lane outline leaves about 1.4% of margin on 52% utilization.
+     - minor
+     - Accepted; utilization is measured on the routed lane.
+     - floorplan check on the placed and routed lane
+   * - C11
+     - The lane's ``rst_n`` cannot be captured by a flop at the edge.
+     - minor
+     - It is the one asynchronous input; the interface says so.
+     - reset runs

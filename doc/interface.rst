@@ -228,9 +228,10 @@ Where requests meet
      - Lane ``l`` reads bank ``b`` of each band in its own slot, so lanes never meet. A
        load starts only after every accepted group's solve has finished.
    * - sine table
-     - four lanes' base reads; the block's step reads; a sine load
+     - four lanes' base reads; the block's step reads; a sine load; a second header
      - Lanes read in their own slots. Step reads follow a header and precede the
-       block's first solve. A load starts only with no solve running.
+       block's first solve. A load or a further header starts only with no solve and
+       no step read running.
    * - spectrum buffer macro
      - a sample write; an apply read
      - The read wins; the write waits in the lane's input register and completes
@@ -260,8 +261,8 @@ Where requests meet
 Lane partition ports
 --------------------
 
-Every input is driven by a flop in the top and captured by a flop at the lane's edge,
-and every output leaves a flop. Start pulses and their fields reach lane ``l`` ``4l``
+Every input but ``rst_n`` is driven by a flop in the top and captured by a flop at the
+lane's edge, and every output leaves a flop. ``rst_n`` asserts asynchronously. Start pulses and their fields reach lane ``l`` ``4l``
 cycles after lane 0; the broadcast buses (``in_data``, ``sine_data``, ``cal_*``) are
 shared, and each lane takes them in its own cycles.
 

@@ -32,7 +32,10 @@ four lanes work in lock step, 4 cycles apart.
 For every group the top starts one solve in each lane. The lane reads its 16
 calibration values and four sine-table phasors, builds ``H``, inverts it and writes
 ``P`` into one of its two coefficient entries. The solver runs one group ahead of the
-data, so in steady flow ``P`` is ready before the group's first gate arrives. Once all
+data, so in steady flow ``P`` is ready when the group's gates arrive. The first group
+of a block is the exception: its solve starts only after the header's step phasors,
+so the apply of every block starts about 140 cycles after its header and keeps that lag
+to the block's end. Once all
 four beats of a gate are in the lane buffers and ``P`` is ready, the top starts the
 apply of that gate in every lane, lane ``l`` ``4l`` cycles after lane 0. Each lane
 produces one output beat per gate, and the output merge sends them in the input order.
@@ -94,8 +97,9 @@ Range blocks
 - A header opens a block if both tables are valid. With either table invalid the
   header is dropped and sets ``header_dropped``.
 - A header waits until the solves of every group of the previous block have been
-  started, and until the last solve started has passed its steering step in all four
-  lanes (lane cycle 40 of lane 3). In steady flow this never waits.
+  started, until the last solve started has passed its steering step in all four
+  lanes (lane cycle 40 of lane 3), and until the previous header's step reads and
+  broadcast have finished. In steady flow this never waits.
 - When the header is taken, the block's control (diagonal loading and output shift) is
   copied from the control shadow. The top then reads the 12 step phasors of the block
   in a slot of its own and broadcasts them to the lanes, and only then starts the
@@ -113,18 +117,19 @@ Range blocks
   its coefficient entry is freed. Group and bin counting restart with the next block.
 - The beat that closed a block early is then handled by its own kind.
 - A block with no samples produces no output.
-- TLAST goes out on the last gate of a block only where the block's end is known before
-  that gate starts: the 4,096th sample, a sample with TLAST (on the last beat of a group
-  nothing is padded), or a padded group. A block that a header or load beat closes
-  exactly at a group boundary has already sent its last gate, so its output has no
-  TLAST and it does not count in ``BLOCKS``.
+- TLAST goes out on gate 7 of the last bin of a group that ends on the 4,096th sample,
+  on a sample with TLAST (on the last beat of a group nothing is padded), or with
+  padding. A block that a header or load beat closes exactly at a group boundary has
+  no TLAST in its output and does not count in ``BLOCKS``, however long its last gate
+  waited in the buffer.
 
 Table loads
 ~~~~~~~~~~~
 
 - A calibration beat (kind 2) with no calibration load in progress starts one. A load
   start waits until no block is open, the solves of all groups of earlier blocks have
-  been started and have finished in all four lanes, and no solve is running. The
+  been started and have finished in all four lanes, no solve is running, and the last
+  header's step reads and broadcast have finished. The
   table's valid bit clears when the load starts.
 - Beat ``n`` of the load writes entry ``n``. The load ends on TLAST. The valid bit sets
   only if TLAST falls on the last beat (2,047 for calibration, 63 for the sine table);
@@ -145,6 +150,10 @@ Dropped beats
 
 Every dropped beat (orphan samples, headers without valid tables, load beats past the
 end) counts in the ``DROPPED`` register.
+
+A solve that an early close discards may already have set ``pivot_underflow`` or
+``solve_saturation``; whether it has depends on how far the solver ran ahead. The flags
+are diagnostics of real events in the data, so we accept this.
 
 Numerical definition
 --------------------
@@ -276,7 +285,8 @@ the previous gate start.
 Lane timing
 ~~~~~~~~~~~
 
-Lane cycle 0 is the cycle in which the lane's input flops hold a start pulse. An input
+Lane cycle 0 is the cycle in which the lane's input flops hold a start pulse. The reset
+``rst_n`` is the one input that goes straight to the lane's flops, asynchronously. An input
 is given by the cycle in which the lane's input flops hold it, so it is on the port one
 cycle earlier; an output is given by the cycle in which it is on the port.
 
@@ -294,7 +304,7 @@ cycle earlier; an output is given by the cycle in which it is on the port.
      - ``sine_data`` holds ``phasor(phi_b)``; ``cal_north`` holds bank ``b`` and
        ``cal_south`` bank ``4+b`` at word ``f`` (b = 0 to 3)
    * - after 24
-     - the first word of ``P`` may be written to the entry
+     - the first field of the entry (``P``, bin or shift) may be written
    * - by 40
      - the last read of the steering registers (slopes, offsets, step phasors)
    * - by 120
@@ -308,23 +318,25 @@ cycle earlier; an output is given by the cycle in which it is on the port.
    * - 0
      - ``gate_start`` with ``gate_slot``, ``gate_index``, ``gate_entry`` and
        ``gate_last``
+   * - 0 and 1
+     - the two spectrum buffer reads of the gate
    * - by 20
-     - the last read of the coefficient entry
-   * - at most 28
+     - the last read of the coefficient entry, its bin and shift included
+   * - 23 (15 with ``APPLY_MACS = 2``)
      - ``out_valid`` with the gate's output beat, ``out_gate``, ``out_bin`` (from the
-       entry) and ``out_last``
+       entry) and ``out_last``; the cycle is the same in every lane, so the merge sees the
+       lanes' beats in order
 
 The top holds its own side of this contract: no header or step broadcast reaches a lane
 between lane cycles 0 and 40 of a solve, and a solve never starts into an entry whose
-group's last gate started less than one cycle before. With ``APPLY_MACS = 2`` the
-apply uses two MACs and finishes sooner; the contract is unchanged.
+group's last gate started less than one cycle before.
 
 Output merge
 ~~~~~~~~~~~~
 
 The merge writes every lane output beat into a 12-beat FIFO and drives ``m_axis_*``
 from its head. A gate start reserves four beats of the FIFO, and each beat's
-reservation ends when it leaves. The latest lane output (lane 3 at cycle 28, plus two
+reservation ends when it leaves. Even a lane output as late as cycle 28 (plus two
 flops) gives at most 11 reserved beats at a gate start in steady flow, so the FIFO
 never stops a 16-cycle gate rate while ``m_axis_tready`` is high. When
 ``m_axis_tready`` is low, gate starts stop as credits run out, buffered samples pile up
@@ -427,8 +439,14 @@ Floorplan
 ---------
 
 The block is a 4:1 strip between the corner-turn memory (north) and the azimuth
-compressor (south), with data flowing north to south. The first outline is
-5,420 x 1,355 um.
+compressor (south), with data flowing north to south. The plan's first outline of
+5,420 x 1,355 um assumed 18,000 cells a lane. The first synthesis of the full RTL gave
+32,300 cells a lane (about 478,000 um2 of cells and 101,000 um2 of macros), so the
+outline was derived again from that area, as the plan foresaw. Placed with scan flops
+and repair buffers the lane holds about 567,000 um2. With 15% more for the clock tree
+and repair, 52% utilization of cells and macros needs a core of about 1.44 mm2, so a
+lane is 1,530 x 960 um. With 30 um channels and 300 um bands the strip is
+6,240 x 1,560 um, still 4:1.
 
 .. list-table::
    :header-rows: 1
@@ -437,31 +455,28 @@ compressor (south), with data flowing north to south. The first outline is
      - y (um)
      - contents
    * - north
-     - 1,055 to 1,355
+     - 1,260 to 1,560
      - calibration banks 0 to 3 in R0 with pins facing south, two west and two east of a
        1,000 um centre that holds the input pins, distributor, sine table and clock
        entry; ring logic at the west end by the ring pins; a 95 um strip between the
        banks and the lanes for the capture flops and buses
    * - lanes
-     - 300 to 1,055
-     - ``u_lane0`` to ``u_lane3`` west to east, each 1,325 x 755 um in R0, with 30 um
+     - 300 to 1,260
+     - ``u_lane0`` to ``u_lane3`` west to east, each 1,530 x 960 um in R0, with 30 um
        channels
    * - south
      - 0 to 300
      - calibration banks 4 to 7 in MX with pins facing north, around a centre that
        holds the output merge and output pins
 
-A lane holds about 18,000 cells. With a sixth of them scan flops (64 um2 each), about
-10.5 um2 for the others, and 15 to 20% of growth from the clock tree and repair, the
-cells take about 0.40 mm2. The two 64x64 macros add 0.10 mm2. At 52% utilization the
-lane's core is about 1.0 mm2, hence 1,325 x 755 um. Its buffer macros sit in the
-north-west corner (R0) and the south-west corner (MX), both facing open core. Lanes
-route on Metal1 to Metal5 with their grid on Metal5 and TopMetal1; the top routes up to
-TopMetal1 and leaves TopMetal2 to the chip. The 3% static IR budget is split as 2.0%
-inside a lane and 1.0% in the top.
+A lane's two buffer macros sit in its north-west corner (R0) and its south-west corner
+(MX), both facing open core. Lanes route on Metal1 to Metal5 with their grid on Metal5
+and TopMetal1; the top routes up to TopMetal1 and leaves TopMetal2 to the chip. The 3%
+static IR budget is split as 2.0% inside a lane and 1.0% in the top.
 
 Every bus between the top and a lane has a flop at each end. The far lanes are about
-2 mm from the centre, and a repeated bus of that length takes well under half a cycle.
+2.4 mm from the centre, and a repeated bus of that length still takes well under half
+a cycle.
 
 Verification
 ------------
