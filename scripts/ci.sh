@@ -16,6 +16,7 @@ steps=(
   equivalence-lane
   early-lane
   synth-top
+  abstract-lane
   early-top
 )
 

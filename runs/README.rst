@@ -1,0 +1,87 @@
+Runs
+====
+
+One row per run that reached a stage. WNS, TNS and hold are at the slow corner in
+``func`` (hold with ideal clocks before the clock tree), in ns. Area is the synthesized
+cell and macro area of the level in um2. Records of the runs that decided something
+follow the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - tree
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - synthesis 1
+     - b5a3647
+     - lane
+     - synthesis (32,325 cells)
+     - met in the synthesis estimate
+     -
+     -
+     -
+     -
+     - 579,555
+   * - synthesis 1
+     - b5a3647
+     - top
+     - synthesis (9,033 cells)
+     - met in the synthesis estimate
+     -
+     -
+     -
+     -
+     - 1,499,370
+   * - placement 1
+     - b5a3647 with the plan's outline
+     - lane
+     - placement, 68.6% utilization
+     -
+     -
+     -
+     -
+     -
+     -
+   * - placement 2
+     - b5a3647, func repair only
+     - top
+     - placement
+     - -1.824 (shift)
+     -
+     -
+     -
+     -
+     -
+   * - placement 3
+     - 6970162 (CI)
+     - lane
+     - placement, 46.7%, 11 chains stitched
+     - +0.733
+     - 0
+     - -0.624
+     -
+     -
+     - 579,555
+   * - placement 3
+     - b5a3647
+     - top
+     - placement
+     - +0.257
+     - 0
+     - -0.49
+     -
+     -
+     - 1,499,370
+
+Records
+-------
+
+- `First synthesis and the lane's size <first_synthesis.rst>`_
+- `First placement and the new outline <first_placement.rst>`_
