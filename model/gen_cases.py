@@ -183,9 +183,16 @@ def stalls():
     model.stall(3000)
     samples(model, first, 4096 - 120, 4096)
 
+    # The merge FIFO has 11 entries and 4 beats leave per gate. After 1,064 gates (8 mod 11) and a
+    # drain, a long stall fills it with both pointers at entry 0.
+    fill = BlockData(rng, responses, *header_fields(rng, 1.01))
+    short_block(model, fill, 5)
+    model.drain()
+    model.stall(0x400)
+
     second = BlockData(rng, responses, *header_fields(rng, 1.03))
     short_block(model, second, 8)
-    expect(model, BLOCKS, 2)
+    expect(model, BLOCKS, 3)
     expect(model, STATUS, VALID | arf_model.EARLY_CLOSE)
     return model
 
@@ -226,10 +233,11 @@ def malformed():
     samples(model, block, 0, 45)
     sine_load(model)
 
-    # a header in mid-block opens the next, correct block
+    # a header in mid-block opens the next, correct block; the padding ends while every solve of
+    # the block has long started, so the header follows the last padded beat as soon as it may
     block = BlockData(rng, responses, *header_fields(rng, 1.02))
     model.beat(arf_model.HEADER, 0, block.header())
-    samples(model, block, 0, 70)
+    samples(model, block, 0, 32 * 5 + 29)
     block = BlockData(rng, responses, *header_fields(rng, 0.98))
     full_block(model, block)
 
@@ -285,6 +293,21 @@ def loads():
     short_block(model, block, 16)
     expect(model, STATUS, VALID | arf_model.EARLY_CLOSE)
     expect(model, BLOCKS, 2)
+
+    # Every entry that the next block reads in quadrants 1 to 3 holds -1.0 in both parts, so
+    # the quadrant rotation negates -32768 and must saturate.
+    slopes, offsets = header_fields(rng, 1.01)
+    addresses = [numerics.sine_address((offsets[c] + slopes[c] * f) % 65536) for c in range(4) for f in range(8)]
+    addresses += [numerics.sine_address((slopes[c] * 512 * k) % 65536) for c in range(4) for k in range(1, 4)]
+    table = numerics.sine_table()
+    for address in addresses:
+        if address >> 8:
+            table[address % 256] = (-32768, -32768)
+    if all(address >> 8 == 0 for address in addresses):
+        raise arf_model.ModelError("no table read of the block falls in quadrants 1 to 3")
+    sine_load(model, table)
+    short_block(model, BlockData(rng, recalibrated, slopes, offsets), 2)
+    expect(model, BLOCKS, 3)
     return model
 
 
@@ -367,7 +390,11 @@ def control():
     model.write(LAMBDA, 0x0400)
     samples(model, first, 1000, 2000)
     model.write(CONTROL, 0x0007)
-    samples(model, first, 2000, 4096)
+    samples(model, first, 2000, 4096 - 120)
+    # The stall holds the last solve of A back until the header of B waits for it, so B's new
+    # shift is taken while that solve is still writing its entry.
+    model.stall(3000)
+    samples(model, first, 4096 - 120, 4096)
 
     second = BlockData(rng, responses, *header_fields(rng, 0.94), amplitude=0.1 / 8)
     model.beat(arf_model.HEADER, 0, second.header())
@@ -378,10 +405,33 @@ def control():
 
     third = BlockData(rng, responses, *header_fields(rng, 1.03), amplitude=0.05)
     short_block(model, third, 8)
+
+    # LAMBDA written again with its own value while the next header waits for the last solve of
+    # a block that an output stall holds back. The header takes the shadow as it stands, so the
+    # output is the same in either order, and a loading caught in the middle of its scaling
+    # shows. The stall length sets when the header is taken, and the landing is a window of
+    # about 12 cycles, so we step the stall across it.
+    for stall in range(278, 333, 6):
+        model.drain()
+        model.stall(stall)
+        short_block(model, BlockData(rng, responses, *header_fields(rng, 0.97)), 3)
+        waiting = BlockData(rng, responses, *header_fields(rng, 1.02))
+        model.beat(arf_model.HEADER, 0, waiting.header())
+        model.write(LAMBDA, 0x0100)
+        samples(model, waiting, 0, 64, last_at=63)
+
     expect(model, CONTROL, 0x0003)
     expect(model, LAMBDA, 0x0100)
-    expect(model, BLOCKS, 3)
+    expect(model, BLOCKS, 3 + 2 * len(range(278, 333, 6)))
     expect(model, STATUS, VALID | arf_model.EARLY_CLOSE, VALID | arf_model.EARLY_CLOSE | arf_model.PIVOT_UNDERFLOW)
+
+    # the largest output shift, gain 128, on a weak block whose peaks saturate
+    model.write(CONTROL, 0x000F)
+    loud = BlockData(rng, responses, *header_fields(rng, 0.99), amplitude=0.1 / 32)
+    short_block(model, loud, 2)
+    expect(model, STATUS, VALID | arf_model.EARLY_CLOSE | arf_model.OUTPUT_SATURATION,
+           VALID | arf_model.EARLY_CLOSE | arf_model.OUTPUT_SATURATION)
+    expect(model, BLOCKS, 4 + 2 * len(range(278, 333, 6)))
     return model
 
 
@@ -391,6 +441,17 @@ def singular():
     responses = calibration(rng)
     fa = np.arange(2048)
     responses[1] = responses[0] * (1 + 0.004 * np.exp(2j * np.pi * fa / 700))
+    # Channel 0 all but off in segment 0 of bins 16 to 31. In a block whose channel 0 has phase 0
+    # throughout and no loading, pivot 0 of the even bins is (4, 0) turned by quarter turns, a
+    # squared magnitude of exactly 16, and that of the odd bins 17 to 26. Bin 19 gets a zero
+    # pivot, and bin 17 the pivot (4505, 0), whose normalized square selects seed 13.
+    for f in range(16, 32):
+        if f % 2 == 0:
+            responses[0][f] = 8 / 16384 * 1j ** (f // 2)
+        else:
+            responses[0][f] = 9 / 16384 * np.exp(2j * np.pi * 5 * f / 16)
+    responses[0][17] = 9010 / 16384
+    responses[0][19] = 0
     sine_load(model)
     cal_load(model, cal_words(responses))
 
@@ -405,6 +466,10 @@ def singular():
 
     dependent_block(0)
     dependent_block(0x1000)
+    slopes, offsets = header_fields(rng)
+    slopes[0] = 0
+    offsets[0] = 0
+    short_block(model, BlockData(rng, responses, slopes, offsets), 8)
     expect(model, STATUS, VALID | arf_model.PIVOT_UNDERFLOW | arf_model.EARLY_CLOSE,
            VALID | arf_model.PIVOT_UNDERFLOW | arf_model.EARLY_CLOSE)
     model.write(STATUS, 0x00FF)

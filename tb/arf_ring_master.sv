@@ -26,10 +26,13 @@ module arf_ring_master (
   logic        sync_second = 1'b0;
   logic        forward_expected = 1'b0;
 
+  // power-on reset: a falling edge, so that the asynchronous clears act from any start state
   initial begin
-    ring_rst_n = 1'b0;
+    ring_rst_n = 1'b1;
     ring_in_valid = 1'b0;
     ring_in_data = 8'h00;
+    #1;
+    ring_rst_n = 1'b0;
   end
 
   task automatic fail(input string message);
@@ -207,6 +210,40 @@ module arf_ring_master (
 
   task automatic wait_cycles(input int unsigned cycles);
     idle(cycles);
+  endtask
+
+  // STATUS writes with an empty mask, 0 to 3 idle cycles apart. Each asks for a control
+  // transfer that changes nothing. A transfer takes 10 to 11 ring cycles, so with the packets
+  // 4 to 7 cycles apart some writes land in the ring cycle in which the pending one launches.
+  task automatic status_write_burst(input int unsigned count);
+    int unsigned waited;
+
+    received.delete();
+    for (int p = 0; p < count; p++) begin
+      send_byte(8'h82);
+      send_byte(8'h00);
+      send_byte(8'h00);
+      send_byte(8'h00);
+      idle(p % 4);
+    end
+    idle(1);
+
+    waited = 0;
+    while (received.size() < 4 * count && waited < ANSWER_TIMEOUT) begin
+      idle(1);
+      waited++;
+    end
+    if (received.size() != 4 * count) begin
+      fail($sformatf("burst of %0d STATUS writes: %0d bytes came back instead of %0d",
+                     count, received.size(), 4 * count));
+    end else begin
+      for (int p = 0; p < count; p++)
+        if (received[4 * p] !== 8'h82 || received[4 * p + 1] !== 8'hFF ||
+            received[4 * p + 2] !== 8'h00 || received[4 * p + 3] !== 8'h00)
+          fail($sformatf("burst STATUS write %0d came back as %02x %02x %02x %02x", p,
+                         received[4 * p], received[4 * p + 1], received[4 * p + 2], received[4 * p + 3]));
+    end
+    received.delete();
   endtask
 
   // Control registers at their reset values

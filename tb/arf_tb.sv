@@ -15,6 +15,7 @@ module arf_tb;
   // two core edges again, so s_axis_tready must stay low for at least 8 cycles.
   localparam int  RESEND_MINIMUM  = 8;
   localparam real DRIVE_DELAY_NS  = 0.1;
+  localparam int  BURST_WRITES    = 32;
 
   // clocks, resets and ports
   logic         core_clk;
@@ -73,6 +74,7 @@ module arf_tb;
 
   // run options
   string           test_name;
+  string           cases_dir;
   int unsigned     seed;
   int unsigned     gaps;
   int unsigned     stalls;
@@ -662,6 +664,13 @@ module arf_tb;
           stop_beats();
           wait_ring_idle();
           drain();
+          timed_wait = 1'b1;
+          u_ring.status_write_burst(BURST_WRITES);
+          ring_packets += BURST_WRITES;
+          u_ring.wait_cycles(LANDING_WAIT);
+          u_ring.check_register(7'h02, 16'h0400, 16'h0400,
+                                $sformatf("run %s after the STATUS write burst", test_name));
+          timed_wait = 1'b0;
           repeat (300) core_sync();
         end
         default: ;
@@ -722,10 +731,16 @@ module arf_tb;
                      expected_user[expected_index], expected_line[expected_index]));
   endtask
 
+  // power-on reset: a falling edge, so that the asynchronous clears act from any start state
+  initial begin
+    #1;
+    core_rst_n = 1'b0;
+  end
+
   initial begin
     core_clk = 1'b0;
     ring_clk = 1'b0;
-    core_rst_n = 1'b0;
+    core_rst_n = 1'b1;
     s_axis_tvalid = 1'b0;
     s_axis_tdata = '0;
     s_axis_tuser = '0;
@@ -794,6 +809,8 @@ module arf_tb;
       conclude();
       return;
     end
+    if (!$value$plusargs("cases=%s", cases_dir))
+      cases_dir = "tests/cases";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     if (!$value$plusargs("gaps=%d", gaps))
@@ -812,8 +829,8 @@ module arf_tb;
              test_name, seed, gaps, stalls, period_ns, RING_PERIOD_NS);
 
     // cases
-    read_stimulus({"tests/cases/", test_name, "/stimulus.txt"});
-    read_expected({"tests/cases/", test_name, "/expected.txt"});
+    read_stimulus({cases_dir, "/", test_name, "/stimulus.txt"});
+    read_expected({cases_dir, "/", test_name, "/expected.txt"});
     if (errors == 0 && segment_start.size() != core_resets_in_stimulus + 1)
       fail($sformatf("expected.txt has %0d segment breaks for %0d core resets in the stimulus",
                      segment_start.size() - 1, core_resets_in_stimulus));
