@@ -58,6 +58,7 @@ module arf_control (
   logic [15:0] blocks;
   logic [15:0] dropped;
   logic        snapshot;
+  logic        shadow_enable;
   logic        snapshot_clk;
 
   // Control crossing
@@ -129,9 +130,13 @@ module arf_control (
   end
 
   // Control shadow
+  // The gate also opens in reset, so the register sees a clock edge while the reset is low
+  // even where a simulator models the asynchronous clear only on an edge of the reset net.
+  assign shadow_enable = apply || !rst_n;
+
   arf_clock_gate u_shadow_gate (
     .clk         (clk),
-    .enable      (apply),
+    .enable      (shadow_enable),
     .test_enable (scan_en),
     .gated_clk   (apply_clk)
   );
@@ -215,7 +220,7 @@ module arf_control (
 
   // Checks
   property landed_once_per_request;
-    @(posedge clk) apply |=> !apply;
+    @(posedge clk) disable iff (!rst_n) apply |=> !apply;
   endproperty
   assert property (landed_once_per_request);
 

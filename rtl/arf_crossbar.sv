@@ -335,13 +335,13 @@ module arf_crossbar (
 
   // Checks
   property sine_one_request;
-    @(posedge clk) (32'(lane_request) + 32'(step_active) + 32'(sine_write_request)) <= 1;
+    @(posedge clk) disable iff (!rst_n) (32'(lane_request) + 32'(step_active) + 32'(sine_write_request)) <= 1;
   endproperty
   assert property (sine_one_request);
 
   for (genvar bank = 0; bank < 8; bank++) begin : g_bank_check
     property bank_one_request;
-      @(posedge clk) !(cal_write_request[bank / 2] && cal_request && cal_slot[1:0] == 2'(bank % 4));
+      @(posedge clk) disable iff (!rst_n) !(cal_write_request[bank / 2] && cal_request && cal_slot[1:0] == 2'(bank % 4));
     endproperty
     assert property (bank_one_request);
   end

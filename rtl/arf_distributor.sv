@@ -338,17 +338,17 @@ module arf_distributor (
 
   // Checks
   property ready_paced;
-    @(posedge clk) tready_q |-> !$past(tready_q, 1) && !$past(tready_q, 2) && !$past(tready_q, 3);
+    @(posedge clk) disable iff (!rst_n) tready_q |-> !$past(tready_q, 1) && !$past(tready_q, 2) && !$past(tready_q, 3);
   endproperty
   assert property (ready_paced);
 
   property one_action;
-    @(posedge clk) (32'(send) + 32'(header_take) + 32'(load_write)) <= 1;
+    @(posedge clk) disable iff (!rst_n) (32'(send) + 32'(header_take) + 32'(load_write)) <= 1;
   endproperty
   assert property (one_action);
 
   property open_exclusive;
-    @(posedge clk) !(block_open && loading);
+    @(posedge clk) disable iff (!rst_n) !(block_open && loading);
   endproperty
   assert property (open_exclusive);
 

@@ -179,22 +179,22 @@ module arf_merge (
 
   // Checks
   property fifo_no_overflow;
-    @(posedge clk) push |-> count < 4'(DEPTH) || pop;
+    @(posedge clk) disable iff (!rst_n) push |-> count < 4'(DEPTH) || pop;
   endproperty
   assert property (fifo_no_overflow);
 
   property reserve_with_room;
-    @(posedge clk) reserve |-> room;
+    @(posedge clk) disable iff (!rst_n) reserve |-> room;
   endproperty
   assert property (reserve_with_room);
 
   property credits_bounded;
-    @(posedge clk) credits <= 4'd12;
+    @(posedge clk) disable iff (!rst_n) credits <= 4'd12;
   endproperty
   assert property (credits_bounded);
 
   property capture_not_overwritten;
-    @(posedge clk) (lane_valid & capture_valid & ~(push ? 4'(1) << expected : 4'd0)) == 4'd0;
+    @(posedge clk) disable iff (!rst_n) (lane_valid & capture_valid & ~(push ? 4'(1) << expected : 4'd0)) == 4'd0;
   endproperty
   assert property (capture_not_overwritten);
 

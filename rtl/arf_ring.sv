@@ -51,6 +51,7 @@ module arf_ring (
 
   logic        request_seen;
   logic        snapshot;
+  logic        snapshot_enable;
   logic        snapshot_clk;
   logic [42:0] status_snapshot;
 
@@ -198,9 +199,12 @@ module arf_ring (
 
   assign snapshot = request_seen && !status_ack;
 
+  // Open in reset as well, for the same reason as the control shadow's gate in the core.
+  assign snapshot_enable = snapshot || !rst_n;
+
   arf_clock_gate u_snapshot_gate (
     .clk         (clk),
-    .enable      (snapshot),
+    .enable      (snapshot_enable),
     .test_enable (scan_en),
     .gated_clk   (snapshot_clk)
   );

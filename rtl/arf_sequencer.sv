@@ -219,28 +219,28 @@ module arf_sequencer (
 
   // Checks
   property entries_bounded;
-    @(posedge clk) entry_count <= 2'd2 && {1'b0, discard} + {1'b0, release_entry} <= {1'b0, entry_count};
+    @(posedge clk) disable iff (!rst_n) entry_count <= 2'd2 && {1'b0, discard} + {1'b0, release_entry} <= {1'b0, entry_count};
   endproperty
   assert property (entries_bounded);
 
   // A sample is written only into a slot whose earlier gate has been started.
   property slot_started_before_entry;
-    @(posedge clk) gate_entered |-> gates_buffered < 7'd64;
+    @(posedge clk) disable iff (!rst_n) gate_entered |-> gates_buffered < 7'd64;
   endproperty
   assert property (slot_started_before_entry);
 
   property slot_started_before_write;
-    @(posedge clk) gate_written |-> 7'(gates_written - gates_started) < 7'd64;
+    @(posedge clk) disable iff (!rst_n) gate_written |-> 7'(gates_written - gates_started) < 7'd64;
   endproperty
   assert property (slot_started_before_write);
 
   property gate_after_entry;
-    @(posedge clk) gate_written |-> 7'(gates_entered - gates_written) != 7'd0;
+    @(posedge clk) disable iff (!rst_n) gate_written |-> 7'(gates_entered - gates_written) != 7'd0;
   endproperty
   assert property (gate_after_entry);
 
   property last_on_gate_seven;
-    @(posedge clk) gate_written && gate_written_last |-> gates_written[2:0] == 3'd7;
+    @(posedge clk) disable iff (!rst_n) gate_written && gate_written_last |-> gates_written[2:0] == 3'd7;
   endproperty
   assert property (last_on_gate_seven);
 

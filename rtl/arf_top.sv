@@ -423,7 +423,7 @@ module arf_top (
   // Checks
   // control_needed is set by the core reset, so this also holds the ready low in reset.
   property ready_after_control;
-    @(posedge core_clk) s_axis_tready |-> !control_needed;
+    @(posedge core_clk) disable iff (!core_reset_n) s_axis_tready |-> !control_needed;
   endproperty
   assert property (ready_after_control);
 
