@@ -6,3 +6,5 @@ SIMULATE ?= poppy
 EQUIVALENCE ?= eqcheck
 TOOLS_MK_INCLUDED := 1
 EQUIVALENCE_LANE ?= tools/equivalence_lane.sh
+SCAN_CHECK ?= tools/scan_check.sh
+XCHECK_RUN ?= tools/xcheck.sh
