@@ -13,13 +13,16 @@ TOP_SYNTH := build/flow/synth_top/arf_top.v
 CHECK_PLACED = FLOW_LEVEL=$(1) FLOW_BUILD=build/flow/$(1) CHECK_DEF=$(2) CHECK_MODE=$(3) openroad -exit -no_splash scripts/check_placed.tcl
 
 .PHONY: help check-tools ci cases cases-check function-lane function-top mutants-lane mutants-top \
-	check-placed-lane equivalence-lane early-lane early-top check-floorplan-lane
+	check-placed-lane equivalence-lane early-lane early-top check-floorplan-lane scan-check xcheck flat-timing
 
 help:
 	@echo "make ci                 checks of every landing"
 	@echo "make bench              the testbench's runs in Verilator"
 	@echo "make cases              regenerate tests/cases from the reference model"
 	@echo "make place-lane         synthesis, floorplan and placement of the lane (flow/flow.mk has every stage)"
+	@echo "make scan-check         scan shift through all 11 chains of the lane and top netlists"
+	@echo "make xcheck             four-state run of the RTL: no control output unknown after reset"
+	@echo "make flat-timing        setup and hold of the routed top with its lanes, every mode and corner"
 
 check-tools:
 	@for tool in signoff openroad yosys verilator klayout python3 $(firstword $(SYNTH_RUN)) $(firstword $(PNR_RUN)) $(SIMULATE) $(EQUIVALENCE); do \
@@ -56,6 +59,26 @@ early-lane: $(LANE_OUT)/place.odb
 
 early-top: $(TOP_SYNTH)
 	signoff run signoff/arf_top.toml --early $(TOP_SYNTH) --out $(CI_OUT)/early_top
+
+# Own checks on netlists and RTL
+# Each level's newest netlist; the chain lengths come from the placement stage's stitch report.
+VERIFY_OUT := build/verify
+SCAN_LANE_NETLIST ?= $(firstword $(wildcard $(LANE_OUT)/route.v) $(LANE_OUT)/place.v)
+SCAN_TOP_NETLIST ?= $(firstword $(wildcard $(TOP_OUT)/route.v) $(TOP_OUT)/place.v)
+
+scan-check:
+	$(SCAN_CHECK) $(SCAN_LANE_NETLIST) $(SCAN_TOP_NETLIST) $(LANE_OUT)/place.log $(TOP_OUT)/place.log $(VERIFY_OUT)/scan
+
+xcheck:
+	$(XCHECK_RUN) $(FLOW_RTL) $(VERIFY_OUT)/xcheck
+
+FLAT_LANE_NETLIST ?= $(LANE_OUT)/route.v
+FLAT_LANE_SPEF ?= $(LANE_OUT)/route.spef
+FLAT_TOP_NETLIST ?= $(TOP_OUT)/route.v
+FLAT_TOP_SPEF ?= $(TOP_OUT)/route.spef
+
+flat-timing:
+	scripts/flat_timing.sh $(FLAT_LANE_NETLIST) $(FLAT_LANE_SPEF) $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(VERIFY_OUT)/flat
 
 # Every landing
 ci:
