@@ -161,8 +161,8 @@ module arf_merge (
   end
 
   assign m_axis_tdata = out_beat[127:0];
-  assign m_axis_tuser = out_beat[139:128];
-  // The output register has no reset, so the last flag is qualified to keep it known from reset on.
+  // The output register has no reset, so the sideband is qualified to keep it known from reset on.
+  assign m_axis_tuser = out_beat[139:128] & {12{m_axis_tvalid}};
   assign m_axis_tlast = out_beat[140] && m_axis_tvalid;
   assign block_sent = beat_left && m_axis_tlast;
 
