@@ -28,18 +28,23 @@ if {$level eq "arf_lane"} {
 # cells and 101,000 um2 of macros, 567,000 um2 of cells once placed with scan flops and repair buffers.
 # With 15% more from the clock tree and repair, 52% of cells and macros needs a core of 1.44 mm2, so a
 # lane is 1,530 x 960 um and the strip, with 30 um channels and 300 um bands, 6,240 x 1,560 um (4:1).
+# The routed lane came to 600,000 um2 of cells, 52% with its macros on a core of 1.32 mm2, so the lane is
+# now 1,530 x 880 um. The 80 um go to the strip between the lanes and the north banks: a routed lane blocks
+# Metal1 to Metal5, so the top's buses to the lanes run east and west in that strip and over the banks,
+# and at 95 um global routing found 1,147 nets to cross 937 tracks beside the west banks.
 set site CoreSite
 set halo 15.0
 if {$level eq "arf_lane"} {
-  set die_area {0 0 1530 960}
-  set core_area {5.28 7.56 1524.48 952.56}
+  set die_area {0 0 1530 880}
+  set core_area {5.28 7.56 1524.48 873.18}
 } else {
   set die_area {0 0 6240 1560}
   set core_area {5.28 7.56 6234.72 1553.58}
   set lane_origin_x 15.0
   set lane_origin_y 300.0
   set lane_step 1560.0
-  set band_strip 95.0
+  set band_strip_north 175.0
+  set band_strip_south 95.0
   set centre_width 1000.0
   set bank_gap 40.0
 }
@@ -49,7 +54,13 @@ set utilization_target 52.0
 set utilization_tolerance 6.0
 
 # Pins
-set pin_layers_vertical {Metal2 Metal4}
+# The lane's pins stay on Metal2: its routed abstract merges the wires that reach a Metal4 pin into an
+# obstruction that overlaps the pin, and the top's wires onto such pins broke Metal4 spacing (48 places).
+if {$level eq "arf_lane"} {
+  set pin_layers_vertical {Metal2}
+} else {
+  set pin_layers_vertical {Metal2 Metal4}
+}
 set pin_layers_horizontal {Metal3}
 
 # Power grid
@@ -89,5 +100,46 @@ set scan_map {
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
 
-# Lane views for the top
-set lane_abstract_dir [file join [file dirname $build_dir] arf_lane abstract]
+# Clock tree and repair
+# The late kit bans delay cells and the drive-1 buffer and inverter, so repairs use none of them, and the
+# drive-1 cells that synthesis left keep a free site each side for the ECO's drive-2 swap.
+set dont_use_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 sg13g2_buf_1 sg13g2_inv_1
+  sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
+set padded_masters {sg13g2_buf_1 sg13g2_inv_1}
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+# The kit's fanout limit of 8 holds on clock nets too.
+set clock_cluster_size 8
+set clock_max_skew 0.15
+# Memory clock pins lead the registers around them by about 0.9 ns at the slow corner (0.45 at the fast
+# one, where the tree is quicker), which meets the inputs' 1.0 ns of hold without delay cells. A lead of
+# 0.66 ns left the data pins 0.08 ns short at both corners.
+set memory_clock_lead 0.95
+set memory_buffer_delay 0.25
+set memory_clock_buffer sg13g2_buf_16
+set memory_clock_reach 400.0
+set hold_margin 0.05
+# Sign-off read a slew of 2.59 ns (limit 2.51) at a lane input that our extraction put at 1.16 ns: a
+# 2.2 mm net in the south strip behind one sg13g2_buf_4. The top's repairs therefore put a repeater on
+# every millimetre of wire. The lane has no such nets (0: no limit).
+set max_wire_length(arf_lane) 0
+set max_wire_length(arf_top) 1000
+
+# Routing
+# Tracks at 0.48 and 0.42 um (floorplan) and these cuts of global-route capacity kept the lane's detailed
+# routing short: Metal2 stays the least crowded because the cells' pins sit on Metal1 beneath it. The
+# top's buses share the strips beside the lanes, where those cuts left 1,461 tracks of overflow, and its
+# cells are sparse, so it takes smaller ones.
+set routing_adjustments(arf_lane) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set routing_adjustments(arf_top) {Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
+set route_seed 1
+set antenna_margin 10
+# Fill cells only: decap cells break the kit's rule M1.b.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Lane views for the top: those of the routed lane, or of the placed one where FLOW_LANE_VIEWS names them
+if {[info exists ::env(FLOW_LANE_VIEWS)]} {
+  set lane_abstract_dir $::env(FLOW_LANE_VIEWS)
+} else {
+  set lane_abstract_dir [file join [file dirname $build_dir] arf_lane views]
+}

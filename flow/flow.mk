@@ -1,4 +1,5 @@
-# Synthesis, floorplan and placement of the lane, then of the top with the lane's views
+# Synthesis, floorplan, placement, clock tree, routing, GDS and views of the lane, then of the top with
+# the routed lane's views, and sign-off of both
 
 ifndef TOOLS_MK_INCLUDED
 include tools/tools.mk
@@ -6,7 +7,7 @@ endif
 
 FLOW_RTL ?= rtl
 FLOW_OUT ?= build/flow
-NUM_CORES ?= 6
+NUM_CORES ?= 8
 export NUM_CORES
 
 RTL_SOURCES := $(wildcard $(FLOW_RTL)/*.sv)
@@ -17,14 +18,29 @@ TOP_SDC_ALL := constraints/arf_top.sdc $(TOP_SDC) constraints/arf_top.shift.sdc
 FLOOR_SCRIPTS = flow/floorplan.tcl flow/config.tcl flow/libraries.tcl flow/scan_swap.tcl \
 	flow/macros_$(1).tcl flow/pins_$(1).tcl flow/pdn_$(1).tcl
 PLACE_SCRIPTS := flow/place.tcl flow/config.tcl flow/libraries.tcl flow/scan_stitch.tcl
+CTS_SCRIPTS := flow/cts.tcl flow/config.tcl flow/libraries.tcl flow/slacks.tcl
+ROUTE_SCRIPTS := flow/route.tcl flow/config.tcl flow/libraries.tcl flow/slacks.tcl flow/antenna_cells.tcl
+PYTHON_EXE ?= python3
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SIGNOFF_OUT ?= build/signoff
+# Cells of the memories' bit kit that are empty in the kit's own layouts
+EMPTY_CELLS := 'RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)'
 
 LANE_OUT := $(FLOW_OUT)/arf_lane
 TOP_OUT := $(FLOW_OUT)/arf_top
+# The top takes the routed lane's views; LANE_VIEWS=$(LANE_OUT)/abstract places it on the placed lane's.
+LANE_VIEWS ?= $(LANE_OUT)/views
 LANE_ENV = FLOW_LEVEL=arf_lane FLOW_BUILD=$(LANE_OUT) FLOW_SDC=$(LANE_SDC)
-TOP_ENV = FLOW_LEVEL=arf_top FLOW_BUILD=$(TOP_OUT) FLOW_SDC=$(TOP_SDC)
+TOP_ENV = FLOW_LEVEL=arf_top FLOW_BUILD=$(TOP_OUT) FLOW_SDC=$(TOP_SDC) FLOW_LANE_VIEWS=$(LANE_VIEWS)
+
+.DELETE_ON_ERROR:
 
 .PHONY: synth-lane synth-top floorplan-lane place-lane abstract-lane floorplan-top place-top report-timing \
-	check-floorplan images flow-clean
+	check-floorplan images flow-clean cts-lane route-lane gds-lane views-lane cts-top route-top gds-top views-top \
+	signoff-lane signoff-top routed-images
 
 synth-lane: $(FLOW_OUT)/synth_lane/arf_lane.v
 synth-top: $(FLOW_OUT)/synth_top/arf_top.v
@@ -33,6 +49,14 @@ place-lane: $(LANE_OUT)/place.odb
 abstract-lane: $(foreach corner,slow typ fast,$(LANE_OUT)/abstract/arf_lane_$(corner).lib)
 floorplan-top: $(TOP_OUT)/floorplan.odb
 place-top: $(TOP_OUT)/place.odb
+cts-lane: $(LANE_OUT)/cts.odb
+route-lane: $(LANE_OUT)/route.odb
+gds-lane: $(LANE_OUT)/arf_lane.gds
+views-lane: $(foreach corner,slow typ fast,$(LANE_OUT)/views/arf_lane_$(corner).lib)
+cts-top: $(TOP_OUT)/cts.odb
+route-top: $(TOP_OUT)/route.odb
+gds-top: $(TOP_OUT)/arf_top.gds
+views-top: $(foreach corner,slow typ fast,$(TOP_OUT)/views/arf_top_$(corner).lib)
 
 # Synthesis
 $(FLOW_OUT)/synth_lane/arf_lane.v: $(RTL_SOURCES) $(LANE_SDC_ALL) tools/synth.tcl
@@ -58,24 +82,81 @@ $(LANE_OUT)/place.odb: $(LANE_OUT)/floorplan.odb $(LANE_SDC_ALL) $(PLACE_SCRIPTS
 
 # One session per corner, so that the fast view keeps its own clock-to-output
 $(LANE_OUT)/abstract/arf_lane_%.lib: $(LANE_OUT)/place.odb $(LANE_SDC_ALL) flow/abstract.tcl
-	$(LANE_ENV) FLOW_CORNER=$* $(PNR_RUN) flow/abstract.tcl > $(LANE_OUT)/abstract_$*.log 2>&1
+	$(LANE_ENV) FLOW_CORNER=$* FLOW_VIEW_STAGE=place FLOW_VIEW_DIR=$(@D) $(PNR_RUN) flow/abstract.tcl \
+		> $(LANE_OUT)/abstract_$*.log 2>&1
 
 $(LANE_OUT)/abstract/arf_lane.lef: $(LANE_OUT)/abstract/arf_lane_slow.lib
 
+$(LANE_OUT)/cts.odb: $(LANE_OUT)/place.odb $(LANE_SDC_ALL) $(CTS_SCRIPTS)
+	$(LANE_ENV) $(PNR_RUN) flow/cts.tcl > $(@D)/cts.log 2>&1
+	cat $(@D)/reports/cts_summary.txt
+
+$(LANE_OUT)/route.odb: $(LANE_OUT)/cts.odb $(LANE_SDC_ALL) $(ROUTE_SCRIPTS)
+	$(LANE_ENV) $(PNR_RUN) flow/route.tcl > $(@D)/route.log 2>&1
+	cat $(@D)/reports/route_summary.txt
+
+# The routing stage writes route.def and route.spef beside route.odb.
+$(LANE_OUT)/arf_lane.gds: $(LANE_OUT)/route.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $(LANE_OUT)/route.def --top arf_lane --tech $(PLATFORM_DIR)/sg13g2.lyt \
+		--lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+		$(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef \
+		--gds $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds \
+		--allow-empty $(EMPTY_CELLS) --out $@ > $(LANE_OUT)/gds.log 2>&1
+	tail -1 $(LANE_OUT)/gds.log
+
+$(LANE_OUT)/views/arf_lane_%.lib: $(LANE_OUT)/route.odb $(LANE_SDC_ALL) flow/abstract.tcl
+	$(LANE_ENV) FLOW_CORNER=$* FLOW_VIEW_STAGE=route FLOW_VIEW_DIR=$(@D) $(PNR_RUN) flow/abstract.tcl \
+		> $(LANE_OUT)/views_$*.log 2>&1
+
+$(LANE_OUT)/views/arf_lane.lef: $(LANE_OUT)/views/arf_lane_slow.lib
+
 # Top
-$(TOP_OUT)/floorplan.odb: $(FLOW_OUT)/synth_top/arf_top.v $(LANE_OUT)/abstract/arf_lane.lef \
-		$(LANE_OUT)/abstract/arf_lane_slow.lib $(TOP_SDC_ALL) $(call FLOOR_SCRIPTS,arf_top)
+$(TOP_OUT)/floorplan.odb: $(FLOW_OUT)/synth_top/arf_top.v $(LANE_VIEWS)/arf_lane.lef \
+		$(LANE_VIEWS)/arf_lane_slow.lib $(TOP_SDC_ALL) $(call FLOOR_SCRIPTS,arf_top)
 	mkdir -p $(@D)
 	$(TOP_ENV) FLOW_NETLIST=$< $(PNR_RUN) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1
 
-$(TOP_OUT)/place.odb: $(TOP_OUT)/floorplan.odb $(LANE_OUT)/abstract/arf_lane_slow.lib $(TOP_SDC_ALL) $(PLACE_SCRIPTS)
+$(TOP_OUT)/place.odb: $(TOP_OUT)/floorplan.odb $(LANE_VIEWS)/arf_lane_slow.lib $(TOP_SDC_ALL) $(PLACE_SCRIPTS)
 	$(TOP_ENV) $(PNR_RUN) flow/place.tcl > $(@D)/place.log 2>&1
 	cat $(@D)/reports/place_summary.txt
+
+$(TOP_OUT)/cts.odb: $(TOP_OUT)/place.odb $(foreach corner,slow fast,$(LANE_VIEWS)/arf_lane_$(corner).lib) \
+		$(TOP_SDC_ALL) $(CTS_SCRIPTS)
+	$(TOP_ENV) $(PNR_RUN) flow/cts.tcl > $(@D)/cts.log 2>&1
+	cat $(@D)/reports/cts_summary.txt
+
+$(TOP_OUT)/route.odb: $(TOP_OUT)/cts.odb $(TOP_SDC_ALL) $(ROUTE_SCRIPTS)
+	$(TOP_ENV) $(PNR_RUN) flow/route.tcl > $(@D)/route.log 2>&1
+	cat $(@D)/reports/route_summary.txt
+
+# The routing stage writes route.def and route.spef beside route.odb.
+$(TOP_OUT)/arf_top.gds: $(TOP_OUT)/route.odb $(LANE_OUT)/arf_lane.gds flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $(TOP_OUT)/route.def --top arf_top --tech $(PLATFORM_DIR)/sg13g2.lyt \
+		--lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+		$(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+		$(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(LANE_VIEWS)/arf_lane.lef \
+		--gds $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+		$(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
+		$(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds \
+		--block-gds $(LANE_OUT)/arf_lane.gds --allow-empty $(EMPTY_CELLS) --out $@ > $(TOP_OUT)/gds.log 2>&1
+	tail -1 $(TOP_OUT)/gds.log
+
+$(TOP_OUT)/views/arf_top_%.lib: $(TOP_OUT)/route.odb $(TOP_SDC_ALL) flow/abstract.tcl
+	$(TOP_ENV) FLOW_CORNER=$* FLOW_VIEW_STAGE=route FLOW_VIEW_DIR=$(@D) $(PNR_RUN) flow/abstract.tcl \
+		> $(TOP_OUT)/views_$*.log 2>&1
+
+# Sign-off, one whole run at a time; SIGNOFF_ARGS=--record renews runs/signoff.csv
+SIGNOFF_ARGS ?=
+signoff-lane: $(LANE_OUT)/arf_lane.gds
+	signoff run signoff/arf_lane.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/arf_lane_full
+
+signoff-top: $(TOP_OUT)/arf_top.gds views-lane
+	signoff run signoff/arf_top.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/arf_top_full
 
 # Checks and pictures
 check-floorplan: $(LANE_OUT)/place.odb $(TOP_OUT)/place.odb
 	FLOW_LEVEL=arf_lane FLOW_BUILD=$(LANE_OUT) CHECK_DEF=$(LANE_OUT)/place.def openroad -exit -no_splash scripts/check_floorplan.tcl
-	FLOW_LEVEL=arf_top FLOW_BUILD=$(TOP_OUT) CHECK_DEF=$(TOP_OUT)/place.def openroad -exit -no_splash scripts/check_floorplan.tcl
+	FLOW_LEVEL=arf_top FLOW_BUILD=$(TOP_OUT) FLOW_LANE_VIEWS=$(LANE_VIEWS) CHECK_DEF=$(TOP_OUT)/place.def openroad -exit -no_splash scripts/check_floorplan.tcl
 
 images: doc/images/arf_lane_placed.png doc/images/arf_top_placed.png
 
@@ -85,7 +166,20 @@ doc/images/arf_lane_placed.png: $(LANE_OUT)/place.odb flow/image.tcl
 
 doc/images/arf_top_placed.png: $(TOP_OUT)/place.odb flow/image.tcl
 	mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen FLOW_LEVEL=arf_top FLOW_BUILD=$(TOP_OUT) FLOW_IMAGE=$@ openroad -exit -no_splash flow/image.tcl > $(TOP_OUT)/image.log 2>&1
+	QT_QPA_PLATFORM=offscreen FLOW_LEVEL=arf_top FLOW_BUILD=$(TOP_OUT) FLOW_LANE_VIEWS=$(LANE_VIEWS) FLOW_IMAGE=$@ \
+		openroad -exit -no_splash flow/image.tcl > $(TOP_OUT)/image.log 2>&1
+
+routed-images: doc/images/arf_lane_routed.png doc/images/arf_top_routed.png
+
+doc/images/arf_lane_routed.png: $(LANE_OUT)/route.odb flow/image.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen FLOW_LEVEL=arf_lane FLOW_BUILD=$(LANE_OUT) FLOW_IMAGE=$@ FLOW_IMAGE_DEF=$(LANE_OUT)/route.def \
+		openroad -exit -no_splash flow/image.tcl > $(LANE_OUT)/image_routed.log 2>&1
+
+doc/images/arf_top_routed.png: $(TOP_OUT)/route.odb flow/image.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen FLOW_LEVEL=arf_top FLOW_BUILD=$(TOP_OUT) FLOW_LANE_VIEWS=$(LANE_VIEWS) FLOW_IMAGE=$@ \
+		FLOW_IMAGE_DEF=$(TOP_OUT)/route.def openroad -exit -no_splash flow/image.tcl > $(TOP_OUT)/image_routed.log 2>&1
 
 flow-clean:
 	rm -rf $(FLOW_OUT)/synth_lane $(FLOW_OUT)/synth_top $(LANE_OUT) $(TOP_OUT)

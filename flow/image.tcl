@@ -1,4 +1,4 @@
-# Placement picture of one level from its placed DEF
+# Picture of one level from its placed DEF, or from the DEF that FLOW_IMAGE_DEF names
 
 source flow/config.tcl
 read_lef $tech_lef
@@ -9,7 +9,7 @@ foreach macro $macros {
 if {$level eq "arf_top"} {
   read_lef $lane_abstract_dir/arf_lane.lef
 }
-read_def $build_dir/place.def
+read_def [expr {[info exists ::env(FLOW_IMAGE_DEF)] ? $::env(FLOW_IMAGE_DEF) : "$build_dir/place.def"}]
 
 if {$level eq "arf_lane"} {
   set resolution 3.5

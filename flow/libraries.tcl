@@ -1,4 +1,5 @@
-# Technology, cells, macros and, at the top, the lane's abstract; $corner picks the Liberty views
+# Technology, cells, macros and, at the top, the lane's abstract; $corner picks the Liberty views, and
+# $timing_corners, where a stage sets it, loads several corners side by side
 
 read_lef $tech_lef
 read_lef $cell_lef
@@ -9,13 +10,20 @@ if {$level eq "arf_top"} {
   read_lef $lane_abstract_dir/arf_lane.lef
 }
 
-set liberty_files [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner_suffix($corner).lib]
-foreach macro $macros {
-  lappend liberty_files $kit/sg13g2_sram/lib/${macro}_$macro_suffix($corner).lib
+if {![info exists timing_corners]} {
+  set timing_corners [list $corner]
 }
-if {$level eq "arf_top"} {
-  lappend liberty_files $lane_abstract_dir/arf_lane_$corner.lib
+foreach timing_corner $timing_corners {
+  set files [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner_suffix($timing_corner).lib]
+  foreach macro $macros {
+    lappend files $kit/sg13g2_sram/lib/${macro}_$macro_suffix($timing_corner).lib
+  }
+  if {$level eq "arf_top"} {
+    lappend files $lane_abstract_dir/arf_lane_$timing_corner.lib
+  }
+  foreach file $files {
+    read_liberty $file
+  }
+  set liberty_of($timing_corner) $files
 }
-foreach file $liberty_files {
-  read_liberty $file
-}
+set liberty_files $liberty_of($corner)

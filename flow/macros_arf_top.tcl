@@ -45,8 +45,8 @@ set slot_x [list \
   [expr {$centre_left - $bank_width}] \
   $centre_right \
   [expr {$centre_right + $bank_width + $bank_gap}]]
-set north_y [expr {$lane_origin_y + $lane_height + $band_strip}]
-set south_y [expr {$lane_origin_y - $band_strip - $bank_height}]
+set north_y [expr {$lane_origin_y + $lane_height + $band_strip_north}]
+set south_y [expr {$lane_origin_y - $band_strip_south - $bank_height}]
 foreach entry $banks {
   lassign $entry number name
   set slot [expr {$number % 4}]

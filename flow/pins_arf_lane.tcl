@@ -26,4 +26,6 @@ foreach bterm [$block getBTerms] {
 }
 set_io_pin_constraint -pin_names [get_ports $south_pins] -region bottom:$pin_start-$pin_end
 set_io_pin_constraint -pin_names [get_ports $north_pins] -region top:$pin_start-$pin_end
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
+# Pins stand at least four Metal2 tracks apart: at the default two, the top's wires into neighbouring
+# pins broke Metal2 spacing at the lanes' south edges (75 places).
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 4 -min_distance_in_tracks

@@ -15,6 +15,7 @@ foreach mode {func shift} {
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_layer-$max_layer
 set block [ord::get_db_block]
+set_dont_use $dont_use_cells
 
 # Global placement
 global_placement -timing_driven -density $place_density -random_seed $place_seed
@@ -22,6 +23,9 @@ global_placement -timing_driven -density $place_density -random_seed $place_seed
 # Scan chains
 source flow/scan_stitch.tcl
 global_connect
+
+# Port buffers
+buffer_ports -buffer_cell sg13g2_buf_4
 
 # Electrical repair and legal placement
 estimate_parasitics -placement

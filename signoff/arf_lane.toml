@@ -3,7 +3,12 @@ design = "designs/arf_lane.json"
 
 [files]
 synth = "build/flow/synth_lane/arf_lane.v"
-def = "build/flow/arf_lane/place.def"
+def = "build/flow/arf_lane/route.def"
+gds = "build/flow/arf_lane/arf_lane.gds"
+
+# The lane holds over 10,000 cells, so the decks run as at a release.
+[decks]
+extra_rules = false
 
 [[mode]]
 name = "func"

@@ -1,9 +1,18 @@
 include = "signoff/arf_top.limits.toml"
 design = "designs/arf_top.json"
 
+# The routed lane's views; an early run on the placed lane takes -D lane_views=build/flow/arf_lane/abstract.
+[vars]
+lane_views = "build/flow/arf_lane/views"
+
 [files]
 synth = "build/flow/synth_top/arf_top.v"
-def = "build/flow/arf_top/place.def"
+def = "build/flow/arf_top/route.def"
+gds = "build/flow/arf_top/arf_top.gds"
+
+# The top holds over 10,000 cells, so the decks run as at a release.
+[decks]
+extra_rules = false
 
 [[mode]]
 name = "func"
@@ -24,8 +33,9 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
 [[macro]]
 name = "arf_lane"
-lef = "build/flow/arf_lane/abstract/arf_lane.lef"
-lib = { slow = "build/flow/arf_lane/abstract/arf_lane_slow.lib", typical = "build/flow/arf_lane/abstract/arf_lane_typ.lib", fast = "build/flow/arf_lane/abstract/arf_lane_fast.lib" }
+lef = "$lane_views/arf_lane.lef"
+gds = "build/flow/arf_lane/arf_lane.gds"
+lib = { slow = "$lane_views/arf_lane_slow.lib", typical = "$lane_views/arf_lane_typ.lib", fast = "$lane_views/arf_lane_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -58,3 +68,42 @@ name = "ring_*"
 modes = ["shift"]
 input_ns = [0.0, 18.0]
 output_ns = [0.0, 18.0]
+
+# Ring and core crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.control_ack", "u_control.control_needed", "u_control.status_req", "u_ring.control_req", "u_ring.status_ack"]
+reason = "request and acknowledge toggles of the control and status handshakes, each through a two-flop arf_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.control_payload"]
+to = ["u_control.landed_payload"]
+reason = "control is held on the ring side until acknowledged, and taken on the core side only after the synchronized request toggles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.status_payload"]
+to = ["u_ring.status_snapshot"]
+reason = "status is held on the core side until acknowledged, and taken on the ring side only after the synchronized request toggles"
+
+# Resets: released through their own synchronizers in func; in shift scan_mode bypasses them
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.u_sync.first_stage", "u_core_reset.u_sync.q"]
+modes = ["func"]
+reason = "core_rst_n asserts asynchronously and is released through the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.u_sync.first_stage", "u_ring_reset.u_sync.q"]
+modes = ["func"]
+reason = "ring_rst_n asserts asynchronously and is released through the ring reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers, so the tester drives both resets straight to the registers"
