@@ -12,13 +12,15 @@ LANE_PLACED_DEF := build/flow/arf_lane/place.def
 TOP_SYNTH := build/flow/synth_top/arf_top.v
 CHECK_PLACED = FLOW_LEVEL=$(1) FLOW_BUILD=build/flow/$(1) CHECK_DEF=$(2) CHECK_MODE=$(3) openroad -exit -no_splash scripts/check_placed.tcl
 
-.PHONY: help check-tools ci cases cases-check function-lane function-top mutants-lane mutants-top \
-	check-placed-lane equivalence-lane early-lane early-top check-floorplan-lane scan-check xcheck flat-timing
+.PHONY: help check-tools ci cases cases-check function-lane function-top coverage-lane coverage-top \
+	mutants-lane mutants-top \
+	check-placed-lane equivalence-lane early-lane early-top check-floorplan-lane scan-check xcheck flat-timing signoff
 
 help:
 	@echo "make ci                 checks of every landing"
 	@echo "make bench              the testbench's runs in Verilator"
 	@echo "make cases              regenerate tests/cases from the reference model"
+	@echo "make signoff            every level to GDS, sign-off on each, and the project's own checks"
 	@echo "make place-lane         synthesis, floorplan and placement of the lane (flow/flow.mk has every stage)"
 	@echo "make scan-check         scan shift through all 11 chains of the lane and top netlists"
 	@echo "make xcheck             four-state run of the RTL: no control output unknown after reset"
@@ -40,6 +42,9 @@ cases-check:
 function-lane function-top: function-%:
 	signoff run signoff/arf_$*.toml --only lock,design,bench --out $(CI_OUT)/function_$*
 
+coverage-lane coverage-top: coverage-%:
+	signoff run signoff/arf_$*.toml --only coverage --out $(CI_OUT)/coverage_$*
+
 mutants-lane mutants-top: mutants-%:
 	signoff run signoff/arf_$*.toml --only mutants --out $(CI_OUT)/mutants_$*
 
@@ -57,8 +62,9 @@ equivalence-lane: $(LANE_OUT)/place.odb
 early-lane: $(LANE_OUT)/place.odb
 	signoff run signoff/arf_lane.toml --early $(LANE_PLACED_DEF) --out $(CI_OUT)/early_lane
 
-early-top: $(TOP_SYNTH)
-	signoff run signoff/arf_top.toml --early $(TOP_SYNTH) --out $(CI_OUT)/early_top
+# CI places only the lane, so the top takes the placed lane's views
+early-top: $(TOP_SYNTH) abstract-lane
+	signoff run signoff/arf_top.toml --early $(TOP_SYNTH) -D lane_views=$(LANE_OUT)/abstract --out $(CI_OUT)/early_top
 
 # Own checks on netlists and RTL
 # Each level's newest netlist; the chain lengths come from the placement stage's stitch report.
@@ -79,6 +85,11 @@ FLAT_TOP_SPEF ?= $(TOP_OUT)/route.spef
 
 flat-timing:
 	scripts/flat_timing.sh $(FLAT_LANE_NETLIST) $(FLAT_LANE_SPEF) $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(VERIFY_OUT)/flat
+
+# Every level from a clean checkout to GDS, the sign-off command on each, then the project's own checks
+signoff: signoff-lane signoff-top
+	$(MAKE) --no-print-directory check-floorplan scan-check xcheck flat-timing
+	python3 scripts/check_targets.py
 
 # Every landing
 ci:

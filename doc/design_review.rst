@@ -229,8 +229,9 @@ the specification.
    * - C10
      - The new lane outline leaves about 1.4% of margin on 52% utilization.
      - minor
-     - Accepted; utilization is measured on the routed lane.
-     - floorplan check on the placed and routed lane
+     - The outline was set again from the routed lane: 1,530 x 880 um at 53.3%, with the
+       freed 80 um given to the north strip for the buses.
+     - floorplan check and the project's target check on the routed lane
    * - C11
      - The lane's ``rst_n`` cannot be captured by a flop at the edge.
      - minor

@@ -438,15 +438,12 @@ cells and adds the same margin to the read path.
 Floorplan
 ---------
 
-The block is a 4:1 strip between the corner-turn memory (north) and the azimuth
-compressor (south), with data flowing north to south. The plan's first outline of
-5,420 x 1,355 um assumed 18,000 cells a lane. The first synthesis of the full RTL gave
-32,300 cells a lane (about 478,000 um2 of cells and 101,000 um2 of macros), so the
-outline was derived again from that area, as the plan foresaw. Placed with scan flops
-and repair buffers the lane holds about 567,000 um2. With 15% more for the clock tree
-and repair, 52% utilization of cells and macros needs a core of about 1.44 mm2, so a
-lane is 1,530 x 960 um. With 30 um channels and 300 um bands the strip is
-6,240 x 1,560 um, still 4:1.
+The block is a 4:1 strip of 6,240 x 1,560 um between the corner-turn memory (north)
+and the azimuth compressor (south), with data flowing north to south. The plan's first
+outline of 5,420 x 1,355 um assumed 18,000 cells a lane; the first synthesis of the
+full RTL gave 32,300 (about 478,000 um2 of cells and 101,000 um2 of macros). The routed
+lane holds about 600,000 um2 of cells, so 52% utilization of cells and macros needs a
+core of about 1.32 mm2, and a lane is 1,530 x 880 um.
 
 .. list-table::
    :header-rows: 1
@@ -455,28 +452,39 @@ lane is 1,530 x 960 um. With 30 um channels and 300 um bands the strip is
      - y (um)
      - contents
    * - north
-     - 1,260 to 1,560
-     - calibration banks 0 to 3 in R0 with pins facing south, two west and two east of a
-       1,000 um centre that holds the input pins, distributor, sine table and clock
-       entry; ring logic at the west end by the ring pins; a 95 um strip between the
-       banks and the lanes for the capture flops and buses
+     - 1,180 to 1,560
+     - a 175 um strip above the lanes for the capture flops and the buses to the lanes,
+       then calibration banks 0 to 3 in R0 with pins facing south, two west and two east
+       of a 1,000 um centre that holds the input pins, distributor, sine table and clock
+       entry; ring logic at the west end by the ring pins
    * - lanes
-     - 300 to 1,260
-     - ``u_lane0`` to ``u_lane3`` west to east, each 1,530 x 960 um in R0, with 30 um
+     - 300 to 1,180
+     - ``u_lane0`` to ``u_lane3`` west to east, each 1,530 x 880 um in R0, with 30 um
        channels
    * - south
      - 0 to 300
-     - calibration banks 4 to 7 in MX with pins facing north, around a centre that
-       holds the output merge and output pins
+     - calibration banks 4 to 7 in MX with pins facing north, a 95 um strip above them,
+       and the output merge and output pins at the centre
+
+The north strip is wider than the south one because a routed lane blocks Metal1 to
+Metal5, so the top's buses to the lanes run east and west in the strip and over the
+banks. At 95 um, global routing found 1,147 nets to cross 937 tracks beside the west
+banks.
 
 A lane's two buffer macros sit in its north-west corner (R0) and its south-west corner
-(MX), both facing open core. Lanes route on Metal1 to Metal5 with their grid on Metal5
-and TopMetal1; the top routes up to TopMetal1 and leaves TopMetal2 to the chip. The 3%
+(MX), both facing open core. Its pins are on Metal2, at least four tracks apart. Lanes
+route on Metal2 to Metal5, with Metal1 for pin access only, and their grid is on Metal5
+and TopMetal1. The top routes up to TopMetal1 and leaves TopMetal2 to the chip. The 3%
 static IR budget is split as 2.0% inside a lane and 1.0% in the top.
 
-Every bus between the top and a lane has a flop at each end. The far lanes are about
-2.4 mm from the centre, and a repeated bus of that length still takes well under half
-a cycle.
+Every bus between the top and a lane has a flop at each end. Lane 3's pins are about
+3 mm from the centre; the top repeats long wires every 1 mm, and such a bus takes about
+1 ns, well under half a cycle.
+
+The memories' clock pins leave the clock tree while it is built and hang on an early
+tap through repeaters every 400 um. They lead the registers around them by 0.6 to 0.8 ns
+in the lane and 0.8 to 1.1 ns in the top at the slow corner, which meets their input
+hold with no delay cell.
 
 Verification
 ------------

@@ -38,6 +38,31 @@ TOP_ENV = FLOW_LEVEL=arf_top FLOW_BUILD=$(TOP_OUT) FLOW_SDC=$(TOP_SDC) FLOW_LANE
 
 .DELETE_ON_ERROR:
 
+# Content stamps: a stamp is rewritten only when the hash of its sources changes, so a stage reruns
+# when the content of its sources changes, not their dates.
+STAMPS := $(FLOW_OUT)/stamps
+STAMP_INPUTS_synth_lane = $(RTL_SOURCES) $(LANE_SDC_ALL) tools/synth.tcl
+STAMP_INPUTS_synth_top = $(RTL_SOURCES) $(TOP_SDC_ALL) tools/synth.tcl
+STAMP_INPUTS_floorplan_lane = $(LANE_SDC_ALL) $(call FLOOR_SCRIPTS,arf_lane)
+STAMP_INPUTS_floorplan_top = $(TOP_SDC_ALL) $(call FLOOR_SCRIPTS,arf_top)
+STAMP_INPUTS_place_lane = $(LANE_SDC_ALL) $(PLACE_SCRIPTS)
+STAMP_INPUTS_place_top = $(TOP_SDC_ALL) $(PLACE_SCRIPTS)
+STAMP_INPUTS_views_lane = $(LANE_SDC_ALL) flow/abstract.tcl
+STAMP_INPUTS_views_top = $(TOP_SDC_ALL) flow/abstract.tcl
+STAMP_INPUTS_cts_lane = $(LANE_SDC_ALL) $(CTS_SCRIPTS)
+STAMP_INPUTS_cts_top = $(TOP_SDC_ALL) $(CTS_SCRIPTS)
+STAMP_INPUTS_route_lane = $(LANE_SDC_ALL) $(ROUTE_SCRIPTS)
+STAMP_INPUTS_route_top = $(TOP_SDC_ALL) $(ROUTE_SCRIPTS)
+STAMP_INPUTS_gds = flow/gds.py
+
+.PHONY: stamp-always
+stamp-always:
+
+$(STAMPS)/%.sha: stamp-always
+	@mkdir -p $(@D)
+	@sha256sum $(STAMP_INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 .PHONY: synth-lane synth-top floorplan-lane place-lane abstract-lane floorplan-top place-top report-timing \
 	check-floorplan images flow-clean cts-lane route-lane gds-lane views-lane cts-top route-top gds-top views-top \
 	signoff-lane signoff-top routed-images
@@ -59,44 +84,44 @@ gds-top: $(TOP_OUT)/arf_top.gds
 views-top: $(foreach corner,slow typ fast,$(TOP_OUT)/views/arf_top_$(corner).lib)
 
 # Synthesis
-$(FLOW_OUT)/synth_lane/arf_lane.v: $(RTL_SOURCES) $(LANE_SDC_ALL) tools/synth.tcl
+$(FLOW_OUT)/synth_lane/arf_lane.v: $(STAMPS)/synth_lane.sha
 	mkdir -p $(@D)
 	$(SYNTH_RUN) arf_lane $(FLOW_RTL) $(LANE_SDC) $(@D) > $(@D)/synth.log 2>&1
 	grep -E '^(cells|registers|area) ' $(@D)/synth.log | sed 's/^/arf_lane /' > $(@D)/cell_counts.txt
 	cat $(@D)/cell_counts.txt
 
-$(FLOW_OUT)/synth_top/arf_top.v: $(RTL_SOURCES) $(TOP_SDC_ALL) tools/synth.tcl
+$(FLOW_OUT)/synth_top/arf_top.v: $(STAMPS)/synth_top.sha
 	mkdir -p $(@D)
 	$(SYNTH_RUN) arf_top $(FLOW_RTL) $(TOP_SDC) $(@D) > $(@D)/synth.log 2>&1
 	grep -E '^(cells|registers|area) ' $(@D)/synth.log | sed 's/^/arf_top /' > $(@D)/cell_counts.txt
 	cat $(@D)/cell_counts.txt
 
 # Lane
-$(LANE_OUT)/floorplan.odb: $(FLOW_OUT)/synth_lane/arf_lane.v $(LANE_SDC_ALL) $(call FLOOR_SCRIPTS,arf_lane)
+$(LANE_OUT)/floorplan.odb: $(FLOW_OUT)/synth_lane/arf_lane.v $(STAMPS)/floorplan_lane.sha
 	mkdir -p $(@D)
 	$(LANE_ENV) FLOW_NETLIST=$< $(PNR_RUN) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1
 
-$(LANE_OUT)/place.odb: $(LANE_OUT)/floorplan.odb $(LANE_SDC_ALL) $(PLACE_SCRIPTS)
+$(LANE_OUT)/place.odb: $(LANE_OUT)/floorplan.odb $(STAMPS)/place_lane.sha
 	$(LANE_ENV) $(PNR_RUN) flow/place.tcl > $(@D)/place.log 2>&1
 	cat $(@D)/reports/place_summary.txt
 
 # One session per corner, so that the fast view keeps its own clock-to-output
-$(LANE_OUT)/abstract/arf_lane_%.lib: $(LANE_OUT)/place.odb $(LANE_SDC_ALL) flow/abstract.tcl
+$(LANE_OUT)/abstract/arf_lane_%.lib: $(LANE_OUT)/place.odb $(STAMPS)/views_lane.sha
 	$(LANE_ENV) FLOW_CORNER=$* FLOW_VIEW_STAGE=place FLOW_VIEW_DIR=$(@D) $(PNR_RUN) flow/abstract.tcl \
 		> $(LANE_OUT)/abstract_$*.log 2>&1
 
 $(LANE_OUT)/abstract/arf_lane.lef: $(LANE_OUT)/abstract/arf_lane_slow.lib
 
-$(LANE_OUT)/cts.odb: $(LANE_OUT)/place.odb $(LANE_SDC_ALL) $(CTS_SCRIPTS)
+$(LANE_OUT)/cts.odb: $(LANE_OUT)/place.odb $(STAMPS)/cts_lane.sha
 	$(LANE_ENV) $(PNR_RUN) flow/cts.tcl > $(@D)/cts.log 2>&1
 	cat $(@D)/reports/cts_summary.txt
 
-$(LANE_OUT)/route.odb: $(LANE_OUT)/cts.odb $(LANE_SDC_ALL) $(ROUTE_SCRIPTS)
+$(LANE_OUT)/route.odb: $(LANE_OUT)/cts.odb $(STAMPS)/route_lane.sha
 	$(LANE_ENV) $(PNR_RUN) flow/route.tcl > $(@D)/route.log 2>&1
 	cat $(@D)/reports/route_summary.txt
 
 # The routing stage writes route.def and route.spef beside route.odb.
-$(LANE_OUT)/arf_lane.gds: $(LANE_OUT)/route.odb flow/gds.py
+$(LANE_OUT)/arf_lane.gds: $(LANE_OUT)/route.odb $(STAMPS)/gds.sha
 	$(PYTHON_EXE) flow/gds.py --def $(LANE_OUT)/route.def --top arf_lane --tech $(PLATFORM_DIR)/sg13g2.lyt \
 		--lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 		$(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef \
@@ -104,7 +129,7 @@ $(LANE_OUT)/arf_lane.gds: $(LANE_OUT)/route.odb flow/gds.py
 		--allow-empty $(EMPTY_CELLS) --out $@ > $(LANE_OUT)/gds.log 2>&1
 	tail -1 $(LANE_OUT)/gds.log
 
-$(LANE_OUT)/views/arf_lane_%.lib: $(LANE_OUT)/route.odb $(LANE_SDC_ALL) flow/abstract.tcl
+$(LANE_OUT)/views/arf_lane_%.lib: $(LANE_OUT)/route.odb $(STAMPS)/views_lane.sha
 	$(LANE_ENV) FLOW_CORNER=$* FLOW_VIEW_STAGE=route FLOW_VIEW_DIR=$(@D) $(PNR_RUN) flow/abstract.tcl \
 		> $(LANE_OUT)/views_$*.log 2>&1
 
@@ -112,25 +137,25 @@ $(LANE_OUT)/views/arf_lane.lef: $(LANE_OUT)/views/arf_lane_slow.lib
 
 # Top
 $(TOP_OUT)/floorplan.odb: $(FLOW_OUT)/synth_top/arf_top.v $(LANE_VIEWS)/arf_lane.lef \
-		$(LANE_VIEWS)/arf_lane_slow.lib $(TOP_SDC_ALL) $(call FLOOR_SCRIPTS,arf_top)
+		$(LANE_VIEWS)/arf_lane_slow.lib $(STAMPS)/floorplan_top.sha
 	mkdir -p $(@D)
 	$(TOP_ENV) FLOW_NETLIST=$< $(PNR_RUN) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1
 
-$(TOP_OUT)/place.odb: $(TOP_OUT)/floorplan.odb $(LANE_VIEWS)/arf_lane_slow.lib $(TOP_SDC_ALL) $(PLACE_SCRIPTS)
+$(TOP_OUT)/place.odb: $(TOP_OUT)/floorplan.odb $(LANE_VIEWS)/arf_lane_slow.lib $(STAMPS)/place_top.sha
 	$(TOP_ENV) $(PNR_RUN) flow/place.tcl > $(@D)/place.log 2>&1
 	cat $(@D)/reports/place_summary.txt
 
 $(TOP_OUT)/cts.odb: $(TOP_OUT)/place.odb $(foreach corner,slow fast,$(LANE_VIEWS)/arf_lane_$(corner).lib) \
-		$(TOP_SDC_ALL) $(CTS_SCRIPTS)
+		$(STAMPS)/cts_top.sha
 	$(TOP_ENV) $(PNR_RUN) flow/cts.tcl > $(@D)/cts.log 2>&1
 	cat $(@D)/reports/cts_summary.txt
 
-$(TOP_OUT)/route.odb: $(TOP_OUT)/cts.odb $(TOP_SDC_ALL) $(ROUTE_SCRIPTS)
+$(TOP_OUT)/route.odb: $(TOP_OUT)/cts.odb $(STAMPS)/route_top.sha
 	$(TOP_ENV) $(PNR_RUN) flow/route.tcl > $(@D)/route.log 2>&1
 	cat $(@D)/reports/route_summary.txt
 
 # The routing stage writes route.def and route.spef beside route.odb.
-$(TOP_OUT)/arf_top.gds: $(TOP_OUT)/route.odb $(LANE_OUT)/arf_lane.gds flow/gds.py
+$(TOP_OUT)/arf_top.gds: $(TOP_OUT)/route.odb $(LANE_OUT)/arf_lane.gds $(STAMPS)/gds.sha
 	$(PYTHON_EXE) flow/gds.py --def $(TOP_OUT)/route.def --top arf_top --tech $(PLATFORM_DIR)/sg13g2.lyt \
 		--lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 		$(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
@@ -141,7 +166,7 @@ $(TOP_OUT)/arf_top.gds: $(TOP_OUT)/route.odb $(LANE_OUT)/arf_lane.gds flow/gds.p
 		--block-gds $(LANE_OUT)/arf_lane.gds --allow-empty $(EMPTY_CELLS) --out $@ > $(TOP_OUT)/gds.log 2>&1
 	tail -1 $(TOP_OUT)/gds.log
 
-$(TOP_OUT)/views/arf_top_%.lib: $(TOP_OUT)/route.odb $(TOP_SDC_ALL) flow/abstract.tcl
+$(TOP_OUT)/views/arf_top_%.lib: $(TOP_OUT)/route.odb $(STAMPS)/views_top.sha
 	$(TOP_ENV) FLOW_CORNER=$* FLOW_VIEW_STAGE=route FLOW_VIEW_DIR=$(@D) $(PNR_RUN) flow/abstract.tcl \
 		> $(TOP_OUT)/views_$*.log 2>&1
 
