@@ -8,8 +8,11 @@ steps=(
   cases-check
   function-lane
   function-top
+  coverage-lane
+  coverage-top
   mutants-lane
   mutants-top
+  xcheck
   place-lane
   check-placed-lane
   check-floorplan-lane
