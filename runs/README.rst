@@ -79,9 +79,30 @@ follow the table.
      -
      -
      - 1,499,370
+   * - routed 1
+     - a818ef1
+     - lane
+     - GDS, 1,530 x 880 um, 53.3%
+     - +0.718 (sign-off +0.988)
+     - 0
+     - +0.062 fast (sign-off +0.072)
+     - 29 tracks on 28 edges of reduced capacity
+     - 0
+     - 599,316 cells, die 1,346,400
+   * - routed 1
+     - a818ef1
+     - top
+     - GDS, 6,240 x 1,560 um
+     - +1.765 (sign-off +1.320)
+     - 0
+     - +0.076 fast (sign-off +0.080)
+     - 9 tracks on 8 edges of reduced capacity
+     - 0
+     - 436,610 cells, die 9,734,400
 
 Records
 -------
 
 - `First synthesis and the lane's size <first_synthesis.rst>`_
 - `First placement and the new outline <first_placement.rst>`_
+- `Clock tree, routing and the first whole sign-off runs <first_signoff.rst>`_
