@@ -5,6 +5,6 @@ PNR_RUN ?= laypnr -exit
 SIMULATE ?= poppy
 EQUIVALENCE ?= eqcheck
 TOOLS_MK_INCLUDED := 1
-EQUIVALENCE_LANE ?= tools/equivalence_lane.sh
+EQUIVALENCE_RUN ?= tools/equivalence.sh
 SCAN_CHECK ?= tools/scan_check.sh
 XCHECK_RUN ?= tools/xcheck.sh
