@@ -14,7 +14,7 @@ CHECK_PLACED = FLOW_LEVEL=$(1) FLOW_BUILD=build/flow/$(1) CHECK_DEF=$(2) CHECK_M
 
 .PHONY: help check-tools ci cases cases-check function-lane function-top coverage-lane coverage-top \
 	mutants-lane mutants-top \
-	check-placed-lane equivalence-lane early-lane early-top check-floorplan-lane scan-check xcheck flat-timing signoff
+	check-placed-lane equivalence-lane early-lane early-top check-floorplan-lane scan-check xcheck flat-timing signoff equivalence-routed
 
 help:
 	@echo "make ci                 checks of every landing"
@@ -57,7 +57,11 @@ check-floorplan-lane: $(LANE_OUT)/place.odb
 	FLOW_LEVEL=arf_lane FLOW_BUILD=$(LANE_OUT) CHECK_DEF=$(LANE_PLACED_DEF) openroad -exit -no_splash scripts/check_floorplan.tcl
 
 equivalence-lane: $(LANE_OUT)/place.odb
-	$(EQUIVALENCE_LANE) build/flow/arf_lane/place.v
+	$(EQUIVALENCE_RUN) arf_lane $(LANE_OUT)/place.v
+
+equivalence-routed:
+	$(EQUIVALENCE_RUN) arf_lane $(LANE_OUT)/route.v
+	$(EQUIVALENCE_RUN) arf_top $(TOP_OUT)/route.v
 
 early-lane: $(LANE_OUT)/place.odb
 	signoff run signoff/arf_lane.toml --early $(LANE_PLACED_DEF) --out $(CI_OUT)/early_lane
@@ -88,7 +92,7 @@ flat-timing:
 
 # Every level from a clean checkout to GDS, the sign-off command on each, then the project's own checks
 signoff: signoff-lane signoff-top
-	$(MAKE) --no-print-directory check-floorplan scan-check xcheck flat-timing
+	$(MAKE) --no-print-directory check-floorplan scan-check xcheck flat-timing equivalence-routed
 	python3 scripts/check_targets.py
 
 # Every landing
