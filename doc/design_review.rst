@@ -59,7 +59,8 @@ First round
      - Hold into the SRAM inputs needed about 1,200 delay cells that the late kit bans.
      - serious
      - The macros' clock pins are clocked about 0.8 ns early.
-     - clock tree of the first full pass (open)
+     - routed runs: memory input hold met at slow and fast with no delay cell (run record
+       of the first sign-off)
    * - D7
      - A lambda update could land between lanes' solves of one group.
      - minor

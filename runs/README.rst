@@ -99,6 +99,16 @@ follow the table.
      - 9 tracks on 8 edges of reduced capacity
      - 0
      - 436,610 cells, die 9,734,400
+   * - clean sign-off
+     - 039ffd8
+     - both
+     - GDS, whole sign-off, own checks: all pass
+     - lane +0.988, top +1.320 (sign-off)
+     - 0
+     - lane +0.072, top +0.080 (sign-off, fast)
+     - as routed 1
+     - 0
+     - as routed 1
 
 Records
 -------
@@ -106,3 +116,4 @@ Records
 - `First synthesis and the lane's size <first_synthesis.rst>`_
 - `First placement and the new outline <first_placement.rst>`_
 - `Clock tree, routing and the first whole sign-off runs <first_signoff.rst>`_
+- `Clean sign-off of the frozen design <clean_signoff.rst>`_
