@@ -117,3 +117,4 @@ Records
 - `First placement and the new outline <first_placement.rst>`_
 - `Clock tree, routing and the first whole sign-off runs <first_signoff.rst>`_
 - `Clean sign-off of the frozen design <clean_signoff.rst>`_
+- `Mutants and coverage <mutants.rst>`_
