@@ -26,3 +26,15 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.26]
+
+# One beat enters every 4 cycles, header beats included (sustained workload run).
+[[goal]]
+figure = "bench_beat_cycles"
+max = 4.0
+
+# Outline at 52% utilization of cells and macros: the frozen lane holds 599,316 um2 of
+# cells and 100,978 um2 of macros after routing, so a core of 1.347 mm2 and, with the
+# core margins, a die of 1.378 mm2.
+[[goal]]
+figure = "die_area_um2"
+max = 1380000

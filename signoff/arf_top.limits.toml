@@ -85,3 +85,10 @@ load_ff = 20
 [[goal]]
 figure = "bench_beat_cycles"
 max = 4.0
+
+# Outline: a 4:1 strip that holds four lanes at their 52% outline (1,530 x 901 um), the
+# 30 um channels and the north and south bands of calibration banks (680 um together),
+# so 6,323 x 1,581 um.
+[[goal]]
+figure = "die_area_um2"
+max = 10000000
