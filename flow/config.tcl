@@ -51,7 +51,7 @@ if {$level eq "arf_lane"} {
 
 # Targets held by scripts/check_floorplan
 set utilization_target 52.0
-set utilization_tolerance 6.0
+set utilization_tolerance 2.0
 
 # Pins
 # The lane's pins stay on Metal2: its routed abstract merges the wires that reach a Metal4 pin into an
@@ -88,7 +88,13 @@ if {$level eq "arf_lane"} {
 }
 
 # Placement
-set place_density 0.60
+# The lane's target density is the utilization that sized its outline. At 0.60 its placed cells (45% of the
+# free core) were packed into the west three quarters and left about 150 um on the east free; at 0.52 they
+# spread over the outline, and the tree and repair bring them to about 50% of the free core. The top's few
+# cells sit by their buses in the strips and bands, where 0.60 gives them room enough.
+set place_density_of(arf_lane) 0.52
+set place_density_of(arf_top) 0.60
+set place_density $place_density_of($level)
 set place_seed 1
 set scan_chains_lane 2
 set scan_chains_top_core 2

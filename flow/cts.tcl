@@ -149,6 +149,7 @@ foreach scene {func_slow func_fast shift_slow shift_fast} {
     > $build_dir/reports/cts_hold_before_repair_$scene.rpt
 }
 repair_timing -hold -hold_margin $hold_margin -skip_last_gasp
+source flow/remove_unloaded.tcl
 detailed_placement
 check_placement
 

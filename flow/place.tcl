@@ -30,11 +30,13 @@ buffer_ports -buffer_cell sg13g2_buf_4
 # Electrical repair and legal placement
 estimate_parasitics -placement
 repair_design
+source flow/remove_unloaded.tcl
 detailed_placement
 
 # Setup repair against ideal clocks
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp
+source flow/remove_unloaded.tcl
 detailed_placement
 check_placement
 

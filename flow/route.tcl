@@ -45,6 +45,7 @@ estimate_parasitics -global_routing
 repair_design -max_wire_length $max_wire_length($level)
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin -skip_last_gasp
+source flow/remove_unloaded.tcl
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
