@@ -20,22 +20,31 @@ add_pdn_stripe -grid memories -layer $strap_layer_h -width $strap_width_h -pitch
 add_pdn_connect -grid memories -layers [list Metal4 $strap_layer_h]
 add_pdn_connect -grid memories -layers [list $strap_layer_h $strap_layer_v]
 
-pdngen
-
-# The lane abstracts block TopMetal1, so the straps stop at each lane; we draw them on over the lane's own
-# supply pins, which lie on the same pitch and offset, to join the north and south bands through the lanes.
+# Straps over the lanes
+# pdngen keeps its straps a spacing away from every pin and obstruction of a fixed block, and it removes
+# the straps of a macro grid that no via joins, so it can't lay TopMetal1 over the supply pins of a lane.
+# We therefore draw these straps before pdngen, on each pin and out through the halo, and pdngen ends the
+# band straps on them.
 set layer [[ord::get_db_tech] findLayer $strap_layer_v]
+set overlap [ord::microns_to_dbu $halo]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "arf_lane"} {
     continue
   }
-  lassign [$inst getOrigin] origin_x origin_y
-  set overlap [ord::microns_to_dbu $halo]
-  foreach mterm [[$inst getMaster] getMTerms] {
+  if {[$inst getOrient] ne "R0"} {
+    error "[$inst getName] is placed in [$inst getOrient], and its pins are mapped here for R0 only"
+  }
+  set origin_x [lindex [$inst getOrigin] 0]
+  set outline [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
     if {[$mterm getSigType] ni {POWER GROUND}} {
       continue
     }
-    set net [$block findNet [$mterm getName]]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      error "supply pin [$inst getName]/[$mterm getName] has no net"
+    }
     set wire [odb::dbSWire_create $net ROUTED]
     foreach mpin [$mterm getMPins] {
       foreach box [$mpin getGeometry] {
@@ -43,11 +52,14 @@ foreach inst [$block getInsts] {
           continue
         }
         odb::dbSBox_create $wire $layer \
-          [expr {$origin_x + [$box xMin]}] [expr {$origin_y - $overlap}] \
-          [expr {$origin_x + [$box xMax]}] [expr {$origin_y + [[$inst getMaster] getHeight] + $overlap}] STRIPE
+          [expr {$origin_x + [$box xMin]}] [expr {[$outline yMin] - $overlap}] \
+          [expr {$origin_x + [$box xMax]}] [expr {[$outline yMax] + $overlap}] STRIPE
       }
     }
   }
 }
+
+pdngen
+
 check_power_grid -net VDD
 check_power_grid -net VSS
