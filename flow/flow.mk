@@ -17,9 +17,10 @@ LANE_SDC_ALL := constraints/arf_lane.sdc $(LANE_SDC) constraints/arf_lane.shift.
 TOP_SDC_ALL := constraints/arf_top.sdc $(TOP_SDC) constraints/arf_top.shift.sdc
 FLOOR_SCRIPTS = flow/floorplan.tcl flow/config.tcl flow/libraries.tcl flow/scan_swap.tcl \
 	flow/macros_$(1).tcl flow/pins_$(1).tcl flow/pdn_$(1).tcl
-PLACE_SCRIPTS := flow/place.tcl flow/config.tcl flow/libraries.tcl flow/scan_stitch.tcl
-CTS_SCRIPTS := flow/cts.tcl flow/config.tcl flow/libraries.tcl flow/slacks.tcl
-ROUTE_SCRIPTS := flow/route.tcl flow/config.tcl flow/libraries.tcl flow/slacks.tcl flow/antenna_cells.tcl
+PLACE_SCRIPTS := flow/place.tcl flow/config.tcl flow/libraries.tcl flow/scan_stitch.tcl flow/remove_unloaded.tcl
+CTS_SCRIPTS := flow/cts.tcl flow/config.tcl flow/libraries.tcl flow/slacks.tcl flow/remove_unloaded.tcl
+ROUTE_SCRIPTS := flow/route.tcl flow/config.tcl flow/libraries.tcl flow/slacks.tcl flow/antenna_cells.tcl \
+	flow/remove_unloaded.tcl
 PYTHON_EXE ?= python3
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
@@ -179,9 +180,11 @@ signoff-top: $(TOP_OUT)/arf_top.gds views-lane
 	signoff run signoff/arf_top.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/arf_top_full
 
 # Checks and pictures
-check-floorplan: $(LANE_OUT)/place.odb $(TOP_OUT)/place.odb
-	FLOW_LEVEL=arf_lane FLOW_BUILD=$(LANE_OUT) CHECK_DEF=$(LANE_OUT)/place.def openroad -exit -no_splash scripts/check_floorplan.tcl
-	FLOW_LEVEL=arf_top FLOW_BUILD=$(TOP_OUT) FLOW_LANE_VIEWS=$(LANE_VIEWS) CHECK_DEF=$(TOP_OUT)/place.def openroad -exit -no_splash scripts/check_floorplan.tcl
+check-floorplan: $(LANE_OUT)/route.odb $(TOP_OUT)/route.odb
+	for stage in place route; do \
+	  FLOW_LEVEL=arf_lane FLOW_BUILD=$(LANE_OUT) CHECK_DEF=$(LANE_OUT)/$$stage.def openroad -exit -no_splash scripts/check_floorplan.tcl || exit 1; \
+	  FLOW_LEVEL=arf_top FLOW_BUILD=$(TOP_OUT) FLOW_LANE_VIEWS=$(LANE_VIEWS) CHECK_DEF=$(TOP_OUT)/$$stage.def openroad -exit -no_splash scripts/check_floorplan.tcl || exit 1; \
+	done
 
 images: doc/images/arf_lane_placed.png doc/images/arf_top_placed.png
 

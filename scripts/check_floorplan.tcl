@@ -1,4 +1,4 @@
-# Holds a placed level and the flow's settings to the floorplan and scan targets; exits 1 on a miss.
+# Holds a placed or routed level and the flow's settings to the floorplan and scan targets; exits 1 on a miss.
 # Run as: FLOW_LEVEL=arf_lane FLOW_BUILD=build/flow/arf_lane CHECK_DEF=placed.def openroad -exit scripts/check_floorplan.tcl
 
 source flow/config.tcl
@@ -243,7 +243,7 @@ proc clock_source {net} {
   return ""
 }
 
-# Loads of a net, looked for through buffers that repair put in
+# Loads of a net, looked for through the buffers and inverter pairs that repair put in
 proc loads_through_buffers {net} {
   set loads {}
   set pending [list $net]
@@ -266,12 +266,12 @@ proc loads_through_buffers {net} {
       }
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[string match sg13g2_buf_* $master]} {
-        set out [$inst findITerm X]
+      if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+        set out [$inst findITerm [expr {[string match sg13g2_buf_* $master] ? "X" : "Y"}]]
         if {[$out getNet] ne "NULL"} {
           lappend pending [$out getNet]
         }
-      } else {
+      } elseif {[[$inst getMaster] getType] ne "CORE_ANTENNACELL"} {
         lappend loads [list pin $iterm]
       }
     }
@@ -387,6 +387,33 @@ foreach bterm [$block getBTerms] {
   }
 }
 report [expr {$high_pins == 0}] "no pin above its layer limit ($high_pins found)"
+
+# Cells that drive nothing: every cell with outputs must drive a pin, a port or a lane
+set unloaded {}
+foreach inst [$block getInsts] {
+  set outputs 0
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    incr outputs
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    incr loads [llength [$net getBTerms]]
+    foreach sink [$net getITerms] {
+      if {[$sink isInputSignal]} {
+        incr loads
+      }
+    }
+  }
+  if {$outputs > 0 && $loads == 0} {
+    lappend unloaded [$inst getName]
+  }
+}
+report [expr {[llength $unloaded] == 0}] "no cell without a load ([llength $unloaded] found[expr {[llength $unloaded] ? ": [lrange $unloaded 0 4]" : ""}])"
 
 puts "check_floorplan $level: $failures failed"
 if {$failures > 0} {
