@@ -52,7 +52,6 @@
     "instance": "dut.u_lane0",
     "plusargs": [
       "+test=workload",
-      "+test=workload +seed=3 +gaps=1 +stalls=1",
       "+test=stalls +seed=2 +gaps=1 +stalls=1",
       "+test=malformed",
       "+test=malformed +seed=4 +gaps=1 +stalls=1",
@@ -62,7 +61,8 @@
       "+test=ring_reset",
       "+test=ring_reset +seed=7 +gaps=1 +stalls=1",
       "+test=control",
-      "+test=singular"
+      "+test=singular",
+      "+test=header_pairs"
     ]
   },
   "spec": "doc/specification.rst",

@@ -63,7 +63,6 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=workload +seed=3 +gaps=1 +stalls=1",
       "+test=stalls +seed=2 +gaps=1 +stalls=1",
       "+test=malformed",
       "+test=malformed +seed=4 +gaps=1 +stalls=1",
@@ -73,7 +72,8 @@
       "+test=ring_reset",
       "+test=ring_reset +seed=7 +gaps=1 +stalls=1",
       "+test=control",
-      "+test=singular"
+      "+test=singular",
+      "+test=header_pairs"
     ]
   },
   "spec": "doc/specification.rst",

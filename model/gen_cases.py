@@ -1,6 +1,7 @@
 # Writes the testbench runs into tests/cases/<run>/ (stimulus.txt, expected.txt)
 
 import argparse
+import math
 import os
 import sys
 
@@ -481,6 +482,114 @@ def singular():
     return model
 
 
+def scaled_table(amplitude):
+    return [(round(amplitude * math.cos(2 * math.pi * i / 1024)), round(amplitude * math.sin(2 * math.pi * i / 1024)))
+            for i in range(256)]
+
+
+def sweep_fields(rng):
+    """Channel 2 steps one table entry a bin from entry 0, so bin f reads entry f."""
+    slopes = [32 * c for c in range(4)]
+    offsets = [int(rng.integers(0, 65536)) for c in range(4)]
+    offsets[2] = 0
+    return slopes, offsets
+
+
+def header_pairs():
+    rng = np.random.default_rng(1009)
+    model = arf_model.StreamModel()
+    responses = calibration(rng)
+    words = cal_words(responses)
+    nominal = numerics.sine_table()
+    scaled = scaled_table(32000)
+    if any(a == b for a, b in zip(nominal, scaled)):
+        raise arf_model.ModelError("the two sine tables share an entry")
+    sine_load(model, nominal)
+    cal_load(model, words)
+
+    # The block after a sine load reads the first 64 entries, which the load's first 16 beats
+    # wrote, so a write lost to the previous header's step reads shows in its output.
+    def sweep_block(groups=16):
+        slopes, offsets = sweep_fields(rng)
+        entries = {numerics.sine_address((offsets[c] + slopes[c] * f) % 65536) % 256
+                   for c in range(4) for f in range(4 * groups)}
+        if not set(range(64)) <= entries:
+            raise arf_model.ModelError("the block after the sine load misses some of its first entries")
+        short_block(model, BlockData(rng, responses, slopes, offsets), groups)
+
+    # An empty block opened by a header, then a header whose fields and step phasors all differ
+    # from it, so any value of the first that reaches the second block's solves shows
+    def differs(first, second):
+        first_steps = numerics.step_phasors(first[0], model.sine)
+        second_steps = numerics.step_phasors(second[0], model.sine)
+        return (all(a != b for a, b in zip(first[0] + first[1], second[0] + second[1])) and
+                all(first_steps[c][k] != second_steps[c][k] for c in range(4) for k in range(1, 4)))
+
+    def header_header(groups=8, gap=0):
+        first = header_fields(rng, 0.96)
+        second = header_fields(rng, 1.04)
+        while not differs(first, second):
+            second = header_fields(rng, 1.04)
+        model.beat(arf_model.HEADER, 0, header_data(*first))
+        if gap:
+            model.idle(gap)
+        short_block(model, BlockData(rng, responses, *second), groups)
+
+    # header then header, after a drain and right after a block held by an output stall
+    model.drain()
+    header_header()
+    model.drain()
+    block = BlockData(rng, responses, *header_fields(rng, 1.01))
+    model.beat(arf_model.HEADER, 0, block.header())
+    samples(model, block, 0, 256 - 120, last_at=255)
+    model.stall(1500)
+    samples(model, block, 256 - 120, 256, last_at=255)
+    header_header()
+
+    # The second header is presented 1 to 32 cycles after the first is accepted, so that it meets
+    # every cycle of the first one's step reads and broadcast. The idle time before each pair lets
+    # the last block's solve pass its steering step, so the first header is taken at once.
+    for gap in range(1, 33):
+        model.idle(300)
+        header_header(1, gap)
+
+    # header then sine load, twice, each load changing every entry
+    for table in (scaled, nominal):
+        model.drain()
+        model.beat(arf_model.HEADER, 0, header_data(*header_fields(rng)))
+        sine_load(model, table)
+        sweep_block()
+
+    # header then calibration load, after a drain and under an output stall
+    recalibrated = calibration(rng)
+    new_words = cal_words(recalibrated)
+    if any(new_words[c][fa] == words[c][fa] for c in range(4) for fa in range(64)):
+        raise arf_model.ModelError("the new calibration repeats an entry that the next block reads")
+    model.drain()
+    model.beat(arf_model.HEADER, 0, header_data(*header_fields(rng)))
+    cal_load(model, new_words)
+    block = BlockData(rng, recalibrated, *header_fields(rng, 0.98))
+    model.beat(arf_model.HEADER, 0, block.header())
+    samples(model, block, 0, 512 - 120, last_at=511)
+    model.stall(1500)
+    samples(model, block, 512 - 120, 512, last_at=511)
+    model.beat(arf_model.HEADER, 0, header_data(*header_fields(rng)))
+    cal_load(model, words)
+    short_block(model, BlockData(rng, responses, *header_fields(rng, 1.02)), 16)
+
+    # header, header, sine load
+    model.drain()
+    model.beat(arf_model.HEADER, 0, header_data(*header_fields(rng)))
+    model.beat(arf_model.HEADER, 0, header_data(*header_fields(rng)))
+    sine_load(model, scaled)
+    sweep_block()
+
+    expect(model, STATUS, VALID | arf_model.EARLY_CLOSE)
+    expect(model, BLOCKS, 8 + 32)
+    expect(model, DROPPED, 0)
+    return model
+
+
 RUNS = {
     "workload": workload,
     "stalls": stalls,
@@ -490,6 +599,7 @@ RUNS = {
     "ring_reset": ring_reset,
     "control": control,
     "singular": singular,
+    "header_pairs": header_pairs,
 }
 
 

@@ -16,6 +16,7 @@ module arf_tb;
   localparam int  RESEND_MINIMUM  = 8;
   localparam real DRIVE_DELAY_NS  = 0.1;
   localparam int  BURST_WRITES    = 32;
+  localparam int  PAIRS_MINIMUM   = 2;
 
   // clocks, resets and ports
   logic         core_clk;
@@ -146,6 +147,9 @@ module arf_tb;
   int unsigned     contiguous_cycles;
   int unsigned     contiguous_pairs;
   bit              previous_was_beat;
+  int unsigned     previous_kind;
+  int unsigned     header_header_pairs;
+  int unsigned     header_load_pairs;
   int unsigned     beats_at_last_drain;
   int unsigned     epoch_at_last_drain;
   bit              first_after_reset;
@@ -547,9 +551,19 @@ module arf_tb;
       contiguous_cycles += cycle_now - last_accept_cycle;
       contiguous_pairs++;
     end
+
+    // header followed by a beat in the next slot
+    if (contiguous && previous_kind == 1 && cycle_now - last_accept_cycle == 4) begin
+      if (kind == 1)
+        header_header_pairs++;
+      else if (kind != 0)
+        header_load_pairs++;
+    end
+
     last_accept_cycle = cycle_now;
     beats_accepted++;
     previous_was_beat = 1'b1;
+    previous_kind = kind;
   endtask
 
   task automatic stop_beats();
@@ -710,6 +724,14 @@ module arf_tb;
         fail($sformatf("beat_cycles %0.4f is above 4.0", beat_cycles));
     end
 
+    if (test_name == "header_pairs" && gaps == 0) begin
+      $display("run %s: %0d headers followed 4 cycles later by a header, %0d by a load beat",
+               test_name, header_header_pairs, header_load_pairs);
+      if (header_header_pairs < PAIRS_MINIMUM || header_load_pairs < PAIRS_MINIMUM)
+        fail($sformatf("run %s: fewer than %0d headers were followed in the next beat slot by a header and by a load beat",
+                       test_name, PAIRS_MINIMUM));
+    end
+
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -782,6 +804,9 @@ module arf_tb;
     contiguous_cycles = 0;
     contiguous_pairs = 0;
     previous_was_beat = 0;
+    previous_kind = 0;
+    header_header_pairs = 0;
+    header_load_pairs = 0;
     beats_at_last_drain = 0;
     epoch_at_last_drain = 0;
     first_after_reset = 0;
