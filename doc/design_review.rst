@@ -177,8 +177,9 @@ the specification.
      - serious
      - A header and a load start also wait until the previous header's step reads and
        broadcast have finished (the RTL already waited; the specification now says so).
-     - sine-table assertion of one request per cycle; header-then-load case in the test
-       plan (open)
+     - run ``header_pairs``: a load beat or a second header in the slot right after a
+       header, and a second header 1 to 32 cycles after one, with the sine-table
+       assertion of one request per cycle
    * - C2
      - The contract barred only ``P`` writes before lane cycle 24, so an entry's bin and
        shift could be overwritten while gate 7 of its group still read them.
@@ -238,3 +239,83 @@ the specification.
      - minor
      - It is the one asynchronous input; the interface says so.
      - reset runs
+
+Kit update ECO
+--------------
+
+The ECO plan (specification, *Kit update*) was reviewed by a reader who had no part in
+it and read only the requirements and that section, with the kit's public views to check
+its claims. The figures in the last column come from the ECO runs recorded in the run
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - E1
+     - Locked cells can still be resized by repair. An upsized frozen bus driver would
+       overlap its locked neighbour and leave the kept set.
+     - serious
+     - Frozen instances are also ``dont_touch`` during repair, so repair only adds
+       buffers and sizes its own.
+     - ECO target script (every frozen cell other than the banned ones kept) and the
+       ``frozen`` check of the ECO sign-off
+   * - E2
+     - The buses to the far lanes have no remedy if the extra capacitance breaks them,
+       since every driver is frozen and the top has no rows over the lanes.
+     - serious
+     - None needed: the paths into and out of each lane keep positive slack under the
+       new release before and after the ECO (lane 3's input buses at 1.8 ns). The
+       record shows each lane's worst port path.
+     - ECO timing script, before and after, at the top
+   * - E3
+     - Lane views written with a driving cell read hold better than flat timing, and
+       the top's tree was balanced to the frozen lane's latency.
+     - serious
+     - The views are written without port drivers, one corner a session, and flat
+       timing of the ECO top with its ECO lanes runs under the new release.
+     - flat timing of the ECO in ``make signoff``
+   * - E4
+     - With the tree frozen, a clock slew or memory-tap miss has no remedy.
+     - minor
+     - The tree is kept. Clock slew and port-register skew are judged by the ECO's
+       sign-off, and the memories' hold by its slack check at the fast corner.
+     - ECO sign-off, ``clocks`` and ``slack``
+   * - E5
+     - A swap with the fill still in place overlaps the fill, and a flipped cell grows
+       west.
+     - minor
+     - Fill is removed first, rows are R0 and MX only, and placement is checked after
+       legalization.
+     - ECO stage (``check_placement``) and the ``frozen`` check
+   * - E6
+     - A delay cell replaced by ``sg13g2_buf_2`` loses about 200 ps of hold.
+     - minor
+     - No netlist of the frozen design has a delay cell. Hold repair uses
+       ``sg13g2_buf_2`` and larger.
+     - ECO target script (banned count before and after)
+   * - E7
+     - The placement RC (``set_wire_rc``) has no layer, so a layer edit misses it.
+     - minor
+     - The new release raises it by 12% too, since it averages Metal2 to Metal5.
+     - kit update script's release record
+   * - E8
+     - Repair in ``func`` alone leaves scan hops without hold repair.
+     - minor
+     - Repair runs with both modes at both corners.
+     - ECO sign-off, ``slack`` in ``shift`` at the fast corner
+   * - E9
+     - Decap cells placed after routing break M1.b.
+     - minor
+     - Fill is fill cells only.
+     - ECO sign-off DRC
+   * - E10
+     - Leaving fill out of the count is not asked for.
+     - minor
+     - Kept as stated, and the record gives the share with fill counted too.
+     - ECO target script

@@ -486,6 +486,85 @@ tap through repeaters every 400 um. They lead the registers around them by 0.6 t
 in the lane and 0.8 to 1.1 ns in the top at the slow corner, which meets their input
 hold with no delay cell.
 
+Kit update
+----------
+
+After the frozen design signed off, a new release of the kit bans every delay cell
+(``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``, ``sg13g2_dlygate4sd3_1``),
+``sg13g2_buf_1`` and ``sg13g2_inv_1``, and raises the capacitance per unit length of
+Metal2 to Metal5 by 12%. Metal1, TopMetal1, TopMetal2, vias and resistance are unchanged.
+We absorb it by an ECO on the frozen routed databases. The RTL, the constraints and the
+frozen flow's scripts stay exactly as they are, so ``make`` still rebuilds the frozen
+databases, and the ECO is a stage of its own that starts from them.
+
+The new release
+~~~~~~~~~~~~~~~
+
+A script in ``eco/`` writes the release into the build folder from the installed kit. It
+marks the banned cells ``dont_use`` in the standard-cell Liberty at the slow, typical and
+fast corners, raises the Metal2 to Metal5 capacitance in the routing RC that placement,
+repair and global routing use, and raises it in the extraction rules that the ECO's
+sign-off and our own extraction read. Nothing of the kit is committed, and the script
+stops on a layer or cell that it can't find.
+
+The frozen design already keeps to most of it. Repair and the clock tree never used a
+banned cell, and every ``sg13g2_buf_1`` and ``sg13g2_inv_1`` that synthesis left was
+placed with one free site on each side. A routed lane has 1,259 ``sg13g2_inv_1`` and 3
+``sg13g2_buf_1``, and the routed top has 336 ``sg13g2_inv_1`` and one ``sg13g2_buf_1``.
+No netlist has a delay cell.
+
+Steps
+~~~~~
+
+The lane comes first, and the top's ECO reads the ECO lane's views.
+
+1. Before. The frozen routed database is timed as it stands under the new release:
+   extracted again with the new rules and timed in ``func`` and ``shift`` at the slow,
+   typical and fast corners, and flat with its lanes. The banned instances are counted in
+   every netlist. This is the "before" column of the ECO record, with the crossbar and
+   merge buses to the far lanes shown on their own.
+2. Swap. The fill is removed, and the frozen wires are extracted under the new rules
+   while they still reach every pin. Each banned instance is then replaced in place by
+   the drive-2 cell of the same function (``sg13g2_buf_2``, ``sg13g2_inv_2``), which is
+   one site wider. The cell keeps its origin and name and grows into the free site east
+   of it. Rows are only R0 and MX, so a cell never grows west. A delay cell, if one were
+   found, would become ``sg13g2_buf_2`` and leave its hold to the repair below.
+3. Repair. Every frozen instance is locked and marked ``dont_touch``, so repair can
+   neither move nor resize it. ``repair_design`` and ``repair_timing`` for setup and then
+   hold run in both modes at the slow and fast corners under the new RC, with the banned
+   cells ``dont_use``, and can only add buffers on the frozen nets and size their own.
+   New buffers are legalized into free sites only. Hold at the fast corner is repaired
+   with ``sg13g2_buf_2`` and larger buffers, since no delay cell is left. The memories'
+   early clock taps and the whole clock tree stay as they are.
+4. Route. Only the nets whose pins changed are rerouted: their wires are removed, the
+   global route is updated incrementally and the detailed router completes them. Antenna
+   repair follows, then fill (fill cells only, no decap), GDS and the views. Each timing
+   view of the ECO lane is written in a session of its own corner under the new release,
+   from the constraints without port drivers.
+5. Top. The same steps run on the frozen top with the ECO lane's LEF and Liberty. The
+   lane's pins, outline and supply pins are unchanged, so the top's floorplan, grid and
+   pins stay.
+
+Targets of the ECO
+~~~~~~~~~~~~~~~~~~
+
+The ECO keeps the specification's limits and adds two targets, measured by our own
+scripts. No banned instance is left in any netlist of either level. At least 85% of the
+frozen design's other instances stay in place on their original masters, per level and
+for the whole block (four lanes and the top). An instance counts as kept when the ECO
+database has an instance of the same name on the same master at the same origin and
+orientation. Fill cells are left out of both counts, since they carry no function and
+are placed again after the new cells. The record also gives the share with fill
+counted.
+
+The ECO's sign-off configuration holds the same locked limits, the new release's
+corners and a ``[frozen]`` table on the frozen routed database that keeps ``logic``,
+``ports``, ``pins``, ``pin_order``, ``outline``, ``placement`` and ``clock_tree``. The
+project's own checks run on the ECO too: scan shift through all 11 chains, flat timing
+of the ECO top with its ECO lanes at every mode and corner under the new release,
+equivalence of each ECO netlist with the RTL, the strict antenna run on the ECO top's
+GDS, IR of both levels together, and the floorplan and scan targets.
+
 Verification
 ------------
 
