@@ -1,5 +1,5 @@
 # Views of a level for the level above: LEF abstract and one Liberty view per session and corner, from
-# the placed database (FLOW_VIEW_STAGE=place) or the routed one with its extracted parasitics
+# the placed database (FLOW_VIEW_STAGE=place) or the routed one with its corner's extracted parasitics
 
 source flow/config.tcl
 set corner $::env(FLOW_CORNER)
@@ -19,7 +19,7 @@ read_sdc $::env(FLOW_SDC)
 source $platform_dir/setRC.tcl
 if {$stage eq "route"} {
   set_propagated_clock [all_clocks]
-  read_spef $build_dir/route.spef
+  read_spef $build_dir/route_$corner.spef
 } else {
   estimate_parasitics -placement
 }

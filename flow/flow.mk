@@ -20,7 +20,7 @@ FLOOR_SCRIPTS = flow/floorplan.tcl flow/config.tcl flow/libraries.tcl flow/scan_
 PLACE_SCRIPTS := flow/place.tcl flow/config.tcl flow/libraries.tcl flow/scan_stitch.tcl flow/remove_unloaded.tcl
 CTS_SCRIPTS := flow/cts.tcl flow/config.tcl flow/libraries.tcl flow/slacks.tcl flow/remove_unloaded.tcl
 ROUTE_SCRIPTS := flow/route.tcl flow/config.tcl flow/libraries.tcl flow/slacks.tcl flow/antenna_cells.tcl \
-	flow/remove_unloaded.tcl
+	flow/remove_unloaded.tcl flow/parasitics.tcl
 PYTHON_EXE ?= python3
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
@@ -121,7 +121,7 @@ $(LANE_OUT)/route.odb: $(LANE_OUT)/cts.odb $(STAMPS)/route_lane.sha
 	$(LANE_ENV) $(PNR_RUN) flow/route.tcl > $(@D)/route.log 2>&1
 	cat $(@D)/reports/route_summary.txt
 
-# The routing stage writes route.def and route.spef beside route.odb.
+# The routing stage writes route.def and the corners' SPEF beside route.odb.
 $(LANE_OUT)/arf_lane.gds: $(LANE_OUT)/route.odb $(STAMPS)/gds.sha
 	$(PYTHON_EXE) flow/gds.py --def $(LANE_OUT)/route.def --top arf_lane --tech $(PLATFORM_DIR)/sg13g2.lyt \
 		--lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
@@ -155,7 +155,7 @@ $(TOP_OUT)/route.odb: $(TOP_OUT)/cts.odb $(STAMPS)/route_top.sha
 	$(TOP_ENV) $(PNR_RUN) flow/route.tcl > $(@D)/route.log 2>&1
 	cat $(@D)/reports/route_summary.txt
 
-# The routing stage writes route.def and route.spef beside route.odb.
+# The routing stage writes route.def and the corners' SPEF beside route.odb.
 $(TOP_OUT)/arf_top.gds: $(TOP_OUT)/route.odb $(LANE_OUT)/arf_lane.gds $(STAMPS)/gds.sha
 	$(PYTHON_EXE) flow/gds.py --def $(TOP_OUT)/route.def --top arf_top --tech $(PLATFORM_DIR)/sg13g2.lyt \
 		--lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \

@@ -77,10 +77,13 @@ write_db $build_dir/route.odb
 write_def $build_dir/route.def
 write_verilog $build_dir/route.v
 
-# Reports on extracted parasitics
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/route.spef
-read_spef $build_dir/route.spef
+# Reports on extracted parasitics, one SPEF for each corner
+source flow/parasitics.tcl
+restore_cut_resistances $tech_lef
+write_corner_spefs $platform_dir/rcx_patterns.rules $build_dir/route
+foreach scene {func_slow func_fast shift_slow shift_fast} {
+  read_spef -corner $scene $build_dir/route_[lindex [split $scene _] 1].spef
+}
 set file [open $build_dir/reports/route_summary.txt w]
 puts $file "level $level"
 foreach scene {func_slow func_fast shift_slow shift_fast} {

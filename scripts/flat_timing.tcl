@@ -18,14 +18,17 @@ set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set lane_netlist $::env(FLAT_LANE_NETLIST)
 set top_netlist $::env(FLAT_TOP_NETLIST)
-set lane_spef $::env(FLAT_LANE_SPEF)
-set top_spef $::env(FLAT_TOP_SPEF)
+# A SPEF path may hold CORNER, for the corner's own file.
+set lane_spef [string map [list CORNER $corner] $::env(FLAT_LANE_SPEF)]
+set top_spef [string map [list CORNER $corner] $::env(FLAT_TOP_SPEF)]
 set report_dir $::env(FLAT_REPORT_DIR)
 set sdc constraints/arf_top.$mode.sdc
 set cell_suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
 # The SRAMs have no view at -40 C, so the fast corner takes their -55 C view.
 set macro_suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
-set liberty_files [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_suffix.lib]
+# FLAT_CELL_LIBS names the new kit release's cell views for the ECO; the installed kit's by default.
+set cell_lib_dir [expr {[info exists ::env(FLAT_CELL_LIBS)] ? $::env(FLAT_CELL_LIBS) : "$kit/sg13g2_stdcell/lib"}]
+set liberty_files [list $cell_lib_dir/sg13g2_stdcell_$cell_suffix.lib]
 foreach macro {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
   lappend liberty_files $kit/sg13g2_sram/lib/${macro}_$macro_suffix.lib
 }
