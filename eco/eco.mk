@@ -18,7 +18,7 @@ STAMP_INPUTS_eco_stage = eco/eco.tcl eco/libraries.tcl flow/config.tcl flow/slac
 
 ECO_ENV = KIT_UPDATE=$(KIT_UPDATE)
 
-.PHONY: kit-update eco-before eco-after eco-lane eco-top eco-top-views eco eco-targets signoff-lane-eco signoff-top-eco
+.PHONY: kit-update eco-before eco-before-flat eco-after eco-lane eco-top eco-top-views eco eco-targets signoff-lane-eco signoff-top-eco
 
 kit-update: $(KIT_RELEASE)
 eco-before: $(ECO_BEFORE)/arf_lane/summary.txt $(ECO_BEFORE)/arf_top/summary.txt
@@ -50,10 +50,18 @@ $(ECO_BEFORE)/arf_top/summary.txt: $(TOP_OUT)/route.odb $(foreach corner,slow ty
 		ECO_REPORTS=$(@D) $(PNR_RUN) eco/timing.tcl > $(@D)/timing.log 2>&1
 	cat $@
 
+# The frozen netlists timed flat under the new release, for the record (a miss here is expected to be
+# possible, and is what the ECO repairs)
+eco-before-flat: eco-before
+	$(MAKE) --no-print-directory flat-timing FLAT_LANE_NETLIST=$(LANE_OUT)/route.v \
+		FLAT_LANE_SPEF=$(ECO_BEFORE)/arf_lane/arf_lane_CORNER.spef FLAT_TOP_NETLIST=$(TOP_OUT)/route.v \
+		FLAT_TOP_SPEF=$(ECO_BEFORE)/arf_top/arf_top_CORNER.spef FLAT_CELL_LIBS=$(KIT_UPDATE)/lib VERIFY_OUT=$(ECO_BEFORE)
+
 # Lane
+# The routing stage writes route.def beside route.odb.
 $(ECO_LANE)/eco.odb: $(LANE_OUT)/route.odb $(KIT_RELEASE) $(STAMPS)/eco_stage.sha
 	mkdir -p $(@D)
-	$(ECO_ENV) FLOW_LEVEL=arf_lane FLOW_BUILD=$(@D) ECO_START=$< $(PNR_RUN) eco/eco.tcl > $(@D)/eco.log 2>&1
+	$(ECO_ENV) FLOW_LEVEL=arf_lane FLOW_BUILD=$(@D) ECO_START=$(LANE_OUT)/route.def $(PNR_RUN) eco/eco.tcl > $(@D)/eco.log 2>&1
 	cat $(@D)/reports/eco_summary.txt
 
 $(ECO_LANE)/arf_lane.gds: $(ECO_LANE)/eco.odb $(STAMPS)/gds.sha
@@ -74,7 +82,7 @@ $(ECO_LANE)/views/arf_lane.lef: $(ECO_LANE)/views/arf_lane_slow.lib
 $(ECO_TOP)/eco.odb: $(TOP_OUT)/route.odb $(foreach corner,slow typ fast,$(ECO_LANE)/views/arf_lane_$(corner).lib) \
 		$(KIT_RELEASE) $(STAMPS)/eco_stage.sha
 	mkdir -p $(@D)
-	$(ECO_ENV) FLOW_LEVEL=arf_top FLOW_BUILD=$(@D) FLOW_LANE_VIEWS=$(ECO_LANE)/views ECO_START=$< \
+	$(ECO_ENV) FLOW_LEVEL=arf_top FLOW_BUILD=$(@D) FLOW_LANE_VIEWS=$(ECO_LANE)/views ECO_START=$(TOP_OUT)/route.def \
 		$(PNR_RUN) eco/eco.tcl > $(@D)/eco.log 2>&1
 	cat $(@D)/reports/eco_summary.txt
 

@@ -10,8 +10,10 @@ source flow/slacks.tcl
 source flow/parasitics.tcl
 set_thread_count $thread_count
 
+# The frozen layout is read from its DEF against the views of this run, so that at the top the lanes
+# are the ECO lane's abstract.
 set start $::env(ECO_START)
-read_db $start
+read_def $start
 set block [ord::get_db_block]
 
 set ::clock_tree_built 1
@@ -112,6 +114,44 @@ foreach inst [concat $swapped [$block getInsts]] {
       }
     }
   }
+}
+# At the top, also every net with a wire over a lane: the top routes across the lanes through their
+# free tracks, and the ECO lane's wires there are not the frozen lane's.
+if {$level eq "arf_top"} {
+  set lane_boxes {}
+  set edge [ord::microns_to_dbu 1.0]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "arf_lane"} {
+      set box [$inst getBBox]
+      lappend lane_boxes [list [expr {[$box xMin] + $edge}] [expr {[$box yMin] + $edge}] \
+        [expr {[$box xMax] - $edge}] [expr {[$box yMax] - $edge}]]
+    }
+  }
+  set shape [odb::new_dbShape]
+  set shapes [odb::new_dbWireShapeItr]
+  set over_lanes 0
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [dict exists $touched [$net getName]]} {
+      continue
+    }
+    odb::dbWireShapeItr_begin $shapes $wire
+    set over 0
+    while {!$over && [odb::dbWireShapeItr_next $shapes $shape]} {
+      foreach box $lane_boxes {
+        lassign $box x1 y1 x2 y2
+        if {[$shape xMax] > $x1 && [$shape xMin] < $x2 && [$shape yMax] > $y1 && [$shape yMin] < $y2} {
+          set over 1
+          break
+        }
+      }
+    }
+    if {$over} {
+      dict set touched [$net getName] $net
+      incr over_lanes
+    }
+  }
+  puts "eco: $over_lanes nets over the lanes to route again"
 }
 foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} {
