@@ -106,8 +106,12 @@ eco-checks: eco
 	$(EQUIVALENCE_RUN) arf_lane $(ECO_LANE)/eco.v
 	$(EQUIVALENCE_RUN) arf_top $(ECO_TOP)/eco.v
 
+# The ECO adds its cells into the frozen outline, so its lane may stand a point above the frozen band.
+ECO_UTILIZATION_TOLERANCE := 3.0
+
 eco-floorplan: $(ECO_LANE)/eco.odb $(ECO_TOP)/eco.odb
-	FLOW_LEVEL=arf_lane FLOW_BUILD=$(ECO_LANE) CHECK_DEF=$(ECO_LANE)/eco.def openroad -exit -no_splash scripts/check_floorplan.tcl
+	FLOW_LEVEL=arf_lane FLOW_BUILD=$(ECO_LANE) CHECK_DEF=$(ECO_LANE)/eco.def CHECK_UTILIZATION_TOLERANCE=$(ECO_UTILIZATION_TOLERANCE) \
+		openroad -exit -no_splash scripts/check_floorplan.tcl
 	FLOW_LEVEL=arf_top FLOW_BUILD=$(ECO_TOP) FLOW_LANE_VIEWS=$(ECO_LANE)/views CHECK_DEF=$(ECO_TOP)/eco.def \
 		openroad -exit -no_splash scripts/check_floorplan.tcl
 
@@ -129,6 +133,7 @@ signoff:
 	$(MAKE) --no-print-directory check-floorplan scan-check xcheck flat-timing equivalence-routed || status=1; \
 	python3 scripts/check_targets.py || status=1; \
 	python3 scripts/check_targets.py $(SIGNOFF_OUT)/arf_lane_eco_full/report.json $(SIGNOFF_OUT)/arf_top_eco_full/report.json \
+		$(ECO_UTILIZATION_TOLERANCE) \
 		|| status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \

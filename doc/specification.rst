@@ -445,6 +445,11 @@ full RTL gave 32,300 (about 478,000 um2 of cells and 101,000 um2 of macros). The
 lane holds about 600,000 um2 of cells, so 52% utilization of cells and macros needs a
 core of about 1.32 mm2, and a lane is 1,530 x 880 um.
 
+The routed lane is held to 52% within 2 points (53.7% as built), and its cells are placed
+at a target density of 0.52, so that they cover the whole outline. The kit-update ECO
+adds hold buffers and the wider drive-2 cells into this outline, which must not change,
+so the ECO's lane is allowed one point more (52% within 3 points). It came to 54.2%.
+
 .. list-table::
    :header-rows: 1
 

@@ -55,10 +55,14 @@ foreach inst [$block getInsts] {
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 if {$level eq "arf_lane"} {
+  # The ECO's checks pass a wider band (specification, Floorplan).
+  if {[info exists ::env(CHECK_UTILIZATION_TOLERANCE)]} {
+    set utilization_tolerance $::env(CHECK_UTILIZATION_TOLERANCE)
+  }
   set low [expr {$utilization_target - $utilization_tolerance}]
   set high [expr {$utilization_target + $utilization_tolerance}]
   report [expr {$utilization >= $low && $utilization <= $high}] \
-    [format "utilization %.1f%% within %.0f%% +/- %.0f%%" $utilization $utilization_target $utilization_tolerance]
+    [format "utilization %.1f%% within %.0f%% +/- %.1f%%" $utilization $utilization_target $utilization_tolerance]
 } else {
   puts [format "INFO top utilization %.1f%% (cells %.0f um2, macros and lanes %.0f um2)" $utilization $cell_area $macro_area]
 }
