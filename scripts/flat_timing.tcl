@@ -58,7 +58,7 @@ foreach lane $lanes {
     fail "$lane is not a hierarchical arf_lane"
   }
 }
-puts "$tag: [llength [get_cells -hierarchical *]] instances, lanes from $lane_netlist, top from $top_netlist"
+puts "$tag: [llength [get_cells -hierarchical *]] instances, lanes from $lane_netlist, top from $top_netlist, cells from $cell_lib_dir"
 
 # Parasitics
 read_spef $top_spef
