@@ -123,11 +123,12 @@ antenna-strict-eco: $(ECO_TOP)/arf_top.gds
 	scripts/antenna_strict.sh $(ECO_TOP)/arf_top.gds arf_top $(VERIFY_OUT)/eco/antenna
 
 # Every level from a clean checkout to GDS, frozen and ECO, the sign-off command on each of the four
-# configurations, then the project's own checks. The strict antenna runs start first, beside the rest.
+# configurations, then the project's own checks. The strict antenna runs start first, beside the rest,
+# as plain scripts on the GDS just built, so that no second make walks the stages at the same time.
 signoff:
 	$(MAKE) --no-print-directory gds-top eco
-	$(MAKE) --no-print-directory antenna-strict > build/antenna_strict.log 2>&1 & \
-	$(MAKE) --no-print-directory antenna-strict-eco > build/antenna_strict_eco.log 2>&1 & \
+	scripts/antenna_strict.sh $(TOP_OUT)/arf_top.gds arf_top $(VERIFY_OUT)/antenna > build/antenna_strict.log 2>&1 & \
+	scripts/antenna_strict.sh $(ECO_TOP)/arf_top.gds arf_top $(VERIFY_OUT)/eco/antenna > build/antenna_strict_eco.log 2>&1 & \
 	status=0; \
 	$(MAKE) --no-print-directory signoff-lane signoff-top signoff-lane-eco signoff-top-eco || status=1; \
 	$(MAKE) --no-print-directory check-floorplan scan-check xcheck flat-timing equivalence-routed || status=1; \
