@@ -62,8 +62,7 @@ stamp-always:
 # Each make writes its own temporary file, so that makes running side by side never share one.
 $(STAMPS)/%.sha: stamp-always
 	@mkdir -p $(@D)
-	@sha256sum $(STAMP_INPUTS_$*) > $@.$$$$.new
-	@if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
+	@new=$@.$$$$.new; sha256sum $(STAMP_INPUTS_$*) > $$new && if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 .PHONY: synth-lane synth-top floorplan-lane place-lane abstract-lane floorplan-top place-top report-timing \
 	check-floorplan images flow-clean cts-lane route-lane gds-lane views-lane cts-top route-top gds-top views-top \
