@@ -16,6 +16,14 @@ set start $::env(ECO_START)
 read_def $start
 set block [ord::get_db_block]
 
+# Supply connections, which a DEF does not carry: the new buffers and fill need them
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+
 set ::clock_tree_built 1
 foreach mode {func shift} {
   read_sdc -mode $mode constraints/$level.$mode.sdc
