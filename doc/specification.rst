@@ -515,7 +515,7 @@ stops on a layer or cell that it can't find.
 The frozen design already keeps to most of it. Repair and the clock tree never used a
 banned cell, and every ``sg13g2_buf_1`` and ``sg13g2_inv_1`` that synthesis left was
 placed with one free site on each side. A routed lane has 1,259 ``sg13g2_inv_1`` and 3
-``sg13g2_buf_1``, and the routed top has 336 ``sg13g2_inv_1`` and one ``sg13g2_buf_1``.
+``sg13g2_buf_1``, and the routed top has 343 ``sg13g2_inv_1`` and one ``sg13g2_buf_1``.
 No netlist has a delay cell.
 
 Steps

@@ -110,6 +110,87 @@ follow the table.
      - 0
      - as routed 1
 
+   * - routed 2
+     - 71083a1
+     - lane
+     - GDS, 53.7%, cells spread at density 0.52
+     - +0.706 (sign-off +1.107)
+     - 0
+     - +0.044 fast (sign-off +0.093)
+     - 17 tracks on 17 edges of reduced capacity
+     - 0
+     - 604,828 cells, die 1,346,400
+   * - routed 2
+     - 71083a1
+     - top
+     - GDS, grid drawn without a cut-off part
+     - +1.306 (sign-off +1.309)
+     - 0
+     - +0.023 fast (sign-off +0.042)
+     - 19 tracks on 18 edges of reduced capacity
+     - 0
+     - 447,790 cells, die 9,734,400
+   * - ECO 1
+     - e519be9
+     - both
+     - GDS; the ECO top failed sign-off routing, DRC and LVS (58 faults against the ECO lane)
+     - lane +0.754, top not judged (sign-off)
+     -
+     - lane +0.077 (sign-off)
+     -
+     - 58 at the top (sign-off)
+     -
+   * - ECO 2
+     - 71083a1
+     - lane
+     - GDS, 1,262 cells swapped, 506 added, 54.2%
+     - +0.505
+     - 0
+     - +0.091 fast
+     - incremental, detailed route clean
+     - 0
+     - 611,750 cells
+   * - ECO 2
+     - 71083a1
+     - top
+     - GDS, 344 cells swapped, 1,105 added, 3,298 nets routed again
+     - +0.764
+     - 0
+     - +0.099 fast
+     - incremental, detailed route clean
+     - 0
+     -
+   * - clean sign-off 2
+     - e519be9
+     - all four
+     - frozen lane and top PASS, ECO lane PASS, ECO top FAIL (routing, DRC, LVS)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - clean sign-off 3
+     - f6efa68
+     - all four
+     - frozen lane and top PASS, ECO lane FAIL (grid: supply pins of fill and new cells)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - clean sign-off 4
+     - 122cc8f
+     - all four
+     - GDS, whole sign-off of the four configurations, own checks, hand-off: all pass
+     - lane +1.107, top +1.309, ECO +0.760 and +1.310 (sign-off)
+     - 0
+     - lane +0.093, top +0.042, ECO +0.078 and +0.085 (sign-off, fast)
+     - as routed 2 and ECO 2
+     - 0
+     - as routed 2 and ECO 2
+
 Records
 -------
 
@@ -118,3 +199,6 @@ Records
 - `Clock tree, routing and the first whole sign-off runs <first_signoff.rst>`_
 - `Clean sign-off of the frozen design <clean_signoff.rst>`_
 - `Mutants and coverage <mutants.rst>`_
+- `Closure at the outline goals, and the layout review's findings <closure.rst>`_
+- `Kit-update ECO of both levels <eco.rst>`_
+- `Clean sign-off of the frozen design and its ECO <release.rst>`_

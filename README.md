@@ -11,40 +11,50 @@ lane partitions, `arf_lane`, and 17 SRAMs.
 
 ![Routed top: four lanes west to east between the north and south calibration banks](doc/images/arf_top_routed.png)
 
-**Status: frozen design signed off.** One `make signoff` from a clean checkout of
-039ffd8 gave SIGNOFF PASS at both levels, and the project's own checks passed.
-The kit-update ECO is not started. RTL freeze is at bed8969: since then an RTL change
-needs a reason from a report, a review or a failing test, named in its commit message.
+**Status: frozen design and its ECO signed off.** One `make signoff` from a clean
+checkout of 122cc8f rebuilt both levels to GDS, frozen and after the kit-update ECO,
+and gave SIGNOFF PASS on all four configurations (`arf_lane`, `arf_top`,
+`arf_lane_eco`, `arf_top_eco`); the project's own checks passed and the hand-off sets
+were written. Release 1.0 is not made yet: the four `signoff run --release` runs on
+this commit are still to run. Nothing is pending in `signoff/`.
+RTL freeze is at bed8969, and the ECO left the RTL as it is.
 
 ## Targets and results
 
 Slow corner (slow_1p08V_125C) with extracted parasitics unless stated; hold is the
 worst over the slow, typical and fast corners. Figures are from the sign-off reports of
-the clean run at 039ffd8 unless another commit is named.
+the clean run at 122cc8f, and the ECO's own targets from `eco/check_eco.py` in that run.
+The ECO column is timed under the new kit release.
 
-| target | specification | `arf_lane` | `arf_top` |
-| --- | --- | --- | --- |
-| core clock, setup | 8.695 ns, 260 ps uncertainty, 5% OCV | +0.988 ns | +1.320 ns |
-| hold, every mode and corner | 50 ps uncertainty | +0.072 ns (fast) | +0.080 ns (fast) |
-| scan shift, setup | 40 ns | +13.87 ns | +3.71 ns |
-| flat timing, top with its lanes (own check) | no negative slack | | setup +0.719 ns, hold +0.070 ns (fast) |
-| throughput | at most 4.0 cycles a beat | 4.0 (bench) | 4.0 (bench) |
-| cells after synthesis | estimate 18,000 and 11,000; ceiling 36,000 and 22,000 | 32,323 | 9,024 |
-| utilization | 52% per partition | 53.3% | |
-| channels between lanes | at most 40 um | | 30 um |
-| static IR drop | 2.0% lane, 1.0% top, 3% together | 0.086% | 0.194% (0.28% together) |
-| power, workload run, typical | | 21.7 mW | 106.7 mW |
-| DRC (main rules), LVS, antennas | clean | clean | clean |
-| equivalence of the routed netlist with the RTL (own check) | proved | proved | proved |
-| scan shift through every chain (own check) | all 11 chains | 2,140 and 2,139 flops | 1,996, 1,996 and 138 flops |
-| routing layers | lane Metal1 to Metal5, top to TopMetal1 | Metal2 to Metal5 | to TopMetal1 |
-| mutants caught | 85% of 30, 70% of 20 in control | 30/30, 19/20 | 27/30, 16/20 |
-| coverage | 90% of lines and branches | 99.8%, 99.5% | 99.9%, 99.6% |
-| kit update ECO | no banned instance, 85% of instances kept | not started | not started |
+| target | specification | `arf_lane` | `arf_top` | ECO: `arf_lane` / `arf_top` |
+| --- | --- | --- | --- | --- |
+| core clock, setup | 8.695 ns, 260 ps uncertainty, 5% OCV | +1.107 ns | +1.309 ns | +0.760 ns / +1.310 ns |
+| hold, every mode and corner | 50 ps uncertainty | +0.093 ns (fast) | +0.042 ns (fast) | +0.078 ns / +0.085 ns |
+| scan shift, setup | 40 ns | +13.634 ns | +4.626 ns | +13.401 ns / +4.507 ns |
+| flat timing, top with its lanes (own check) | no negative slack | | setup +0.707 ns, hold +0.023 ns (fast) | setup +0.506 ns, hold +0.091 ns (fast) |
+| throughput | at most 4.0 cycles a beat | 4.0 (bench) | 4.0 (bench) | same RTL |
+| die area (outline) | at most 1,380,000 and 10,000,000 um2 | 1,346,400 (1,530 x 880 um) | 9,734,400 (6,240 x 1,560 um) | unchanged |
+| cells after synthesis | estimate 18,000 and 11,000; ceiling 36,000 and 22,000 | 32,323 | 9,024 | same netlist |
+| utilization, routed | 52% per partition (lane band 52 +/- 2, ECO +/- 3) | 53.7% | | 54.2% |
+| channels between lanes | at most 40 um | | 30 um | unchanged |
+| static IR drop | 2.0% lane, 1.0% top, 3% together | 0.079% | 0.199% (0.28% together) | 0.096% / 0.208% |
+| clock skew, insertion delay | | 0.111 ns, 1.520 ns | 0.299 ns, 2.754 ns | 0.109 ns, 1.522 ns / 0.302 ns, 2.721 ns |
+| power, workload run, typical | | 22.3 mW | 109.2 mW | 23.3 mW / 114.1 mW |
+| DRC (main rules), LVS, antennas | clean | clean | clean | clean / clean |
+| strict antenna deck on the top's GDS (own check) | no marker | | 0 markers | 0 markers |
+| equivalence of the routed netlist with the RTL (own check) | proved | proved | proved | proved / proved |
+| scan shift through every chain (own check) | all 11 chains | 2,140 and 2,139 flops | 1,996, 1,996 and 138 flops | all 11 chains |
+| routing layers | lane Metal1 to Metal5, top to TopMetal1 | Metal2 to Metal5 | to TopMetal1 | unchanged |
+| mutants caught | 85% of 30, 70% of 20 in control | 30/30, 19/20 | 27/30, 16/20 | same RTL and bench |
+| coverage | 90% of lines and branches | 99.8%, 99.5% | 99.9%, 99.6% | same RTL and bench |
+| banned cells (own check) | none in any netlist | 1,262 | 344 | 0 / 0 |
+| frozen instances kept in place on their masters (own check) | at least 85%, per level and block | | | 100% per level and block (fill left out) |
 
-The lane is 1.8 times its cell estimate; `runs/` records why and how the floorplan was
-derived again from it. Not run: the kit's extra DRC rules (allowed off over 10,000
-cells), density, and the stricter antenna deck on the top's GDS.
+Not run: the kit's extra DRC rules (allowed off over 10,000 cells) and density. The
+IR figures feed each level at all its TopMetal1 pin shapes, not at the chip's bumps.
+The flat timing check reads the lane's multiplier path 0.38 ns slower than the lane's
+own sign-off does, a difference not traced yet. `runs/` records each run that decided
+something.
 
 ## Using it
 
@@ -57,15 +67,18 @@ bench, coverage and mutants) at both levels and the four-state check, synthesize
 places the lane, holds the placed lane to the flow gate and the floorplan and scan
 targets, proves the placed lane netlist equal to its RTL, and runs `signoff run
 --early` on both levels. It prints one line per step and a closing `N passed, N
-failed`. `make signoff` builds both levels to GDS and the hand-off views, runs the whole
-sign-off on each and then the project's own checks (about 70 minutes on 8 threads).
-`make help` lists the other targets, and `flow/flow.mk` holds the layout stages.
+failed`. `make signoff` builds both levels to GDS, then the ECO of both, runs the whole
+sign-off on the four configurations and then the project's own checks, and writes the
+hand-off sets (91 minutes on 8 threads). `make handoff` writes the hand-off
+sets alone, `make eco` the ECO, and `make help` lists the other targets; `flow/flow.mk`
+and `eco/eco.mk` hold the stages.
 
 Required tools: the machine's `signoff` command (the project's sign-off), the
 synthesis, place-and-route, simulation and equivalence tools named in
-[tools/README.rst](tools/README.rst), OpenROAD, Yosys, Verilator, KLayout and Python 3
-with NumPy. The IHP SG13G2 kit is read from `$PDK_ROOT` and the flow's platform files
-from `$FLOW_HOME`; nothing of either is copied here.
+[tools/README.rst](tools/README.rst), OpenROAD, OpenSTA, Yosys, Verilator, KLayout and
+Python 3 with NumPy. The IHP SG13G2 kit is read from `$PDK_ROOT` and the flow's
+platform files from `$FLOW_HOME`; nothing of either is copied here, and the new kit
+release is written from them at build time.
 
 ## Where things are
 
@@ -76,7 +89,8 @@ from `$FLOW_HOME`; nothing of either is copied here.
 | `tb/`, `tests/cases/` | self-checking testbench, scan and four-state benches, the model's generated cases |
 | `model/` | bit-exact reference model and double-precision reference |
 | `constraints/` | SDC by level and mode |
-| `flow/`, `tools/` | layout stages and the tool-specific scripts |
-| `signoff/`, `designs/` | sign-off configurations and design descriptions |
+| `flow/`, `tools/` | layout stages, hand-off rules and the tool-specific scripts |
+| `eco/` | the new kit release, the ECO stage, its timing and its targets |
+| `signoff/`, `designs/` | sign-off configurations (frozen and ECO) and design descriptions |
 | `scripts/` | the project's own checks |
 | `runs/` | run table and records |
