@@ -110,8 +110,17 @@ for hold, and from flat timing of the top with its lanes:
 
 The lane's setup path is the partial-product adder of the solver's complex multiplier,
 and the same path is the flat worst in lane 3. Flat timing reads its data path 0.38 ns
-(6%) slower than the lane's sign-off does (6.84 against 6.46 ns from clock pin to D);
-the cause, our extraction read by the flat session or its derating, is not traced yet.
+(6%) slower than the lane's sign-off did at 122cc8f (6.84 against 6.46 ns from clock pin
+to D). Traced at d4d680e by timing the routed lane alone in OpenSTA, one change at a
+time, on the same database: with sign-off's own extraction, the flow platform's copy of
+the cell Liberty (revision 0.1.3) gives +1.107 ns, the figure of that sign-off, and the
+kit's own Liberty (``libs.ref``, revision 0.1.4: wider pin capacitance ranges and other
+XOR arcs) gives +0.801 ns; with the flow's extraction in place of sign-off's, +0.707 ns,
+the flat figure. So 0.31 ns come from the Liberty revision and 0.09 ns from the flow's
+extraction being the more pessimistic. Synthesis, placement, repair, the lane's views and
+flat timing all read the kit's Liberty, and sign-off had read the platform's copy, since
+the frozen configurations named no corner views. They now name the kit's Liberty at all
+three corners, as the ECO's configurations name the new release's.
 Nothing needs to change at this margin; the next step would be a shorter adder tree in
 that stage. The lane's hold path is the input capture flop right behind its port,
 whose hold rests on the port's minimum input delay of 0 against the clock's arrival at

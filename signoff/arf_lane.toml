@@ -6,6 +6,21 @@ synth = "build/flow/synth_lane/arf_lane.v"
 def = "build/flow/arf_lane/route.def"
 gds = "build/flow/arf_lane/arf_lane.gds"
 
+# The kit's own cell views (libs.ref), which synthesis, placement, repair, the level's views and flat
+# timing read too; the flow's platform copy is an older revision of them (smaller pin capacitance
+# ranges), under which the lane's worst setup path reads 0.31 ns faster.
+[[corner]]
+name = "slow_1p08V_125C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
 # The lane holds over 10,000 cells, so the decks run as at a release.
 [decks]
 extra_rules = false

@@ -52,8 +52,10 @@ The ECO column is timed under the new kit release.
 
 Not run: the kit's extra DRC rules (allowed off over 10,000 cells) and density. The
 IR figures feed each level at all its TopMetal1 pin shapes, not at the chip's bumps.
-The flat timing check reads the lane's multiplier path 0.38 ns slower than the lane's
-own sign-off does, a difference not traced yet. `runs/` records each run that decided
+Flat timing read the lane's multiplier path 0.38 ns slower than the lane's sign-off
+at 122cc8f: 0.31 ns of it was the older cell Liberty that sign-off then read, and
+0.09 ns the flow's more pessimistic extraction (runs/closure.rst, worst paths). The
+frozen configurations now name the kit's Liberty, which the flow reads too. `runs/` records each run that decided
 something.
 
 ## Using it
