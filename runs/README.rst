@@ -190,6 +190,16 @@ follow the table.
      - as routed 2 and ECO 2
      - 0
      - as routed 2 and ECO 2
+   * - clean sign-off 5
+     - aaa7eb6
+     - all four
+     - as clean sign-off 4, frozen levels timed on the kit's cell Liberty; record written
+     - lane +0.801, top +1.267, ECO +0.760 and +1.310 (sign-off)
+     - 0
+     - lane +0.060, top +0.024, ECO +0.078 and +0.085 (sign-off, fast)
+     - as routed 2 and ECO 2
+     - 0
+     - as routed 2 and ECO 2
 
 Records
 -------

@@ -121,6 +121,10 @@ extraction being the more pessimistic. Synthesis, placement, repair, the lane's 
 flat timing all read the kit's Liberty, and sign-off had read the platform's copy, since
 the frozen configurations named no corner views. They now name the kit's Liberty at all
 three corners, as the ECO's configurations name the new release's.
+The clean run at aaa7eb6, the first with them, gives on the same paths: lane setup
++0.801 ns, lane hold +0.060 ns (``in_data[124]``), top setup +1.267 ns (``scan_in[5]``)
+and top hold +0.024 ns, now on ``u_crossbar.bank_address[7][2]`` into bank 7's
+``A_ADDR[2]``, the flat worst path too (+0.023 ns).
 Nothing needs to change at this margin; the next step would be a shorter adder tree in
 that stage. The lane's hold path is the input capture flop right behind its port,
 whose hold rests on the port's minimum input delay of 0 against the clock's arrival at

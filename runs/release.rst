@@ -1,19 +1,26 @@
 Clean sign-off of the frozen design and its ECO
 ===============================================
 
-``make signoff SIGNOFF_ARGS=--record`` ran on a clean clone of 122cc8f with 8 threads,
+``make signoff SIGNOFF_ARGS=--record`` ran on a clean clone of aaa7eb6 with 8 threads,
 beside the shared lock (the lock check compared the limits files): synthesis to GDS of
 both levels, the new kit release and the ECO of both levels, the whole sign-off of the
 four configurations one after another, the project's own checks, and the hand-off sets.
-It took 91 minutes. The frozen routed DEFs have the same checksums as those of
-the runs on 71083a1, so the figures of *Closure at the outline goals* and *Kit-update ECO
-of both levels* describe these layouts.
+It took 45 minutes; synthesis to the routed top took under two minutes of it here, and
+the four sign-off runs most of the rest. aaa7eb6 is the
+first commit whose frozen configurations name the kit's cell Liberty at the slow,
+typical and fast corners; the record in ``runs/signoff.csv`` was written by this run.
+Only the frozen rows moved: lane setup +1.107 to +0.801 ns, lane hold +0.093 to
++0.060 ns, top setup +1.309 to +1.267 ns, top hold +0.042 to +0.024 ns, and power at
+both levels; the ECO rows came out as recorded before.
 
-Three earlier starts of this run are not counted. Two ended at once: the strict antenna
-runs, started as sub-makes beside the rest, raced the main make on a content stamp
-(mended in fcdde2f and f6efa68). The third asked for ``--record`` and ``--release``
-together, which the sign-off command refuses ("CI and releases compare figures with the
-record; write it in a run of your own").
+The run before it, on a clean clone of 122cc8f (91 minutes), gave SIGNOFF PASS on the
+same four configurations with the same items per check, the frozen levels then timed on
+the flow platform's older copy of the cell Liberty; its figures stand in *Closure at the
+outline goals* and *Kit-update ECO of both levels*. Three earlier starts of that run are
+not counted. Two ended at once: the strict antenna runs, started as sub-makes beside the
+rest, raced the main make on a content stamp (mended in fcdde2f and f6efa68). The third
+asked for ``--record`` and ``--release`` together, which the sign-off command refuses
+("CI and releases compare figures with the record; write it in a run of your own").
 
 Verdicts
 --------
@@ -57,18 +64,19 @@ Own checks
 
 .. code-block:: text
 
-   check_floorplan arf_lane: 0 failed        (placed and routed; routed 53.7%)
+   check_floorplan arf_lane: 0 failed        (placed 52.1%, routed 53.7%)
    check_floorplan arf_top: 0 failed         (placed and routed)
    SCAN PASS                                 (frozen and ECO netlists, 11 chains)
    XCHECK PASS
    flat PASS                                 (frozen: setup +0.707, hold +0.023 ns)
    flat PASS                                 (ECO, new release: setup +0.506, hold +0.091 ns)
    equivalence arf_lane: PASS, arf_top: PASS (frozen and ECO netlists)
-   PASS lane and top IR drop together 0.278% (ECO 0.304%, at most 3.0%)
+   PASS lane and top IR drop together 0.282% (ECO 0.304%, at most 3.0%)
    PASS lane utilization 53.7% (50.0% to 54.0%); ECO 54.2% (49.0% to 55.0%)
    eco targets: 0 failed                     (no banned instance; 100% kept)
    antenna: 31 rules run, 0 markers          (frozen top and ECO top)
-   handoff frozen and eco, arf_lane and arf_top: 12 files each, manifests from 122cc8f
+   handoff frozen and eco, arf_lane and arf_top: 12 files each, manifests from aaa7eb6
+                                             (with the record's one changed file)
 
 Release runs
 ------------

@@ -6,10 +6,10 @@ arf_lane,core_area_um2,1.31505e+06
 arf_lane,die_area_um2,1.3464e+06
 arf_lane,excepted_endpoints,0
 arf_lane,exceptions,2
-arf_lane,hold_slack_ns,0.093432
+arf_lane,hold_slack_ns,0.060207
 arf_lane,period_ns,8.695
-arf_lane,power_mw,22.2847
-arf_lane,setup_slack_ns,1.10652
+arf_lane,power_mw,22.7426
+arf_lane,setup_slack_ns,0.801254
 arf_lane,synth_cells,32323
 arf_lane,timed_endpoints,18202
 arf_lane,wire_length_um,2.47392e+06
@@ -34,11 +34,11 @@ arf_top,core_area_um2,9.63084e+06
 arf_top,die_area_um2,9.7344e+06
 arf_top,excepted_endpoints,1250
 arf_top,exceptions,12
-arf_top,hold_slack_ns,0.042346
+arf_top,hold_slack_ns,0.024101
 arf_top,max_delays_ns,8.695
 arf_top,period_ns,8.695
-arf_top,power_mw,109.205
-arf_top,setup_slack_ns,1.30888
+arf_top,power_mw,111.141
+arf_top,setup_slack_ns,1.26683
 arf_top,synth_cells,9024
 arf_top,timed_endpoints,21830
 arf_top,wire_length_um,5.05218e+06
