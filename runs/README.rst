@@ -200,6 +200,16 @@ follow the table.
      - as routed 2 and ECO 2
      - 0
      - as routed 2 and ECO 2
+   * - release runs
+     - a024545
+     - all four
+     - signoff run --release on the layouts of clean sign-off 5: SIGNOFF PASS on each
+     - as clean sign-off 5
+     - 0
+     - as clean sign-off 5
+     - as routed 2 and ECO 2
+     - 0
+     - as routed 2 and ECO 2
 
 Records
 -------

@@ -81,5 +81,24 @@ Own checks
 Release runs
 ------------
 
-The four ``signoff run --release`` runs on this commit were not run in this session;
-release 1.0 is not made yet.
+a024545 commits the record of the run above and changes nothing that the builds read.
+On a clean clone of it, with the layouts of that run, ``signoff run signoff/NAME.toml
+--release -j 8`` ran on each of the four configurations, one after another (8 to 10
+minutes each):
+
+.. code-block:: text
+
+   SIGNOFF PASS arf_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS arf_top: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS arf_lane_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS arf_top_eco: 32 passed; not applicable: rebuilt, faults
+
+Each report marks the run as a release run and leaves no check out; the ``record`` check
+compared 16, 17, 16 and 17 figures with ``runs/signoff.csv`` and passed. ``make handoff``
+then rewrote the four manifests, which name a024545 with no file of the checkout
+changed. a024545 is release 1.0.
+
+An earlier release run of ``arf_lane`` alone, at d4d680e (before the frozen
+configurations named the kit's Liberty), also gave SIGNOFF PASS; it is not counted for
+the release. The test command (``make ci``) passed on a clean clone of a024545 with an
+empty HOME: 16 passed, 0 failed, in 8 minutes.

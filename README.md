@@ -11,14 +11,15 @@ lane partitions, `arf_lane`, and 17 SRAMs.
 
 ![Routed top: four lanes west to east between the north and south calibration banks](doc/images/arf_top_routed.png)
 
-**Status: frozen design and its ECO signed off.** One `make signoff` from a clean
-checkout of aaa7eb6 rebuilt both levels to GDS, frozen and after the kit-update ECO,
-and gave SIGNOFF PASS on all four configurations (`arf_lane`, `arf_top`,
-`arf_lane_eco`, `arf_top_eco`); the project's own checks passed and the hand-off sets
-were written. From aaa7eb6 on, the frozen levels are signed off on the kit's cell
-Liberty, which synthesis and the layout read too; before it, sign-off had read an older
-copy of it. Release 1.0 is not made yet: the four `signoff run --release` runs on
-the commit that records these figures are still to run. Nothing is pending in `signoff/`.
+**Status: frozen design and its ECO signed off; release 1.0 is a024545.**
+One `make signoff` from a clean checkout of aaa7eb6 rebuilt both levels to GDS, frozen and after
+the kit-update ECO, and gave SIGNOFF PASS on all four configurations (`arf_lane`,
+`arf_top`, `arf_lane_eco`, `arf_top_eco`); the project's own checks passed and the
+hand-off sets were written. a024545 records those figures, and `signoff run --release`
+on it gave SIGNOFF PASS on all four configurations (run records, *Clean sign-off of the
+frozen design and its ECO*, "Release runs"). From aaa7eb6 on, the frozen levels are
+signed off on the kit's cell Liberty, which synthesis and the layout read too; before
+it, sign-off had read an older copy of it. Nothing is pending in `signoff/`.
 RTL freeze is at bed8969, and the ECO left the RTL as it is.
 
 ## Targets and results
@@ -52,16 +53,15 @@ The ECO column is timed under the new kit release.
 | banned cells (own check) | none in any netlist | 1,262 | 344 | 0 / 0 |
 | frozen instances kept in place on their masters (own check) | at least 85%, per level and block | | | 100% per level and block (fill left out) |
 
-Not run: the kit's extra DRC rules (allowed off over 10,000 cells) and density. The
-IR figures feed each level at all its TopMetal1 pin shapes, not at the chip's bumps.
-Flat timing reads the lane's multiplier path 0.09 ns slower than the lane's sign-off
-(flat +0.707 ns, lane +0.801 ns): the flow's extraction is the more pessimistic. Up to
-122cc8f the frozen sign-off read an older copy of the cell Liberty and gave the lane
-+1.107 ns; the trace is in runs/closure.rst (worst paths). The top's hold at the fast
-corner, +0.024 ns in sign-off and +0.023 ns flat, is the thinnest margin of the frozen
-design; the ECO top gives +0.085 ns there under the new kit release.
-`runs/` records each run that decided
-something.
+Not run: the kit's extra DRC rules (allowed off over 10,000 cells) and density. The IR
+figures feed each level at all its TopMetal1 pin shapes, not at the chip's bumps. Flat
+timing reads the lane's multiplier path 0.09 ns slower than the lane's sign-off (flat
++0.707 ns, lane +0.801 ns): the flow's extraction is the more pessimistic. Up to 122cc8f
+the frozen sign-off read an older copy of the cell Liberty and gave the lane +1.107 ns;
+the trace is in the run records, *Closure at the outline goals*, "Worst paths". The
+top's hold at the fast corner, +0.024 ns in sign-off and +0.023 ns flat, is the thinnest
+margin of the frozen design; the ECO top gives +0.085 ns there under the new kit
+release. `runs/` records each run that decided something.
 
 ## Using it
 
