@@ -38,3 +38,13 @@ max = 4.0
 [[goal]]
 figure = "die_area_um2"
 max = 1380000
+
+# Power of one lane in the sustained workload run (the power check's default corner and the
+# whole run): at most 90% of the 23.31 mW that release 1.0's lane gave after the kit-update
+# ECO, under the new kit release.
+[power]
+workload = "test=workload"
+
+[[goal]]
+figure = "power_mw"
+max = 21.0

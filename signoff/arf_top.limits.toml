@@ -92,3 +92,13 @@ max = 4.0
 [[goal]]
 figure = "die_area_um2"
 max = 10000000
+
+# Power of the whole block, the top with each of its four lanes, in the same workload run: about
+# 89% of the 114.12 mW that release 1.0 gave after the kit-update ECO, under the new kit release
+# (four lanes at their goal and the top's own cells 3 mW under their 20.9 mW).
+[power]
+workload = "test=workload"
+
+[[goal]]
+figure = "power_mw"
+max = 102.0
