@@ -5,8 +5,9 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 6}]
 set_thread_count $threads
 
-# Libraries, standard cells first so that they set the units
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# Libraries, standard cells first so that they set the units; the cells are the new kit release's
+set release [expr {[info exists ::env(KIT_RELEASE_DIR)] ? $::env(KIT_RELEASE_DIR) : "build/kit_update"}]
+read_liberty $release/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 if {$top eq "arf_lane"} {
   set macros {RM_IHPSG13_1P_64x64_c2_bm_bist}
 } else {
@@ -21,6 +22,10 @@ if {$lane_lib ne ""} {
 set platform_dir [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/ihp-sg13g2
 read_lef -tech $platform_dir/lef/sg13g2_tech.lef
 read_lef $platform_dir/lef/sg13g2_stdcell.lef
+
+# The release's Liberty marks its banned cells, and the list bars them again by name.
+source $release/dont_use.tcl
+set_dont_use $banned_cells
 
 # Register naming for the equivalence and sign-off checks
 set_design_rules -same_polarity
