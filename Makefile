@@ -5,7 +5,6 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
-include eco/eco.mk
 include flow/handoff.mk
 -include tb/bench.mk
 
@@ -17,15 +16,14 @@ CHECK_PLACED = FLOW_LEVEL=$(1) FLOW_BUILD=build/flow/$(1) CHECK_DEF=$(2) CHECK_M
 .PHONY: help check-tools ci cases cases-check function-lane function-top coverage-lane coverage-top \
 	mutants-lane mutants-top \
 	check-placed-lane equivalence-lane early-lane early-top check-floorplan-lane scan-check xcheck flat-timing signoff equivalence-routed \
-	eco-checks eco-floorplan antenna-strict antenna-strict-eco handoff
+	antenna-strict handoff
 
 help:
 	@echo "make ci                 checks of every landing"
 	@echo "make bench              the testbench's runs in Verilator"
 	@echo "make cases              regenerate tests/cases from the reference model"
-	@echo "make signoff            every level to GDS, frozen and ECO, sign-off on each, and the project's own checks"
-	@echo "make handoff            hand-off views of both levels, frozen and ECO (build/handoff)"
-	@echo "make eco                the kit-update ECO of both levels (eco/eco.mk has every stage)"
+	@echo "make signoff            every level to GDS, sign-off on each, and the project's own checks"
+	@echo "make handoff            hand-off views of both levels (build/handoff)"
 	@echo "make place-lane         synthesis, floorplan and placement of the lane (flow/flow.mk has every stage)"
 	@echo "make scan-check         scan shift through all 11 chains of the lane and top netlists"
 	@echo "make xcheck             four-state run of the RTL: no control output unknown after reset"
@@ -95,56 +93,25 @@ FLAT_TOP_SPEF ?= $(TOP_OUT)/route_CORNER.spef
 flat-timing:
 	scripts/flat_timing.sh $(FLAT_LANE_NETLIST) $(FLAT_LANE_SPEF) $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(VERIFY_OUT)/flat
 
-# The ECO's netlists and parasitics for the same checks
-eco-checks: eco
-	$(MAKE) --no-print-directory eco-targets eco-floorplan
-	$(MAKE) --no-print-directory scan-check SCAN_LANE_NETLIST=$(ECO_LANE)/eco.v SCAN_TOP_NETLIST=$(ECO_TOP)/eco.v \
-		VERIFY_OUT=$(VERIFY_OUT)/eco
-	$(MAKE) --no-print-directory flat-timing FLAT_LANE_NETLIST=$(ECO_LANE)/eco.v FLAT_LANE_SPEF=$(ECO_LANE)/eco_CORNER.spef \
-		FLAT_TOP_NETLIST=$(ECO_TOP)/eco.v FLAT_TOP_SPEF=$(ECO_TOP)/eco_CORNER.spef FLAT_CELL_LIBS=$(KIT_UPDATE)/lib \
-		VERIFY_OUT=$(VERIFY_OUT)/eco
-	$(EQUIVALENCE_RUN) arf_lane $(ECO_LANE)/eco.v
-	$(EQUIVALENCE_RUN) arf_top $(ECO_TOP)/eco.v
-
-# The ECO adds its cells into the frozen outline, so its lane may stand a point above the frozen band.
-ECO_UTILIZATION_TOLERANCE := 3.0
-
-eco-floorplan: $(ECO_LANE)/eco.odb $(ECO_TOP)/eco.odb
-	FLOW_LEVEL=arf_lane FLOW_BUILD=$(ECO_LANE) CHECK_DEF=$(ECO_LANE)/eco.def CHECK_UTILIZATION_TOLERANCE=$(ECO_UTILIZATION_TOLERANCE) \
-		openroad -exit -no_splash scripts/check_floorplan.tcl
-	FLOW_LEVEL=arf_top FLOW_BUILD=$(ECO_TOP) FLOW_LANE_VIEWS=$(ECO_LANE)/views CHECK_DEF=$(ECO_TOP)/eco.def \
-		openroad -exit -no_splash scripts/check_floorplan.tcl
-
 # Antennas across the lanes' edges, in the merged GDS of the top, by the kit's deck made stricter
 antenna-strict: $(TOP_OUT)/arf_top.gds
 	scripts/antenna_strict.sh $(TOP_OUT)/arf_top.gds arf_top $(VERIFY_OUT)/antenna
 
-antenna-strict-eco: $(ECO_TOP)/arf_top.gds
-	scripts/antenna_strict.sh $(ECO_TOP)/arf_top.gds arf_top $(VERIFY_OUT)/eco/antenna
-
-# Every level from a clean checkout to GDS, frozen and ECO, the sign-off command on each of the four
-# configurations, then the project's own checks. The strict antenna runs start first, beside the rest,
-# as plain scripts on the GDS just built, so that no second make walks the stages at the same time.
+# Every level from a clean checkout to GDS, the sign-off command on both configurations, then the
+# project's own checks. The strict antenna run starts first, beside the rest, as a plain script on the
+# GDS just built, so that no second make walks the stages at the same time.
 signoff:
-	$(MAKE) --no-print-directory gds-top eco
+	$(MAKE) --no-print-directory gds-top
 	scripts/antenna_strict.sh $(TOP_OUT)/arf_top.gds arf_top $(VERIFY_OUT)/antenna > build/antenna_strict.log 2>&1 & \
-	scripts/antenna_strict.sh $(ECO_TOP)/arf_top.gds arf_top $(VERIFY_OUT)/eco/antenna > build/antenna_strict_eco.log 2>&1 & \
 	status=0; \
-	$(MAKE) --no-print-directory signoff-lane signoff-top signoff-lane-eco signoff-top-eco || status=1; \
+	$(MAKE) --no-print-directory signoff-lane signoff-top || status=1; \
 	$(MAKE) --no-print-directory check-floorplan scan-check xcheck flat-timing equivalence-routed || status=1; \
 	python3 scripts/check_targets.py || status=1; \
-	python3 scripts/check_targets.py $(SIGNOFF_OUT)/arf_lane_eco_full/report.json $(SIGNOFF_OUT)/arf_top_eco_full/report.json \
-		$(ECO_UTILIZATION_TOLERANCE) \
-		|| status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	wait; \
-	tail -n 3 build/antenna_strict.log build/antenna_strict_eco.log; \
+	tail -n 3 build/antenna_strict.log; \
 	grep -q '^antenna PASS' build/antenna_strict.log || status=1; \
-	grep -q '^antenna PASS' build/antenna_strict_eco.log || status=1; \
 	exit $$status
-
-handoff: handoff-frozen handoff-eco
 
 # Every landing
 ci:

@@ -16,7 +16,7 @@ if {$stage ne "place"} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(FLOW_SDC)
-source $platform_dir/setRC.tcl
+source $rc_settings
 if {$stage eq "route"} {
   set_propagated_clock [all_clocks]
   read_spef $build_dir/route_$corner.spef

@@ -4,6 +4,8 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set level $::env(FLOW_LEVEL)
 set thread_count [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 6}]
 set build_dir $::env(FLOW_BUILD)
+# The new kit release, written by flow/kit_update.py
+set kit_release [expr {[info exists ::env(KIT_RELEASE_DIR)] ? $::env(KIT_RELEASE_DIR) : "build/kit_update"}]
 
 # Libraries
 # Technology and cell LEF come from the flow's platform copy of the kit, which sign-off reads too: its
@@ -107,11 +109,8 @@ set scan_map {
 }
 
 # Clock tree and repair
-# The late kit bans delay cells and the drive-1 buffer and inverter, so repairs use none of them, and the
-# drive-1 cells that synthesis left keep a free site each side for the ECO's drive-2 swap.
-set dont_use_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 sg13g2_buf_1 sg13g2_inv_1
-  sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
-set padded_masters {sg13g2_buf_1 sg13g2_inv_1}
+# Clock gates stand only where the RTL puts them. The release's banned cells join this list once it is read.
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 # The kit's fanout limit of 8 holds on clock nets too.

@@ -16,12 +16,11 @@ foreach mode {func shift} {
 }
 set_mode func
 set_scene func_slow
-source $platform_dir/setRC.tcl
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
+source $rc_settings
+set_extraction_rules_file $extraction_rules
 set_routing_layers -signal $min_layer-$max_layer
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
-set_placement_padding -masters $padded_masters -left 1 -right 1
 
 # Memory clock pins
 # They leave the clock net while the tree is built, so that it balances the registers alone, and join

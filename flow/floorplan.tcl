@@ -8,7 +8,7 @@ set_thread_count $thread_count
 read_verilog $::env(FLOW_NETLIST)
 link_design $level
 read_sdc $::env(FLOW_SDC)
-source $platform_dir/setRC.tcl
+source $rc_settings
 
 # Outline and rows
 initialize_floorplan -die_area $die_area -core_area $core_area -site $site
@@ -35,7 +35,7 @@ source flow/scan_swap.tcl
 source flow/pins_$level.tcl
 
 # Power grid
-source flow/pdn_$level.tcl
+source flow/pdn.tcl
 
 file mkdir $build_dir
 write_db $build_dir/floorplan.odb

@@ -16,8 +16,9 @@ TOP_SDC := constraints/arf_top.func.sdc
 LANE_SDC_ALL := constraints/arf_lane.sdc $(LANE_SDC) constraints/arf_lane.shift.sdc
 TOP_SDC_ALL := constraints/arf_top.sdc $(TOP_SDC) constraints/arf_top.shift.sdc
 FLOOR_SCRIPTS = flow/floorplan.tcl flow/config.tcl flow/libraries.tcl flow/scan_swap.tcl \
-	flow/macros_$(1).tcl flow/pins_$(1).tcl flow/pdn_$(1).tcl
-PLACE_SCRIPTS := flow/place.tcl flow/config.tcl flow/libraries.tcl flow/scan_stitch.tcl flow/remove_unloaded.tcl
+	flow/macros_$(1).tcl flow/pins_$(1).tcl flow/pdn.tcl flow/pdn_lane_straps.tcl
+PLACE_SCRIPTS := flow/place.tcl flow/config.tcl flow/libraries.tcl flow/scan_stitch.tcl flow/clock_source.tcl \
+	flow/remove_unloaded.tcl
 CTS_SCRIPTS := flow/cts.tcl flow/config.tcl flow/libraries.tcl flow/slacks.tcl flow/remove_unloaded.tcl
 ROUTE_SCRIPTS := flow/route.tcl flow/config.tcl flow/libraries.tcl flow/slacks.tcl flow/antenna_cells.tcl \
 	flow/remove_unloaded.tcl flow/parasitics.tcl
@@ -27,6 +28,10 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SIGNOFF_OUT ?= build/signoff
+# The new kit release, written from the installed kit at build time
+KIT_UPDATE := build/kit_update
+KIT_RELEASE := $(KIT_UPDATE)/release.txt
+export KIT_RELEASE_DIR := $(KIT_UPDATE)
 # Cells of the memories' bit kit that are empty in the kit's own layouts
 EMPTY_CELLS := 'RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)'
 
@@ -42,32 +47,45 @@ TOP_ENV = FLOW_LEVEL=arf_top FLOW_BUILD=$(TOP_OUT) FLOW_SDC=$(TOP_SDC) FLOW_LANE
 # Content stamps: a stamp is rewritten only when the hash of its sources changes, so a stage reruns
 # when the content of its sources changes, not their dates.
 STAMPS := $(FLOW_OUT)/stamps
-STAMP_INPUTS_synth_lane = $(RTL_SOURCES) $(LANE_SDC_ALL) tools/synth.tcl
-STAMP_INPUTS_synth_top = $(RTL_SOURCES) $(TOP_SDC_ALL) tools/synth.tcl
-STAMP_INPUTS_floorplan_lane = $(LANE_SDC_ALL) $(call FLOOR_SCRIPTS,arf_lane)
-STAMP_INPUTS_floorplan_top = $(TOP_SDC_ALL) $(call FLOOR_SCRIPTS,arf_top)
-STAMP_INPUTS_place_lane = $(LANE_SDC_ALL) $(PLACE_SCRIPTS)
-STAMP_INPUTS_place_top = $(TOP_SDC_ALL) $(PLACE_SCRIPTS)
-STAMP_INPUTS_views_lane = $(LANE_SDC_ALL) flow/abstract.tcl
-STAMP_INPUTS_views_top = $(TOP_SDC_ALL) flow/abstract.tcl
-STAMP_INPUTS_cts_lane = $(LANE_SDC_ALL) $(CTS_SCRIPTS)
-STAMP_INPUTS_cts_top = $(TOP_SDC_ALL) $(CTS_SCRIPTS)
-STAMP_INPUTS_route_lane = $(LANE_SDC_ALL) $(ROUTE_SCRIPTS)
-STAMP_INPUTS_route_top = $(TOP_SDC_ALL) $(ROUTE_SCRIPTS)
+STAMP_INPUTS_kit_update = flow/kit_update.py
+STAMP_INPUTS_synth_lane = $(RTL_SOURCES) $(LANE_SDC_ALL) tools/synth.tcl $(KIT_RELEASE)
+STAMP_INPUTS_synth_top = $(RTL_SOURCES) $(TOP_SDC_ALL) tools/synth.tcl $(KIT_RELEASE)
+STAMP_INPUTS_floorplan_lane = $(LANE_SDC_ALL) $(call FLOOR_SCRIPTS,arf_lane) $(KIT_RELEASE)
+STAMP_INPUTS_floorplan_top = $(TOP_SDC_ALL) $(call FLOOR_SCRIPTS,arf_top) $(KIT_RELEASE)
+STAMP_INPUTS_place_lane = $(LANE_SDC_ALL) $(PLACE_SCRIPTS) $(KIT_RELEASE)
+STAMP_INPUTS_place_top = $(TOP_SDC_ALL) $(PLACE_SCRIPTS) $(KIT_RELEASE)
+STAMP_INPUTS_views_lane = $(LANE_SDC_ALL) flow/abstract.tcl flow/libraries.tcl $(KIT_RELEASE)
+STAMP_INPUTS_views_top = $(TOP_SDC_ALL) flow/abstract.tcl flow/libraries.tcl $(KIT_RELEASE)
+STAMP_INPUTS_cts_lane = $(LANE_SDC_ALL) $(CTS_SCRIPTS) $(KIT_RELEASE)
+STAMP_INPUTS_cts_top = $(TOP_SDC_ALL) $(CTS_SCRIPTS) $(KIT_RELEASE)
+STAMP_INPUTS_route_lane = $(LANE_SDC_ALL) $(ROUTE_SCRIPTS) $(KIT_RELEASE)
+STAMP_INPUTS_route_top = $(TOP_SDC_ALL) $(ROUTE_SCRIPTS) $(KIT_RELEASE)
 STAMP_INPUTS_gds = flow/gds.py
 
 .PHONY: stamp-always
 stamp-always:
 
-# Each make writes its own temporary file, so that makes running side by side never share one.
-$(STAMPS)/%.sha: stamp-always
-	@mkdir -p $(@D)
-	@new=$@.$$$$.new; sha256sum $(STAMP_INPUTS_$*) > $$new && if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
+# Each make writes its own temporary file, so that makes running side by side never share one. Every
+# stage but the release's own hashes the release's record, so the release is written first.
+STAMP_RULE = @mkdir -p $(@D); new=$@.$$$$.new; sha256sum $(STAMP_INPUTS_$*) > $$new && if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
-.PHONY: synth-lane synth-top floorplan-lane place-lane abstract-lane floorplan-top place-top report-timing \
+$(STAMPS)/kit_update.sha: $(STAMPS)/%.sha: stamp-always
+	$(STAMP_RULE)
+
+$(STAMPS)/%.sha: stamp-always | $(KIT_RELEASE)
+	$(STAMP_RULE)
+
+# The new release
+$(KIT_RELEASE): $(STAMPS)/kit_update.sha
+	mkdir -p $(@D)
+	$(PYTHON_EXE) flow/kit_update.py --out $(KIT_UPDATE) > $(KIT_UPDATE).log 2>&1 || { cat $(KIT_UPDATE).log; exit 1; }
+	tail -3 $(KIT_UPDATE).log
+
+.PHONY: kit-update synth-lane synth-top floorplan-lane place-lane abstract-lane floorplan-top place-top report-timing \
 	check-floorplan images flow-clean cts-lane route-lane gds-lane views-lane cts-top route-top gds-top views-top \
 	signoff-lane signoff-top routed-images
 
+kit-update: $(KIT_RELEASE)
 synth-lane: $(FLOW_OUT)/synth_lane/arf_lane.v
 synth-top: $(FLOW_OUT)/synth_top/arf_top.v
 floorplan-lane: $(LANE_OUT)/floorplan.odb
@@ -167,9 +185,12 @@ $(TOP_OUT)/arf_top.gds: $(TOP_OUT)/route.odb $(LANE_OUT)/arf_lane.gds $(STAMPS)/
 		--block-gds $(LANE_OUT)/arf_lane.gds --allow-empty $(EMPTY_CELLS) --out $@ > $(TOP_OUT)/gds.log 2>&1
 	tail -1 $(TOP_OUT)/gds.log
 
-$(TOP_OUT)/views/arf_top_%.lib: $(TOP_OUT)/route.odb $(STAMPS)/views_top.sha
+$(TOP_OUT)/views/arf_top_%.lib: $(TOP_OUT)/route.odb $(foreach corner,slow typ fast,$(LANE_VIEWS)/arf_lane_$(corner).lib) \
+		$(STAMPS)/views_top.sha
 	$(TOP_ENV) FLOW_CORNER=$* FLOW_VIEW_STAGE=route FLOW_VIEW_DIR=$(@D) $(PNR_RUN) flow/abstract.tcl \
 		> $(TOP_OUT)/views_$*.log 2>&1
+
+$(TOP_OUT)/views/arf_top.lef: $(TOP_OUT)/views/arf_top_slow.lib
 
 # Sign-off, one whole run at a time; SIGNOFF_ARGS=--record renews runs/signoff.csv
 SIGNOFF_ARGS ?=

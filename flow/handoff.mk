@@ -1,4 +1,4 @@
-# Hand-off sets of the lane and the top, for the frozen design and for its ECO
+# Hand-off sets of the lane and the top
 
 ifeq ($(LANE_OUT),)
 $(error flow/handoff.mk must be included after flow/flow.mk, whose folders it reads)
@@ -8,8 +8,7 @@ HANDOFF_OUT ?= build/handoff
 # The manifests name the commit that the routed databases were built from. A clean make signoff builds
 # them from the checkout, which is the default.
 HANDOFF_COMMIT ?= HEAD
-ECO_OUT ?= build/eco
-KIT_UPDATE ?= build/kit_update
+HANDOFF_SET := 1.1
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
 HANDOFF_MEMORIES := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
@@ -18,49 +17,26 @@ HANDOFF_FILES = $(addprefix $(HANDOFF_OUT)/$(1)/$(2)/$(2),.gds .lef .v $(HANDOFF
 
 # Routed databases and views are named by their absolute paths, which make keeps apart from the flow's
 # own targets, so a hand-off takes them as they stand and never starts a flow stage. A missing one stops it.
-HANDOFF_FROZEN_LANE := $(abspath $(LANE_OUT))
-HANDOFF_FROZEN_TOP := $(abspath $(TOP_OUT))
-HANDOFF_FROZEN_LANE_VIEWS := $(abspath $(LANE_VIEWS))
-HANDOFF_FROZEN_TOP_VIEWS := $(HANDOFF_FROZEN_TOP)/views
-HANDOFF_ECO_LANE := $(abspath $(ECO_OUT)/arf_lane)
-HANDOFF_ECO_TOP := $(abspath $(ECO_OUT)/arf_top)
+HANDOFF_LANE := $(abspath $(LANE_OUT))
+HANDOFF_TOP := $(abspath $(TOP_OUT))
+HANDOFF_LANE_VIEW_DIR := $(abspath $(LANE_VIEWS))
+HANDOFF_TOP_VIEW_DIR := $(HANDOFF_TOP)/views
 HANDOFF_RELEASE := $(abspath $(KIT_UPDATE))
 
-# Kits: the installed one for the frozen set, the updated release for the ECO
+# The new kit release's cells and rules, and the kit's memories
 HANDOFF_MEMORY_LIBS := $(foreach macro,$(HANDOFF_MEMORIES),$(foreach suffix,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,\
 	$(KIT_REF)/sg13g2_sram/lib/$(macro)_$(suffix).lib))
-HANDOFF_KIT_COMMON := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(HANDOFF_MEMORY_LIBS)
+HANDOFF_LIBS_$(HANDOFF_SET) := $(HANDOFF_RELEASE)/lib
+HANDOFF_RULES_$(HANDOFF_SET) := $(HANDOFF_RELEASE)/rcx_patterns.rules
+HANDOFF_KIT_$(HANDOFF_SET) := $(HANDOFF_RELEASE)/release.txt $(HANDOFF_RELEASE)/setRC.tcl $(HANDOFF_RULES_$(HANDOFF_SET)) \
+	$(HANDOFF_RELEASE)/dont_use.tcl $(wildcard $(HANDOFF_LIBS_$(HANDOFF_SET))/*.lib) \
+	$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(HANDOFF_MEMORY_LIBS)
+HANDOFF_RELEASE_$(HANDOFF_SET) := --kit-release-file $(HANDOFF_RELEASE)/release.txt --kit-root $(KIT_UPDATE)
 
-HANDOFF_LIBS_frozen := $(KIT_REF)/sg13g2_stdcell/lib
-HANDOFF_RULES_frozen := $(PLATFORM_DIR)/rcx_patterns.rules
-HANDOFF_KIT_frozen := $(foreach suffix,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,\
-	$(HANDOFF_LIBS_frozen)/sg13g2_stdcell_$(suffix).lib) $(PLATFORM_DIR)/setRC.tcl $(HANDOFF_RULES_frozen) \
-	$(HANDOFF_KIT_COMMON)
-HANDOFF_RELEASE_frozen := --kit-release "installed kit" --kit-root $(PDK_ROOT)/ihp-sg13g2
-
-HANDOFF_LIBS_eco := $(HANDOFF_RELEASE)/lib
-HANDOFF_RULES_eco := $(HANDOFF_RELEASE)/rcx_patterns.rules
-HANDOFF_KIT_eco := $(HANDOFF_RELEASE)/release.txt $(HANDOFF_RELEASE)/setRC.tcl $(HANDOFF_RULES_eco) \
-	$(filter-out $(HANDOFF_RELEASE)/setRC.tcl,$(wildcard $(HANDOFF_RELEASE)/*.tcl)) $(wildcard $(HANDOFF_LIBS_eco)/*.lib) \
-	$(HANDOFF_KIT_COMMON)
-HANDOFF_RELEASE_eco := --kit-release-file $(HANDOFF_RELEASE)/release.txt --kit-root $(KIT_UPDATE)
-
-.PHONY: handoff-frozen handoff-eco handoff-always
+.PHONY: handoff handoff-always
 handoff-always:
 
-handoff-frozen: $(HANDOFF_OUT)/frozen/arf_lane/manifest.json $(HANDOFF_OUT)/frozen/arf_top/manifest.json
-handoff-eco: $(HANDOFF_OUT)/eco/arf_lane/manifest.json $(HANDOFF_OUT)/eco/arf_top/manifest.json
-
-# Frozen top views, one corner a session as for the lane
-$(HANDOFF_CORNERS:%=$(HANDOFF_FROZEN_TOP_VIEWS)/arf_top_%.lib): $(HANDOFF_FROZEN_TOP_VIEWS)/arf_top_%.lib: \
-		$(HANDOFF_FROZEN_TOP)/route.odb $(HANDOFF_FROZEN_TOP)/route_%.spef $(HANDOFF_FROZEN_LANE_VIEWS)/arf_lane.lef \
-		$(HANDOFF_FROZEN_LANE_VIEWS)/arf_lane_%.lib flow/abstract.tcl $(TOP_SDC_ALL)
-	mkdir -p $(@D) $(HANDOFF_OUT)/frozen/logs
-	$(TOP_ENV) FLOW_CORNER=$* FLOW_VIEW_STAGE=route FLOW_VIEW_DIR=$(@D) $(PNR_RUN) -no_splash flow/abstract.tcl \
-		> $(HANDOFF_OUT)/frozen/logs/arf_top_views_$*.log 2>&1
-
-$(HANDOFF_FROZEN_TOP_VIEWS)/arf_top.lef: $(HANDOFF_FROZEN_TOP_VIEWS)/arf_top_slow.lib
-	test -s $@
+handoff: $(HANDOFF_OUT)/$(HANDOFF_SET)/arf_lane/manifest.json $(HANDOFF_OUT)/$(HANDOFF_SET)/arf_top/manifest.json
 
 # One session of scripts/handoff_views.tcl: $(1) to $(4) as below, $(5) step, $(6) mode, $(7) tool, $(8) log
 HANDOFF_SESSION = FLOW_LEVEL=$(2) FLOW_BUILD=$(3) HANDOFF_STEP=$(5) HANDOFF_MODE=$(6) HANDOFF_DIR=$(HANDOFF_OUT)/$(1)/$(2) \
@@ -91,7 +67,7 @@ $(HANDOFF_CORNERS:%=$(HANDOFF_OUT)/$(1)/$(2)/$(2)_%.lib): $(HANDOFF_OUT)/$(1)/$(
 	mkdir -p $$(@D)
 	cp $$< $$@
 
-# The routing and ECO stages write one SPEF a corner, as sign-off extracts them.
+# The routing stage writes one SPEF a corner, as sign-off extracts them.
 $(HANDOFF_CORNERS:%=$(HANDOFF_OUT)/$(1)/$(2)/$(2)_%.spef): $(HANDOFF_OUT)/$(1)/$(2)/$(2)_%.spef: $(3)/$(4)_%.spef
 	mkdir -p $$(@D) $(HANDOFF_OUT)/$(1)/logs
 	cp $$< $$@
@@ -117,7 +93,5 @@ $(HANDOFF_OUT)/$(1)/$(2)/manifest.json: $(call HANDOFF_FILES,$(1),$(2)) $(HANDOF
 		$(HANDOFF_RELEASE_$(1)) $(addprefix --kit-file ,$(HANDOFF_KIT_$(1)))
 endef
 
-$(eval $(call HANDOFF_LEVEL,frozen,arf_lane,$(HANDOFF_FROZEN_LANE),route,$(HANDOFF_FROZEN_LANE_VIEWS)))
-$(eval $(call HANDOFF_LEVEL,frozen,arf_top,$(HANDOFF_FROZEN_TOP),route,$(HANDOFF_FROZEN_TOP_VIEWS)))
-$(eval $(call HANDOFF_LEVEL,eco,arf_lane,$(HANDOFF_ECO_LANE),eco,$(HANDOFF_ECO_LANE)/views))
-$(eval $(call HANDOFF_LEVEL,eco,arf_top,$(HANDOFF_ECO_TOP),eco,$(HANDOFF_ECO_TOP)/views))
+$(eval $(call HANDOFF_LEVEL,$(HANDOFF_SET),arf_lane,$(HANDOFF_LANE),route,$(HANDOFF_LANE_VIEW_DIR)))
+$(eval $(call HANDOFF_LEVEL,$(HANDOFF_SET),arf_top,$(HANDOFF_TOP),route,$(HANDOFF_TOP_VIEW_DIR)))

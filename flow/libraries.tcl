@@ -1,5 +1,6 @@
 # Technology, cells, macros and, at the top, the lane's abstract; $corner picks the Liberty views, and
-# $timing_corners, where a stage sets it, loads several corners side by side
+# $timing_corners, where a stage sets it, loads several corners side by side. The standard cells are the
+# new kit release's (flow/kit_update.py), with its banned cells, wire RC and extraction rules.
 
 read_lef $tech_lef
 read_lef $cell_lef
@@ -14,7 +15,7 @@ if {![info exists timing_corners]} {
   set timing_corners [list $corner]
 }
 foreach timing_corner $timing_corners {
-  set files [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner_suffix($timing_corner).lib]
+  set files [list $kit_release/lib/sg13g2_stdcell_$corner_suffix($timing_corner).lib]
   foreach macro $macros {
     lappend files $kit/sg13g2_sram/lib/${macro}_$macro_suffix($timing_corner).lib
   }
@@ -27,3 +28,9 @@ foreach timing_corner $timing_corners {
   set liberty_of($timing_corner) $files
 }
 set liberty_files $liberty_of($corner)
+
+# Banned cells, wire RC and extraction rules of the release
+source $kit_release/dont_use.tcl
+set dont_use_cells [concat $dont_use_cells $banned_cells]
+set rc_settings $kit_release/setRC.tcl
+set extraction_rules $kit_release/rcx_patterns.rules

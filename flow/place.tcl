@@ -12,7 +12,7 @@ foreach mode {func shift} {
   read_sdc -mode $mode constraints/$level.$mode.sdc
   define_scene $mode -mode $mode -liberty $liberty_files
 }
-source $platform_dir/setRC.tcl
+source $rc_settings
 set_routing_layers -signal $min_layer-$max_layer
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells

@@ -7,7 +7,7 @@ set_thread_count $thread_count
 
 read_db $build_dir/place.odb
 read_sdc $::env(FLOW_SDC)
-source $platform_dir/setRC.tcl
+source $rc_settings
 set_routing_layers -signal $min_layer-$max_layer
 estimate_parasitics -placement
 

@@ -19,11 +19,10 @@ foreach mode {func shift} {
 }
 set_mode func
 set_scene func_slow
-source $platform_dir/setRC.tcl
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
+source $rc_settings
+set_extraction_rules_file $extraction_rules
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
-set_placement_padding -masters $padded_masters -left 1 -right 1
 
 # Antenna cells at the lanes' edges
 if {$level eq "arf_top"} {
@@ -80,7 +79,7 @@ write_verilog $build_dir/route.v
 # Reports on extracted parasitics, one SPEF for each corner
 source flow/parasitics.tcl
 restore_cut_resistances $tech_lef
-write_corner_spefs $platform_dir/rcx_patterns.rules $build_dir/route
+write_corner_spefs $extraction_rules $build_dir/route
 foreach scene {func_slow func_fast shift_slow shift_fast} {
   read_spef -corner $scene $build_dir/route_[lindex [split $scene _] 1].spef
 }

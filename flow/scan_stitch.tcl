@@ -4,37 +4,7 @@
 set db [ord::get_db]
 set scan_masters [dict values $scan_map]
 
-proc clock_source {net} {
-  for {set depth 0} {$depth < 32} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set next ""
-    foreach pin {CLK A} {
-      set input [$driver findITerm $pin]
-      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
-        set next [$input getNet]
-        break
-      }
-    }
-    if {$next eq ""} {
-      return ""
-    }
-    set net $next
-  }
-  return ""
-}
+source flow/clock_source.tcl
 
 proc output_net {block inst pin} {
   set iterm [$inst findITerm $pin]

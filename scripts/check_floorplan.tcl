@@ -55,7 +55,7 @@ foreach inst [$block getInsts] {
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 if {$level eq "arf_lane"} {
-  # The ECO's checks pass a wider band (specification, Floorplan).
+  # A wider band, where the specification's floorplan section allows one
   if {[info exists ::env(CHECK_UTILIZATION_TOLERANCE)]} {
     set utilization_tolerance $::env(CHECK_UTILIZATION_TOLERANCE)
   }
@@ -220,32 +220,7 @@ if {$level eq "arf_lane"} {
 
 # Scan chains
 set scan_masters [dict values $scan_map]
-proc clock_source {net} {
-  for {set depth 0} {$depth < 32} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set next ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        foreach pin {CLK A} {
-          set input [[$iterm getInst] findITerm $pin]
-          if {$input ne "NULL" && [$input getNet] ne "NULL"} {
-            set next [$input getNet]
-            break
-          }
-        }
-      }
-    }
-    if {$next eq ""} {
-      return ""
-    }
-    set net $next
-  }
-  return ""
-}
+source flow/clock_source.tcl
 
 # Loads of a net, looked for through the buffers and inverter pairs that repair put in
 proc loads_through_buffers {net} {

@@ -40,7 +40,7 @@ def figure(values, name, path):
 
 lane_path = sys.argv[1] if len(sys.argv) > 1 else LANE_REPORT
 top_path = sys.argv[2] if len(sys.argv) > 2 else TOP_REPORT
-# The ECO's band is wider by its added cells (specification, Floorplan).
+# A wider band, where the specification's floorplan section allows one
 if len(sys.argv) > 3:
     UTILIZATION_TOLERANCE = float(sys.argv[3])
 lane = figures(lane_path)

@@ -8,7 +8,7 @@ source flow/libraries.tcl
 read_db $build_dir/route.odb
 set ::clock_tree_built 1
 read_sdc constraints/$level.func.sdc
-source $platform_dir/setRC.tcl
+source $rc_settings
 set_propagated_clock [all_clocks]
 read_spef $build_dir/route_$corner.spef
 

@@ -26,8 +26,8 @@ set sdc constraints/arf_top.$mode.sdc
 set cell_suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
 # The SRAMs have no view at -40 C, so the fast corner takes their -55 C view.
 set macro_suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
-# FLAT_CELL_LIBS names the new kit release's cell views for the ECO; the installed kit's by default.
-set cell_lib_dir [expr {[info exists ::env(FLAT_CELL_LIBS)] ? $::env(FLAT_CELL_LIBS) : "$kit/sg13g2_stdcell/lib"}]
+# The new kit release's cell views; FLAT_CELL_LIBS names another folder of them.
+set cell_lib_dir [expr {[info exists ::env(FLAT_CELL_LIBS)] ? $::env(FLAT_CELL_LIBS) : "build/kit_update/lib"}]
 set liberty_files [list $cell_lib_dir/sg13g2_stdcell_$cell_suffix.lib]
 foreach macro {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
   lappend liberty_files $kit/sg13g2_sram/lib/${macro}_$macro_suffix.lib

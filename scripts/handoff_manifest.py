@@ -404,7 +404,7 @@ def main():
 
     manifest = commands.add_parser("manifest", help="manifest.json of a complete set")
     manifest.add_argument("--level", required=True)
-    manifest.add_argument("--set", required=True, choices=("frozen", "eco"))
+    manifest.add_argument("--set", required=True)
     manifest.add_argument("--dir", required=True)
     manifest.add_argument("--commit", default="HEAD", help="commit that the routed databases were built from")
     release = manifest.add_mutually_exclusive_group(required=True)

@@ -1,25 +1,31 @@
 include = "signoff/arf_lane.limits.toml"
 design = "designs/arf_lane.json"
 
-[files]
-synth = "build/flow/synth_lane/arf_lane.v"
-def = "build/flow/arf_lane/route.def"
-gds = "build/flow/arf_lane/arf_lane.gds"
+# -D flow=... signs off another build of the flow
+[vars]
+flow = "build/flow"
 
-# The kit's own cell views (libs.ref), which synthesis, placement, repair, the level's views and flat
-# timing read too; the flow's platform copy is an older revision of them (smaller pin capacitance
-# ranges), under which the lane's worst setup path reads 0.31 ns faster.
+[files]
+synth = "$flow/synth_lane/arf_lane.v"
+def = "$flow/arf_lane/route.def"
+gds = "$flow/arf_lane/arf_lane.gds"
+
+# The new kit release: its cell views, with the banned cells dont_use, and its extraction rules, which
+# synthesis, placement, repair, the level's views and flat timing read too
 [[corner]]
 name = "slow_1p08V_125C"
-lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+lib = "build/kit_update/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+rcx = "build/kit_update/rcx_patterns.rules"
 
 [[corner]]
 name = "typ_1p20V_25C"
-lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+lib = "build/kit_update/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+rcx = "build/kit_update/rcx_patterns.rules"
 
 [[corner]]
 name = "fast_1p32V_m40C"
-lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+lib = "build/kit_update/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+rcx = "build/kit_update/rcx_patterns.rules"
 
 # The lane holds over 10,000 cells, so the decks run as at a release.
 [decks]

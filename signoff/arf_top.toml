@@ -1,29 +1,34 @@
-include = "signoff/arf_top.limits.toml"
+include = ["signoff/arf_top.limits.toml", "signoff/arf_top_sources.toml"]
 design = "designs/arf_top.json"
 
 # The routed lane's views; an early run on the placed lane takes -D lane_views=build/flow/arf_lane/abstract.
 [vars]
 lane_views = "build/flow/arf_lane/views"
+flow = "build/flow"
+# The lane's own whole run, whose power the top counts for each lane
+lane_report = "build/signoff/arf_lane_full/report.json"
 
 [files]
-synth = "build/flow/synth_top/arf_top.v"
-def = "build/flow/arf_top/route.def"
-gds = "build/flow/arf_top/arf_top.gds"
+synth = "$flow/synth_top/arf_top.v"
+def = "$flow/arf_top/route.def"
+gds = "$flow/arf_top/arf_top.gds"
 
-# The kit's own cell views (libs.ref), which synthesis, placement, repair, the level's views and flat
-# timing read too; the flow's platform copy is an older revision of them (smaller pin capacitance
-# ranges), under which the lane's worst setup path reads 0.31 ns faster.
+# The new kit release: its cell views, with the banned cells dont_use, and its extraction rules, which
+# synthesis, placement, repair, the level's views and flat timing read too
 [[corner]]
 name = "slow_1p08V_125C"
-lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+lib = "build/kit_update/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+rcx = "build/kit_update/rcx_patterns.rules"
 
 [[corner]]
 name = "typ_1p20V_25C"
-lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+lib = "build/kit_update/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+rcx = "build/kit_update/rcx_patterns.rules"
 
 [[corner]]
 name = "fast_1p32V_m40C"
-lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+lib = "build/kit_update/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+rcx = "build/kit_update/rcx_patterns.rules"
 
 # The top holds over 10,000 cells, so the decks run as at a release.
 [decks]
@@ -49,7 +54,8 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 [[macro]]
 name = "arf_lane"
 lef = "$lane_views/arf_lane.lef"
-gds = "build/flow/arf_lane/arf_lane.gds"
+gds = "$flow/arf_lane/arf_lane.gds"
+report = "$lane_report"
 lib = { slow = "$lane_views/arf_lane_slow.lib", typical = "$lane_views/arf_lane_typ.lib", fast = "$lane_views/arf_lane_fast.lib" }
 
 [[inserted]]

@@ -372,7 +372,7 @@ def main():
     read_files += [platform_set_rc, kit_rules, platform_rules]
     notes = [
         f"release: {RELEASE}",
-        f"script: eco/kit_update.py {sha256(Path(__file__).read_bytes())}",
+        f"script: flow/kit_update.py {sha256(Path(__file__).read_bytes())}",
         f"banned cells (dont_use): {cell_list}",
         f"capacitance scale: {CAPACITANCE_SCALE} on Metal2 to Metal5, resistance and other layers unchanged",
         "",
