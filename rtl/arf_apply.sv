@@ -106,6 +106,7 @@ module arf_apply #(
     arf_apply_mac u_mac (
       .clk              (clk),
       .rst_n            (rst_n),
+      .scan_en          (scan_en),
       .issue            (issuing),
       .first            (product_count[1:0] == 2'd0),
       .last             (product_count[1:0] == 2'd3),

@@ -4,6 +4,7 @@
 module arf_apply_mac (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        issue,
   input  logic        first,
@@ -45,6 +46,7 @@ module arf_apply_mac (
   logic [1:0]         product_segment;
   logic [2:0]         product_shift;
 
+  logic               sum_clk;
   logic signed [36:0] sum_real;
   logic signed [36:0] sum_imag;
   logic               sum_last;
@@ -87,19 +89,26 @@ module arf_apply_mac (
   end
 
   // Accumulate stage
-  always_ff @(posedge clk) begin
-    if (product_valid) begin
-      if (product_first) begin
-        sum_real <= 37'(product_k1) - 37'(product_k3);
-        sum_imag <= 37'(product_k1) + 37'(product_k2);
-      end else begin
-        sum_real <= sum_real + 37'(product_k1) - 37'(product_k3);
-        sum_imag <= sum_imag + 37'(product_k1) + 37'(product_k2);
-      end
-      sum_segment <= product_segment;
-      sum_shift <= product_shift;
+  arf_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (product_valid),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    if (product_first) begin
+      sum_real <= 37'(product_k1) - 37'(product_k3);
+      sum_imag <= 37'(product_k1) + 37'(product_k2);
+    end else begin
+      sum_real <= sum_real + 37'(product_k1) - 37'(product_k3);
+      sum_imag <= sum_imag + 37'(product_k1) + 37'(product_k2);
     end
+    sum_segment <= product_segment;
+    sum_shift <= product_shift;
   end
+
+  sum_held: assert property (@(posedge clk) disable iff (!rst_n) !product_valid |=> $stable({sum_real, sum_imag, sum_segment, sum_shift}));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

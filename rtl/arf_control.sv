@@ -40,6 +40,8 @@ module arf_control (
   logic        landing;
   logic        landing_clk;
   logic [27:0] landed_payload;
+  logic        scale_enable;
+  logic        scale_clk;
   logic        scaling;
   logic [3:0]  scale_bit;
   logic [15:0] lambda;
@@ -55,6 +57,8 @@ module arf_control (
   logic [7:0]  flags;
   logic        block_counted;
   logic        drop_counted;
+  logic        count_enable;
+  logic        count_clk;
   logic [15:0] blocks;
   logic [15:0] dropped;
   logic        snapshot;
@@ -113,7 +117,18 @@ module arf_control (
   assign lambda = landed_payload[19:4];
   assign scale_sum = {1'b0, scaled} + (LOADING_SCALE[scale_bit] ? {1'b0, lambda} : 17'd0) + {16'd0, scale_bit == 4'd15};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The gate opens on the synchronized request, which every landing needs, and in reset as the
+  // shadow's does. request_seen and scaling are reset registers.
+  assign scale_enable = request_seen || scaling || !rst_n;
+
+  arf_clock_gate u_scale_gate (
+    .clk         (clk),
+    .enable      (scale_enable),
+    .test_enable (scan_en),
+    .gated_clk   (scale_clk)
+  );
+
+  always_ff @(posedge scale_clk or negedge rst_n) begin
     if (!rst_n) begin
       scaling <= 1'b0;
       scale_bit <= 4'd0;
@@ -128,6 +143,11 @@ module arf_control (
       scaled <= 16'(scale_sum >> 1);
     end
   end
+
+  property scale_held;
+    @(posedge clk) disable iff (!rst_n) !scale_enable |=> $stable({scaling, scale_bit, scaled});
+  endproperty
+  assert property (scale_held);
 
   // Control shadow
   // The gate also opens in reset, so the register sees a clock edge while the reset is low
@@ -172,12 +192,28 @@ module arf_control (
       flags <= 8'd0;
       block_counted <= 1'b0;
       drop_counted <= 1'b0;
-      blocks <= 16'd0;
-      dropped <= 16'd0;
     end else begin
       flags <= (flags & ~clear_mask) | events;
       block_counted <= block_sent;
       drop_counted <= event_dropped;
+    end
+  end
+
+  // Counters
+  assign count_enable = block_counted || drop_counted || !rst_n;
+
+  arf_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (count_enable),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      blocks <= 16'd0;
+      dropped <= 16'd0;
+    end else begin
       if (block_counted) begin
         blocks <= blocks + 16'd1;
       end
@@ -186,6 +222,11 @@ module arf_control (
       end
     end
   end
+
+  property count_held;
+    @(posedge clk) disable iff (!rst_n) !count_enable |=> $stable({blocks, dropped});
+  endproperty
+  assert property (count_held);
 
   // Status crossing
   arf_sync u_status_ack_sync (

@@ -35,6 +35,7 @@ module arf_crossbar (
   logic         lane_request;
   logic         cal_request;
 
+  logic         slope_clk;
   logic [6:0]   step_slope [4];
   logic         step_active;
   logic [3:0]   step_count;
@@ -49,6 +50,7 @@ module arf_crossbar (
   logic         sine_write_active;
   logic [1:0]   sine_write_entry;
   logic         sine_write_request;
+  logic         sine_wdata_clk;
   logic [3:0]   cal_write_request;
 
   logic         sine_enable;
@@ -65,6 +67,7 @@ module arf_crossbar (
   logic [15:0]  negated_cos;
   logic [15:0]  negated_sin;
   logic [31:0]  phasor;
+  logic         sine_data_clk;
 
   logic [7:0]   bank_enable;
   logic [7:0]   bank_write;
@@ -103,13 +106,24 @@ module arf_crossbar (
 
   // Step phase sequence
   // Step phase slope*512*k has its low 9 bits clear, so its table address is (slope*k mod 128) << 3.
-  always_ff @(posedge clk) begin
-    if (hdr_valid) begin
-      for (int channel = 0; channel < 4; channel++) begin
-        step_slope[channel] <= lane_data[32 * channel +: 7];
-      end
+  // hdr_valid is a reset register of the distributor.
+  arf_clock_gate u_slope_gate (
+    .clk         (clk),
+    .enable      (hdr_valid),
+    .test_enable (scan_en),
+    .gated_clk   (slope_clk)
+  );
+
+  always_ff @(posedge slope_clk) begin
+    for (int channel = 0; channel < 4; channel++) begin
+      step_slope[channel] <= lane_data[32 * channel +: 7];
     end
   end
+
+  property slope_held;
+    @(posedge clk) disable iff (!rst_n) !hdr_valid |=> $stable({step_slope[0], step_slope[1], step_slope[2], step_slope[3]});
+  endproperty
+  assert property (slope_held);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -185,10 +199,26 @@ module arf_crossbar (
     end
   end
 
+  // Sine write data
+  arf_clock_gate u_sine_wdata_gate (
+    .clk         (clk),
+    .enable      (sine_write_request),
+    .test_enable (scan_en),
+    .gated_clk   (sine_wdata_clk)
+  );
+
+  always_ff @(posedge sine_wdata_clk) begin
+    sine_wdata <= load_data[32 * sine_write_entry +: 32];
+  end
+
+  property sine_wdata_held;
+    @(posedge clk) disable iff (!rst_n) !sine_write_request |=> $stable(sine_wdata);
+  endproperty
+  assert property (sine_wdata_held);
+
   always_ff @(posedge clk) begin
     if (sine_write_request) begin
       sine_address <= {sine_write_beat, sine_write_entry};
-      sine_wdata <= load_data[32 * sine_write_entry +: 32];
     end else if (step_active) begin
       sine_address <= {step_phase[4:0], 3'd0};
       quadrant[0] <= step_phase[6:5];
@@ -200,12 +230,14 @@ module arf_crossbar (
   end
 
   arf_sram_256x32 u_sine (
-    .clk    (clk),
-    .enable (sine_enable),
-    .write  (sine_write),
-    .addr   (sine_address),
-    .wdata  (sine_wdata),
-    .rdata  (sine_rdata)
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .enable  (sine_enable),
+    .write   (sine_write),
+    .addr    (sine_address),
+    .wdata   (sine_wdata),
+    .rdata   (sine_rdata)
   );
 
   // Phasor pipeline
@@ -242,11 +274,21 @@ module arf_crossbar (
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (phasor_read[2]) begin
-      sine_data <= phasor;
-    end
+  arf_clock_gate u_sine_data_gate (
+    .clk         (clk),
+    .enable      (phasor_read[2]),
+    .test_enable (scan_en),
+    .gated_clk   (sine_data_clk)
+  );
+
+  always_ff @(posedge sine_data_clk) begin
+    sine_data <= phasor;
   end
+
+  property sine_data_held;
+    @(posedge clk) disable iff (!rst_n) !phasor_read[2] |=> $stable(sine_data);
+  endproperty
+  assert property (sine_data_held);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -294,12 +336,14 @@ module arf_crossbar (
 
   for (genvar bank = 0; bank < 8; bank++) begin : g_bank
     arf_sram_512x64 u_cal (
-      .clk    (clk),
-      .enable (bank_enable[bank]),
-      .write  (bank_write[bank]),
-      .addr   (bank_address[bank]),
-      .wdata  (load_data[64 * (bank % 2) +: 64]),
-      .rdata  (bank_rdata[bank])
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .enable  (bank_enable[bank]),
+      .write   (bank_write[bank]),
+      .addr    (bank_address[bank]),
+      .wdata   (load_data[64 * (bank % 2) +: 64]),
+      .rdata   (bank_rdata[bank])
     );
   end
 

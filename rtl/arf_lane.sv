@@ -66,6 +66,10 @@ module arf_lane #(
   logic [2:0]                   gate_index_q;
   logic                         gate_entry_q;
   logic                         gate_last_q;
+  logic                         input_enable;
+  logic                         input_clk;
+  logic                         solve_field_clk;
+  logic                         gate_field_clk;
 
   logic                         sample_valid;
   logic                         sample_word;
@@ -114,30 +118,59 @@ module arf_lane #(
   end
 
   // The sample waits here for the buffer, so it is captured with its valid only.
-  always_ff @(posedge core_clk) begin
-    if (smp_valid || hdr_valid) begin
-      in_data_q <= in_data;
-    end
+  // The valids and starts come from reset registers in the top.
+  assign input_enable = smp_valid || hdr_valid;
+
+  arf_clock_gate u_input_gate (
+    .clk         (core_clk),
+    .enable      (input_enable),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    in_data_q <= in_data;
     if (smp_valid) begin
       smp_slot_q <= smp_slot;
       smp_gate_q <= smp_gate;
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (solve_start) begin
-      solve_bin_q <= solve_bin;
-      solve_entry_q <= solve_entry;
-      solve_loading_q <= solve_loading;
-      solve_shift_q <= solve_shift;
-    end
-    if (gate_start) begin
-      gate_slot_q <= gate_slot;
-      gate_index_q <= gate_index;
-      gate_entry_q <= gate_entry;
-      gate_last_q <= gate_last;
-    end
+  input_held: assert property (@(posedge core_clk) disable iff (!rst_n) !input_enable |=> $stable({in_data_q, smp_slot_q, smp_gate_q}));
+
+  // Solve fields
+  arf_clock_gate u_solve_field_gate (
+    .clk         (core_clk),
+    .enable      (solve_start),
+    .test_enable (scan_en),
+    .gated_clk   (solve_field_clk)
+  );
+
+  always_ff @(posedge solve_field_clk) begin
+    solve_bin_q <= solve_bin;
+    solve_entry_q <= solve_entry;
+    solve_loading_q <= solve_loading;
+    solve_shift_q <= solve_shift;
   end
+
+  solve_held: assert property (@(posedge core_clk) disable iff (!rst_n) !solve_start |=> $stable({solve_bin_q, solve_entry_q, solve_loading_q, solve_shift_q}));
+
+  // Gate fields
+  arf_clock_gate u_gate_field_gate (
+    .clk         (core_clk),
+    .enable      (gate_start),
+    .test_enable (scan_en),
+    .gated_clk   (gate_field_clk)
+  );
+
+  always_ff @(posedge gate_field_clk) begin
+    gate_slot_q <= gate_slot;
+    gate_index_q <= gate_index;
+    gate_entry_q <= gate_entry;
+    gate_last_q <= gate_last;
+  end
+
+  gate_held: assert property (@(posedge core_clk) disable iff (!rst_n) !gate_start |=> $stable({gate_slot_q, gate_index_q, gate_entry_q, gate_last_q}));
 
   // Spectrum buffer
   arf_spectrum_buffer u_buffer (

@@ -6,6 +6,7 @@
 module arf_reciprocal (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   input  logic               start,
   input  logic signed [17:0] pivot_real,
@@ -28,6 +29,9 @@ module arf_reciprocal (
 );
 
   logic [8:0]         phase;
+  logic               norm_clk;
+  logic               seed_clk;
+  logic               result_clk;
   logic signed [17:0] loaded_real;
   logic signed [17:0] loaded_imag;
   logic               loaded_real_saturated;
@@ -112,12 +116,20 @@ module arf_reciprocal (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (phase[1]) begin
-      norm <= norm_sum;
-      leading_zeros <= norm_zeros;
-    end
+  // Each step's registers load on one bit of the phase register.
+  arf_clock_gate u_norm_gate (
+    .clk         (clk),
+    .enable      (phase[1]),
+    .test_enable (scan_en),
+    .gated_clk   (norm_clk)
+  );
+
+  always_ff @(posedge norm_clk) begin
+    norm <= norm_sum;
+    leading_zeros <= norm_zeros;
   end
+
+  norm_gate_held: assert property (@(posedge clk) disable iff (!rst_n) !phase[1] |=> $stable({norm, leading_zeros}));
 
   // Mantissa and seed
   assign mantissa = 16'((norm << leading_zeros) >> 20);
@@ -191,13 +203,20 @@ module arf_reciprocal (
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (phase[2]) begin
-      seed_held <= seed;
-      norm_zero <= norm == '0;
-      scale_shift <= 6'd35 - leading_zeros;
-    end
+  arf_clock_gate u_seed_gate (
+    .clk         (clk),
+    .enable      (phase[2]),
+    .test_enable (scan_en),
+    .gated_clk   (seed_clk)
+  );
+
+  always_ff @(posedge seed_clk) begin
+    seed_held <= seed;
+    norm_zero <= norm == '0;
+    scale_shift <= 6'd35 - leading_zeros;
   end
+
+  seed_gate_held: assert property (@(posedge clk) disable iff (!rst_n) !phase[2] |=> $stable({seed_held, norm_zero, scale_shift}));
 
   // Newton-Raphson step
   // e = (2^32 - t) >> 15 equals the complement of t[31:15] plus one when t[14:0] is zero, so we
@@ -260,17 +279,24 @@ module arf_reciprocal (
   assign {scaled_real_saturated, scaled_real} = scale_part(product_a, scale_shift);
   assign {scaled_imag_saturated, scaled_imag} = scale_part(product_b, scale_shift);
 
-  always_ff @(posedge clk) begin
-    if (phase[8]) begin
-      if (norm_zero) begin
-        reciprocal_real <= 18'sd131071;
-        reciprocal_imag <= '0;
-      end else begin
-        reciprocal_real <= scaled_real;
-        reciprocal_imag <= scaled_imag;
-      end
+  arf_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (phase[8]),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    if (norm_zero) begin
+      reciprocal_real <= 18'sd131071;
+      reciprocal_imag <= '0;
+    end else begin
+      reciprocal_real <= scaled_real;
+      reciprocal_imag <= scaled_imag;
     end
   end
+
+  result_gate_held: assert property (@(posedge clk) disable iff (!rst_n) !phase[8] |=> $stable({reciprocal_real, reciprocal_imag}));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -359,6 +359,7 @@ module arf_solver (
   arf_reciprocal u_reciprocal (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .start           (reciprocal_start),
     .pivot_real      (diagonal[17:0]),
     .pivot_imag      (diagonal[35:18]),

@@ -96,21 +96,25 @@ module arf_spectrum_buffer (
 
   // Macros
   arf_sram_64x64 u_ping (
-    .clk    (clk),
-    .enable (macro_enable[0]),
-    .write  (macro_write[0]),
-    .addr   (macro_address[0]),
-    .wdata  (write_word_data),
-    .rdata  (macro_data[0])
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .enable  (macro_enable[0]),
+    .write   (macro_write[0]),
+    .addr    (macro_address[0]),
+    .wdata   (write_word_data),
+    .rdata   (macro_data[0])
   );
 
   arf_sram_64x64 u_pong (
-    .clk    (clk),
-    .enable (macro_enable[1]),
-    .write  (macro_write[1]),
-    .addr   (macro_address[1]),
-    .wdata  (write_word_data),
-    .rdata  (macro_data[1])
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .enable  (macro_enable[1]),
+    .write   (macro_write[1]),
+    .addr    (macro_address[1]),
+    .wdata   (write_word_data),
+    .rdata   (macro_data[1])
   );
 
   // Read data, three cycles after the request

@@ -1,6 +1,8 @@
 // Single-port 512x64 SRAM with registered read data
 module arf_sram_512x64 (
   input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        write,
   input  logic [8:0] addr,
@@ -9,6 +11,8 @@ module arf_sram_512x64 (
 );
 
   logic [63:0] macro_dout;
+  logic        read_q;
+  logic        read_clk;
 
   // BIST port unused; A_DLY tied high as the datasheet asks
   RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
@@ -31,9 +35,29 @@ module arf_sram_512x64 (
     .A_BIST_BM  ('0)
   );
 
+  // Capture gate
+  // The macro changes A_DOUT only on a read (A_REN is ~write), so the capture flop is clocked only
+  // in the cycle after a read and still holds what a free-running one would.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_q <= 1'b0;
+    end else begin
+      read_q <= enable && !write;
+    end
+  end
+
+  arf_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_q),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
   // capture flop beside the macro pins: the read takes most of the cycle
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     rdata <= macro_dout;
   end
+
+  read_data_held: assert property (@(posedge clk) disable iff (!rst_n) !read_q |-> $stable(macro_dout));
 
 endmodule

@@ -35,6 +35,8 @@ module arf_steering (
   logic [15:0]        slope;
   logic [15:0]        phase_product;
   logic               address_request;
+  logic               address_enable;
+  logic               address_clk;
   logic [1:0]         address_channel;
   logic [15:0]        offset;
   logic [9:0]         table_address;
@@ -93,13 +95,25 @@ module arf_steering (
   assign offset = header[32 * address_channel + 16 +: 16];
   assign table_address = 10'((offset + phase_product + 16'd32) >> 6);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The gate also opens in reset, so the clear sees a clock edge in every simulator.
+  assign address_enable = address_request || !rst_n;
+
+  arf_clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (address_enable),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk or negedge rst_n) begin
     if (!rst_n) begin
       sine_addr <= '0;
-    end else if (address_request) begin
+    end else begin
       sine_addr <= table_address;
     end
   end
+
+  address_held: assert property (@(posedge clk) disable iff (!rst_n) !address_enable |=> $stable(sine_addr));
 
   // Base phasors of the solve
   for (genvar c = 0; c < 4; c++) begin : g_base
