@@ -16,7 +16,7 @@ CHECK_PLACED = FLOW_LEVEL=$(1) FLOW_BUILD=build/flow/$(1) CHECK_DEF=$(2) CHECK_M
 .PHONY: help check-tools ci cases cases-check function-lane function-top coverage-lane coverage-top \
 	mutants-lane mutants-top \
 	check-placed-lane equivalence-lane early-lane early-top check-floorplan-lane scan-check xcheck flat-timing signoff equivalence-routed \
-	antenna-strict handoff
+	antenna-strict handoff banned-cells release-match current-density
 
 help:
 	@echo "make ci                 checks of every landing"
@@ -93,6 +93,31 @@ FLAT_TOP_SPEF ?= $(TOP_OUT)/route_CORNER.spef
 flat-timing:
 	scripts/flat_timing.sh $(FLAT_LANE_NETLIST) $(FLAT_LANE_SPEF) $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(VERIFY_OUT)/flat
 
+# The new release's banned cells in every netlist of both levels, and release 1.0's pin order, outline
+# and straps against the hand-off set and routed layout of each level
+RELEASE_REFERENCE := tests/fixtures/release_1.0
+BANNED_NETLISTS = $(FLOW_OUT)/synth_lane/arf_lane.v $(FLOW_OUT)/synth_top/arf_top.v \
+	$(foreach out,$(LANE_OUT) $(TOP_OUT),$(addprefix $(out)/,floorplan.v place.v cts.def route.v route.def)) \
+	$(HANDOFF_OUT)/$(HANDOFF_SET)/arf_lane/arf_lane.v $(HANDOFF_OUT)/$(HANDOFF_SET)/arf_top/arf_top.v
+
+banned-cells:
+	$(PYTHON_EXE) scripts/check_banned.py $(KIT_UPDATE)/dont_use.tcl $(BANNED_NETLISTS)
+
+release-match:
+	status=0; \
+	for level in arf_lane arf_top; do \
+	  $(PYTHON_EXE) scripts/check_release_match.py $$level $(HANDOFF_OUT)/$(HANDOFF_SET)/$$level/$${level}_pin_order.tsv \
+	    $(FLOW_OUT)/$$level/route.def $(RELEASE_REFERENCE) || status=1; \
+	done; \
+	exit $$status
+
+# Current density of both levels' supply wires and vias, from the sign-off IR runs' current tables
+current-density:
+	$(PYTHON_EXE) scripts/check_current_density.py --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+		--cell-libs $(KIT_UPDATE)/lib --macro-libs $(KIT_REF)/sg13g2_sram/lib --out $(VERIFY_OUT)/current_density \
+		--level arf_lane $(SIGNOFF_OUT)/arf_lane_full $(LANE_OUT)/route.def \
+		--level arf_top $(SIGNOFF_OUT)/arf_top_full $(TOP_OUT)/route.def
+
 # Antennas across the lanes' edges, in the merged GDS of the top, by the kit's deck made stricter
 antenna-strict: $(TOP_OUT)/arf_top.gds
 	scripts/antenna_strict.sh $(TOP_OUT)/arf_top.gds arf_top $(VERIFY_OUT)/antenna
@@ -101,13 +126,14 @@ antenna-strict: $(TOP_OUT)/arf_top.gds
 # project's own checks. The strict antenna run starts first, beside the rest, as a plain script on the
 # GDS just built, so that no second make walks the stages at the same time.
 signoff:
-	$(MAKE) --no-print-directory gds-top
+	$(MAKE) --no-print-directory gds-top views-top
 	scripts/antenna_strict.sh $(TOP_OUT)/arf_top.gds arf_top $(VERIFY_OUT)/antenna > build/antenna_strict.log 2>&1 & \
 	status=0; \
 	$(MAKE) --no-print-directory signoff-lane signoff-top || status=1; \
 	$(MAKE) --no-print-directory check-floorplan scan-check xcheck flat-timing equivalence-routed || status=1; \
 	python3 scripts/check_targets.py || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory -k banned-cells release-match current-density || status=1; \
 	wait; \
 	tail -n 3 build/antenna_strict.log; \
 	grep -q '^antenna PASS' build/antenna_strict.log || status=1; \

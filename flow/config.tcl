@@ -55,16 +55,6 @@ if {$level eq "arf_lane"} {
 set utilization_target 52.0
 set utilization_tolerance 2.0
 
-# Pins
-# The lane's pins stay on Metal2: its routed abstract merges the wires that reach a Metal4 pin into an
-# obstruction that overlaps the pin, and the top's wires onto such pins broke Metal4 spacing (48 places).
-if {$level eq "arf_lane"} {
-  set pin_layers_vertical {Metal2}
-} else {
-  set pin_layers_vertical {Metal2 Metal4}
-}
-set pin_layers_horizontal {Metal3}
-
 # Power grid
 set rail_width 0.44
 set strap_layer_h Metal5

@@ -32,7 +32,7 @@ cut_rows -halo_width_x $halo -halo_width_y $halo
 source flow/scan_swap.tcl
 
 # Pins
-source flow/pins_$level.tcl
+source flow/pins.tcl
 
 # Power grid
 source flow/pdn.tcl

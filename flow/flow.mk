@@ -16,7 +16,7 @@ TOP_SDC := constraints/arf_top.func.sdc
 LANE_SDC_ALL := constraints/arf_lane.sdc $(LANE_SDC) constraints/arf_lane.shift.sdc
 TOP_SDC_ALL := constraints/arf_top.sdc $(TOP_SDC) constraints/arf_top.shift.sdc
 FLOOR_SCRIPTS = flow/floorplan.tcl flow/config.tcl flow/libraries.tcl flow/scan_swap.tcl \
-	flow/macros_$(1).tcl flow/pins_$(1).tcl flow/pdn.tcl flow/pdn_lane_straps.tcl
+	flow/macros_$(1).tcl flow/pins.tcl tests/fixtures/release_1.0/$(1)_pin_order.tsv flow/pdn.tcl flow/pdn_lane_straps.tcl
 PLACE_SCRIPTS := flow/place.tcl flow/config.tcl flow/libraries.tcl flow/scan_stitch.tcl flow/clock_source.tcl \
 	flow/remove_unloaded.tcl
 CTS_SCRIPTS := flow/cts.tcl flow/config.tcl flow/libraries.tcl flow/slacks.tcl flow/remove_unloaded.tcl
@@ -100,7 +100,7 @@ views-lane: $(foreach corner,slow typ fast,$(LANE_OUT)/views/arf_lane_$(corner).
 cts-top: $(TOP_OUT)/cts.odb
 route-top: $(TOP_OUT)/route.odb
 gds-top: $(TOP_OUT)/arf_top.gds
-views-top: $(foreach corner,slow typ fast,$(TOP_OUT)/views/arf_top_$(corner).lib)
+views-top: $(foreach corner,slow typ fast,$(TOP_OUT)/views/arf_top_$(corner).lib) $(TOP_OUT)/views/arf_top.lef
 
 # Synthesis
 $(FLOW_OUT)/synth_lane/arf_lane.v: $(STAMPS)/synth_lane.sha
