@@ -70,6 +70,10 @@ module arf_lane #(
   logic                         input_clk;
   logic                         solve_field_clk;
   logic                         gate_field_clk;
+  logic                         calibration_capture;
+  logic                         calibration_clk;
+  logic                         sine_capture;
+  logic                         sine_clk;
 
   logic                         sample_valid;
   logic                         sample_word;
@@ -110,12 +114,40 @@ module arf_lane #(
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    step_index_q <= step_index;
-    sine_data_q <= sine_data;
+  // Calibration words and sine data
+  // The solver reads the calibration words only in solve cycles 8 to 11, and the steering takes the
+  // sine data only with a step valid or in those cycles, so each capture opens in the cycle before a
+  // use alone. The enables decode the solve cycle counter and the step valid, both reset registers.
+  assign calibration_capture = solve_cycle >= 7'd7 && solve_cycle <= 7'd10;
+  assign sine_capture = step_valid || calibration_capture;
+
+  arf_clock_gate u_calibration_gate (
+    .clk         (core_clk),
+    .enable      (calibration_capture),
+    .test_enable (scan_en),
+    .gated_clk   (calibration_clk)
+  );
+
+  always_ff @(posedge calibration_clk) begin
     cal_north_q <= cal_north;
     cal_south_q <= cal_south;
   end
+
+  arf_clock_gate u_sine_gate (
+    .clk         (core_clk),
+    .enable      (sine_capture),
+    .test_enable (scan_en),
+    .gated_clk   (sine_clk)
+  );
+
+  always_ff @(posedge sine_clk) begin
+    step_index_q <= step_index;
+    sine_data_q <= sine_data;
+  end
+
+  // Every use reads a word captured in the cycle before, as a free-running capture would hold it.
+  calibration_fresh: assert property (@(posedge core_clk) disable iff (!rst_n) solve_cycle >= 7'd8 && solve_cycle <= 7'd11 |-> $past(calibration_capture));
+  sine_fresh: assert property (@(posedge core_clk) disable iff (!rst_n) step_valid_q || (solve_cycle >= 7'd8 && solve_cycle <= 7'd11) |-> $past(sine_capture));
 
   // The sample waits here for the buffer, so it is captured with its valid only.
   // The valids and starts come from reset registers in the top.
