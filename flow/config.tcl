@@ -52,8 +52,10 @@ if {$level eq "arf_lane"} {
 }
 
 # Targets held by scripts/check_floorplan
+# The lane's band is 52% +/- 3 points: without the banned delay cells its hold buffers are drive-2
+# buffers, and the input captures behind the new clock gates need more of them (specification, Floorplan).
 set utilization_target 52.0
-set utilization_tolerance 2.0
+set utilization_tolerance 3.0
 
 # Power grid
 set rail_width 0.44
@@ -113,7 +115,13 @@ set memory_clock_lead 0.95
 set memory_buffer_delay 0.25
 set memory_clock_buffer sg13g2_buf_16
 set memory_clock_reach 400.0
-set hold_margin 0.05
+# Hold margin of the repairs. The lane's input captures behind clock gates see their clock a little
+# after the other registers at ports, and at 0.05 sign-off read +0.052 ns there at the fast corner,
+# under release 1.0's +0.060. At the top sign-off read 0.05 ns less than the routed flow's 0.05 on a
+# scan path from a bank's read data, clocked through its gate, into a register on the free clock.
+set hold_margin_of(arf_lane) 0.075
+set hold_margin_of(arf_top) 0.09
+set hold_margin $hold_margin_of($level)
 # Sign-off read a slew of 2.59 ns (limit 2.51) at a lane input that our extraction put at 1.16 ns: a
 # 2.2 mm net in the south strip behind one sg13g2_buf_4. The top's repairs therefore put a repeater on
 # every millimetre of wire. The lane has no such nets (0: no limit).

@@ -9,7 +9,7 @@ TOP_REPORT = "build/signoff/arf_top_full/report.json"
 # The static IR budget per rail, which the levels share; the sign-off command bounds each level alone
 IR_TOTAL_PCT = 3.0
 UTILIZATION_PCT = 52.0
-UTILIZATION_TOLERANCE = 2.0
+UTILIZATION_TOLERANCE = 3.0
 
 failures = 0
 
