@@ -129,7 +129,7 @@ signoff:
 	$(MAKE) --no-print-directory gds-top views-top
 	scripts/antenna_strict.sh $(TOP_OUT)/arf_top.gds arf_top $(VERIFY_OUT)/antenna > build/antenna_strict.log 2>&1 & \
 	status=0; \
-	$(MAKE) --no-print-directory signoff-lane signoff-top || status=1; \
+	$(MAKE) --no-print-directory -k signoff-lane signoff-top || status=1; \
 	$(MAKE) --no-print-directory check-floorplan scan-check xcheck flat-timing equivalence-routed || status=1; \
 	python3 scripts/check_targets.py || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \

@@ -117,9 +117,11 @@ set memory_clock_buffer sg13g2_buf_16
 set memory_clock_reach 400.0
 # Hold margin of the repairs. The lane's input captures behind clock gates see their clock a little
 # after the other registers at ports, and at 0.05 sign-off read +0.052 ns there at the fast corner,
-# under release 1.0's +0.060. At the top sign-off read 0.05 ns less than the routed flow's 0.05 on a
+# under release 1.0's +0.060. At 0.075 and 0.09 it still read +0.057 from gated coefficient entries
+# into the multipliers' free-running operand registers, which the routed flow put 0.01 to 0.03 ns
+# higher; 0.12 gave +0.077. At the top sign-off read 0.05 ns less than the routed flow's 0.05 on a
 # scan path from a bank's read data, clocked through its gate, into a register on the free clock.
-set hold_margin_of(arf_lane) 0.075
+set hold_margin_of(arf_lane) 0.12
 set hold_margin_of(arf_top) 0.09
 set hold_margin $hold_margin_of($level)
 # Sign-off read a slew of 2.59 ns (limit 2.51) at a lane input that our extraction put at 1.16 ns: a

@@ -1,4 +1,4 @@
-# Buffers and inverters that drive nothing, left by repair, are removed until none is left.
+# Buffers, inverters and tie cells that drive nothing, left by repair, are removed until none is left.
 # Each is found by query and named; remove_buffers is never called with an empty list, since it then
 # strips every buffer of the design, the clock tree included.
 
@@ -6,7 +6,7 @@ proc unloaded_cells {block} {
   set names {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || ![string match {sg13g2_[bi][un][fv]_*} [$master getName]]} {
+    if {[$master isBlock] || ![string match {sg13g2_[bi][un][fv]_*} [$master getName]] && ![string match {sg13g2_tie*} [$master getName]]} {
       continue
     }
     set loads 0
@@ -45,10 +45,17 @@ for {set round 0} {$round < 1000} {incr round} {
     if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
       lappend buffers $name
     } else {
-      set net [[$inst findITerm Y] getNet]
+      set nets {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend nets [$iterm getNet]
+        }
+      }
       odb::dbInst_destroy $inst
-      if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-        odb::dbNet_destroy $net
+      foreach net $nets {
+        if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+          odb::dbNet_destroy $net
+        }
       }
     }
   }
