@@ -319,3 +319,79 @@ table.
      - minor
      - Kept as stated, and the record gives the share with fill counted too.
      - ECO target script
+
+Power recovery (revision 1.1)
+-----------------------------
+
+One reader who had no part in the plan of revision 1.1 got the requirements, that plan,
+its locked limits and the power figures of release 1.0, and looked for faults by reading.
+The ECO's rows above concern release 1.0, whose ECO stage left the main line with this
+revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - P1
+     - The measured run is the sustained workload: the solver is busy about 121 of 128
+       cycles, the apply MAC never idles, the memory enables already act on access only
+       and the merge's entries are already gated. Goals at 85% of release 1.0 counted on
+       savings that this run can't show; the breakdown supports about 10 to 12%.
+     - serious
+     - Goals re-based to 21.0 mW a lane and 102.0 mW for the block. The savings come from
+       registers on the free-running clock (memory read data, enable multiplexers, the
+       lane's input, calibration and sine captures), the clock tree below the new gates,
+       and the repair buffers.
+     - power breakdown with toggle rates per register group, before and after (run
+       records, *Power recovery*)
+   * - P2
+     - A testbench assertion on each new gate's enable was planned while the bench is
+       locked, and an enable not driven from reset could put an unknown on a gated clock
+       in the four-state run.
+     - serious
+     - Each enable is a reset register, an OR of reset registers or a decode of a reset
+       counter, and each gate has an assertion in the RTL beside it that its registers
+       hold while it is closed, or that every use reads a word captured just before.
+     - four-state run; the RTL assertions in every bench run (each seen to fire on a
+       moved or inverted enable); equivalence of both routed netlists
+   * - P3
+     - An idle window in a signed-off configuration would make ``power_mw`` a window's
+       figure, and at the top would add each lane's whole-run power to the top's idle
+       cells.
+     - serious
+     - Idle power is measured in configurations of their own at both levels, with the same
+       window, and the top's takes the lane's idle figure. The signed-off configurations
+       carry no window, and the top counts each lane's own whole run.
+     - idle record (``arf_lane_idle``, ``arf_top_idle``); the power check of the release
+       runs reads the whole run
+   * - P4
+     - In the fixed outline a native build on the new release needs hold buffers without
+       delay cells (the ECO added 505 to a lane and reached 54.2%), so the routed lane can
+       leave the 52 +/- 2 band.
+     - serious
+     - The lane's area is budgeted in the specification (Floorplan): the enable
+       multiplexers that the gates remove against the new gates and hold buffers. It
+       stands at 54.2%, within the ECO's band of 3 points, for the reason stated there.
+     - placed utilization in the placed-lane check; routed utilization in the target check
+   * - P5
+     - The pin-order check against release 1.0 needs 1.0's hand-off files, which live in
+       the uncommitted build folder.
+     - serious
+     - Release 1.0's pin order, outline and strap coordinates are committed as reference
+       files with their checksums and the commit that made them, and the flow places every
+       pin from that pin order.
+     - release-match check in ``make signoff``, seen to fail on a moved pin and a moved
+       strap
+   * - P6
+     - The sign-off IR run's currents are at the typical corner, while current density
+       limits hold at the highest current and a rated temperature.
+     - minor
+     - The current density check scales the currents to the fast corner, which draws the
+       most (1.14 times the typical), and states that the limits hold at 105 C.
+     - current density check in ``make signoff``, seen to fail on a lowered limit and on
+       scaled currents

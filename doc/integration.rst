@@ -37,7 +37,8 @@ against ``ring_clk``. Both budgets count from the mean clock arrival at the bloc
 registers, which the hand-off SDC writes as a reference pin on each port. The chip's
 clock tree should deliver ``core_clk`` to the block's pin with the latency that the
 chip's own registers at the corner-turn memory and the azimuth compressor see, less the
-block's insertion delay (table in the README).
+block's insertion delay (*cabanatuan-arf: azimuth reconstruction filter bank*, Targets and
+results).
 
 Power
 -----
@@ -45,9 +46,56 @@ Power
 The top's grid runs up to TopMetal1, with vertical straps every 156 um (3.6 um wide)
 that the lanes' own straps continue. TopMetal2 is left free for the chip's power, which
 connects to the top's TopMetal1 straps wherever it crosses them. The static IR drop
-budget is 3% per rail, of which 1.0% is the top's and 2.0% each lane's. Sign-off feeds
-each level at all its TopMetal1 pin shapes, so the chip's own drop down to TopMetal1
-comes on top of the figures in the README.
+budget is 3% per rail, of which 1.0% is the top's and 2.0% each lane's. The lane's
+sign-off feeds it at its TopMetal1 pin shapes, and the top's feeds the block at the
+crossings of the TopMetal2 grid below, so the chip's own drop down to TopMetal2 comes on
+top of the figures in *cabanatuan-arf: azimuth reconstruction filter bank*, Targets and
+results.
+
+Supply feed from TopMetal2
+--------------------------
+
+The block assumes that the chip's TopMetal2 grid above it is made of horizontal straps in
+VDD and VSS pairs, and that each strap is joined by TopVia2 to every TopMetal1 strap of
+its own net that it crosses. Positions are from the block's south-west corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - TopMetal2 strap
+     - width
+     - pitch
+     - centre lines
+   * - VDD
+     - 15 um
+     - 150 um
+     - y = 67.5 + 150 k um, k = 0 to 9
+   * - VSS
+     - 15 um
+     - 150 um
+     - y = 142.5 + 150 k um, k = 0 to 9
+
+The top's TopMetal1 straps are upright and 3.6 um wide, VDD at x = 118.28 + 156 n um and
+VSS at x = 40.28 + 156 n um (n = 0 to 39), and they run the whole height of the block.
+Two short pairs more stand in the north and south bands (VDD at x = 1,811.96 and
+4,422.56 um, VSS at x = 1,818.80 and 4,429.40 um). The grid therefore crosses each net
+406 times. The lanes are fed through the top: their TopMetal1 supply pins lie under the
+top's straps over them, so their current comes down the same straps and crossings, and
+the chip makes no connection of its own to a lane.
+
+We chose a width and pitch that a chip of this size usually has on its thickest metal.
+At 0.0145 ohm per square a 15 um strap has about 1 ohm per mm and can carry 240 mA within
+the technology LEF's DC limit of 16 mA/um, while the whole block draws about 95 mA. At a
+150 um pitch a point of a TopMetal1 strap lies at most 75 um from a crossing of its net,
+or about 140 um at the straps' far ends (VDD to the north, VSS to the south). The grid
+takes 20% of TopMetal2, which the block leaves entirely to the chip's power.
+
+The top's sign-off feeds the block at these crossings (``signoff/arf_top_sources.toml``,
+written by ``scripts/supply_sources.py`` from the top's routed DEF). The TopVia2 arrays
+are left out of that analysis. A 1 x 7 array of cuts (about 0.3 ohm) at the average
+0.23 mA a crossing adds under 0.1 mV. If the chip's straps lie elsewhere, the number of
+crossings stays about the same, but the drop should be checked again with the chip's
+own grid.
 
 Test
 ----
@@ -57,26 +105,29 @@ chains, with both clocks at 25 MHz. Chains 0 to 7 are in the lanes (two each), 8
 on ``core_clk`` in the top, 10 on ``ring_clk``. Every clock gate is transparent while
 ``scan_en`` is high.
 
+Revision 1.1
+------------
+
+Revision 1.1 replaces release 1.0 in the chip without a change to its floorplan. The
+outline, the pin order (edge, order, layer and position of every pin) and the supply
+straps of both levels are release 1.0's, and our own check compares them with release
+1.0's hand-off on every sign-off run. The function, clocks, modes and port budgets are
+unchanged. What changes for the chip is the timing views, since the layout was built
+anew, and the power: new clock gates stop registers that hold between uses, and the
+block draws less, above all when it idles between bursts (figures in *cabanatuan-arf:
+azimuth reconstruction filter bank*, Targets and results). Every
+view of 1.1 is built on the new kit release (banned delay cells, ``sg13g2_buf_1`` and
+``sg13g2_inv_1``, and 12% more capacitance on Metal2 to Metal5), and no netlist holds a
+banned cell.
+
 Hand-off
 --------
 
-``make handoff`` writes two sets, each for ``arf_lane`` and ``arf_top``, under
-``build/handoff/``:
-
-.. list-table::
-   :header-rows: 1
-
-   * - set
-     - layout
-     - kit release
-   * - ``frozen``
-     - the signed-off design as routed by the flow
-     - the installed IHP SG13G2 kit
-   * - ``eco``
-     - the same layout after the kit-update ECO
-     - the new release written by ``eco/kit_update.py`` (banned delay cells,
-       ``sg13g2_buf_1`` and ``sg13g2_inv_1``, and 12% more capacitance on Metal2 to
-       Metal5)
+``make handoff`` writes the set of revision 1.1 for ``arf_lane`` and ``arf_top`` under
+``build/handoff/1.1/``, for use with the new kit release that ``flow/kit_update.py``
+writes from the installed kit. Release 1.0's sets, frozen and after its ECO, are rebuilt
+from a checkout of its commit (*cabanatuan-arf: azimuth reconstruction filter bank*,
+Releases).
 
 Each level's folder holds:
 
@@ -101,11 +152,6 @@ Each level's folder holds:
    * - ``manifest.json``
      - checksum of each file, the commit and the kit release they come from
 
-Use the ECO set with the new kit release, and the frozen set only with the installed one.
-The pin order, outline and supply straps are the same in both sets, so the chip's
-floorplan does not change with the ECO. The ECO replaced every banned cell in place by
-its drive-2 twin and added hold and repair buffers in free sites; no other cell of the
-frozen layout moved or changed master. The lane's pins are on Metal2 at its north and
-south edges; the top's input stream is on the north edge, the output stream on the
-south edge, both within the 1,000 um centre, and the ring and scan ports on the west
-edge.
+The lane's pins are on Metal2 at its north and south edges; the top's input stream is on
+the north edge, the output stream on the south edge, both within the 1,000 um centre, and
+the ring and scan ports on the west edge.

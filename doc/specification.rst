@@ -445,10 +445,39 @@ full RTL gave 32,300 (about 478,000 um2 of cells and 101,000 um2 of macros). The
 lane holds about 600,000 um2 of cells, so 52% utilization of cells and macros needs a
 core of about 1.32 mm2, and a lane is 1,530 x 880 um.
 
-The routed lane is held to 52% within 2 points (53.7% as built), and its cells are placed
-at a target density of 0.52, so that they cover the whole outline. The kit-update ECO
-adds hold buffers and the wider drive-2 cells into this outline, which must not change,
-so the ECO's lane is allowed one point more (52% within 3 points). It came to 54.2%.
+The routed lane is held to 52% within 3 points, and its cells are placed at a target
+density of 0.52, so that they cover the whole outline. Release 1.0 held 2 points (53.7%),
+and its kit-update ECO, which added hold buffers and drive-2 cells into the same outline,
+came to 54.2%. Revision 1.1 keeps the outline and is built on the new kit release, which
+has no delay cells, so every hold buffer is an ``sg13g2_buf_2`` or larger. Its clock gates
+also put the lane's input captures on gated clocks, which reach them a little after the
+other registers at the ports, and those captures need hold buffers at the fast corner.
+The budget of the routed lane against release 1.0's RTL built the same way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - cells
+     - area (um2)
+   * - enable multiplexers that the gates replace
+     - -219
+     - -3,974
+   * - new clock gates
+     - +12
+     - +370
+   * - hold buffers (863 against 276)
+     - +587
+     - +5,336
+   * - fanout and timing buffers
+     - +328
+     - +3,387
+   * - routed lane, cells
+     - 38,149 against 37,552
+     - 611,892 against 605,710
+
+That is 0.5 point more of the core, and the lane stands at 54.2% (run records, *Power
+recovery*). It is the ECO's band of 3 points, for the same reason.
 
 .. list-table::
    :header-rows: 1
@@ -491,84 +520,65 @@ tap through repeaters every 400 um. They lead the registers around them by 0.6 t
 in the lane and 0.8 to 1.1 ns in the top at the slow corner, which meets their input
 hold with no delay cell.
 
-Kit update
-----------
+Kit release
+-----------
 
-After the frozen design signed off, a new release of the kit bans every delay cell
+After release 1.0 signed off, a new release of the kit banned every delay cell
 (``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``, ``sg13g2_dlygate4sd3_1``),
-``sg13g2_buf_1`` and ``sg13g2_inv_1``, and raises the capacitance per unit length of
+``sg13g2_buf_1`` and ``sg13g2_inv_1``, and raised the capacitance per unit length of
 Metal2 to Metal5 by 12%. Metal1, TopMetal1, TopMetal2, vias and resistance are unchanged.
-We absorb it by an ECO on the frozen routed databases. The RTL, the constraints and the
-frozen flow's scripts stay exactly as they are, so ``make`` still rebuilds the frozen
-databases, and the ECO is a stage of its own that starts from them.
+Release 1.0 absorbed it by an ECO on its frozen routed databases (commit a024545, whose
+specification gives its steps and targets in the section on the kit update). Revision 1.1
+is built from its RTL on the new release.
 
-The new release
-~~~~~~~~~~~~~~~
+``flow/kit_update.py`` writes the release into the build folder from the installed kit.
+It marks the banned cells ``dont_use`` in the standard-cell Liberty at the slow, typical
+and fast corners, and raises the Metal2 to Metal5 capacitance in the routing RC that
+placement, repair and global routing use and in the extraction rules that sign-off and our
+own extraction read. Synthesis reads the release's slow Liberty and bars the banned cells
+by name too. Nothing of the kit is committed, and the script stops on a layer or cell
+that it can't find.
 
-A script in ``eco/`` writes the release into the build folder from the installed kit. It
-marks the banned cells ``dont_use`` in the standard-cell Liberty at the slow, typical and
-fast corners, raises the Metal2 to Metal5 capacitance in the routing RC that placement,
-repair and global routing use, and raises it in the extraction rules that the ECO's
-sign-off and our own extraction read. Nothing of the kit is committed, and the script
-stops on a layer or cell that it can't find.
+Revision 1.1 drops into the chip in place of release 1.0: the same function, clocks,
+modes, port budgets, outline, pin order, supply straps and SRAMs. Every pin is placed
+where release 1.0 put it, from its hand-off pin order, and the power grid scripts are
+unchanged. Our own checks hold both levels to release 1.0's pin order, outline and straps
+and find no banned instance in any netlist.
 
-The frozen design already keeps to most of it. Repair and the clock tree never used a
-banned cell, and every ``sg13g2_buf_1`` and ``sg13g2_inv_1`` that synthesis left was
-placed with one free site on each side. A routed lane has 1,259 ``sg13g2_inv_1`` and 3
-``sg13g2_buf_1``, and the routed top has 343 ``sg13g2_inv_1`` and one ``sg13g2_buf_1``.
-No netlist has a delay cell.
+Power
+-----
 
-Steps
-~~~~~
+The power goals are 21.0 mW for a lane and 102.0 mW for the block (the top with its four
+lanes) in the sustained workload run at the typical corner. In that run the solver is busy
+about 121 of every 128 cycles and the apply MAC never idles, so the savings come from
+registers that load on the free-running clock although they hold between uses. Revision
+1.1 puts them behind clock gates:
 
-The lane comes first, and the top's ECO reads the ECO lane's views.
+.. list-table::
+   :header-rows: 1
 
-1. Before. The frozen routed database is timed as it stands under the new release:
-   extracted again with the new rules and timed in ``func`` and ``shift`` at the slow,
-   typical and fast corners, and flat with its lanes. The banned instances are counted in
-   every netlist. This is the "before" column of the ECO record, with the crossbar and
-   merge buses to the far lanes shown on their own.
-2. Swap. The fill is removed, and the frozen wires are extracted under the new rules
-   while they still reach every pin. Each banned instance is then replaced in place by
-   the drive-2 cell of the same function (``sg13g2_buf_2``, ``sg13g2_inv_2``), which is
-   one site wider. The cell keeps its origin and name and grows into the free site east
-   of it. Rows are only R0 and MX, so a cell never grows west. A delay cell, if one were
-   found, would become ``sg13g2_buf_2`` and leave its hold to the repair below.
-3. Repair. Every frozen instance is locked and marked ``dont_touch``, so repair can
-   neither move nor resize it. ``repair_design`` and ``repair_timing`` for setup and then
-   hold run in both modes at the slow and fast corners under the new RC, with the banned
-   cells ``dont_use``, and can only add buffers on the frozen nets and size their own.
-   New buffers are legalized into free sites only. Hold at the fast corner is repaired
-   with ``sg13g2_buf_2`` and larger buffers, since no delay cell is left. The memories'
-   early clock taps and the whole clock tree stay as they are.
-4. Route. Only the nets whose pins changed are rerouted: their wires are removed, the
-   global route is updated incrementally and the detailed router completes them. Antenna
-   repair follows, then fill (fill cells only, no decap), GDS and the views. Each timing
-   view of the ECO lane is written in a session of its own corner under the new release,
-   from the constraints without port drivers.
-5. Top. The same steps run on the frozen top with the ECO lane's LEF and Liberty. The
-   lane's pins, outline and supply pins are unchanged, so the top's floorplan, grid and
-   pins stay.
+   * - registers
+     - gate enable
+   * - memory wrappers' read data (lane buffers, top banks and sine table)
+     - a reset flop set by a read of the macro
+   * - lane input capture, solve fields, gate fields
+     - ``smp_valid`` or ``hdr_valid``, ``solve_start``, ``gate_start``
+   * - lane calibration words
+     - solve cycles 7 to 10, the cycle before each use
+   * - lane sine data and step index
+     - ``step_valid`` or solve cycles 7 to 10
+   * - reciprocal operands, apply MAC sums, steering sine address
+     - their own load enables
+   * - top step slopes, sine write and read data, control counters
+     - their own load enables
 
-Targets of the ECO
-~~~~~~~~~~~~~~~~~~
-
-The ECO keeps the specification's limits and adds two targets, measured by our own
-scripts. No banned instance is left in any netlist of either level. At least 85% of the
-frozen design's other instances stay in place on their original masters, per level and
-for the whole block (four lanes and the top). An instance counts as kept when the ECO
-database has an instance of the same name on the same master at the same origin and
-orientation. Fill cells are left out of both counts, since they carry no function and
-are placed again after the new cells. The record also gives the share with fill
-counted.
-
-The ECO's sign-off configuration holds the same locked limits, the new release's
-corners and a ``[frozen]`` table on the frozen routed database that keeps ``logic``,
-``ports``, ``pins``, ``pin_order``, ``outline``, ``placement`` and ``clock_tree``. The
-project's own checks run on the ECO too: scan shift through all 11 chains, flat timing
-of the ECO top with its ECO lanes at every mode and corner under the new release,
-equivalence of each ECO netlist with the RTL, the strict antenna run on the ECO top's
-GDS, IR of both levels together, and the floorplan and scan targets.
+Every enable is a reset register, an OR of reset registers or a decode of a reset counter,
+so no gated clock is unknown after reset. Every gate is transparent while ``scan_en`` is
+high, so the gated registers stay on their chains. Beside each gate an assertion holds that
+its registers keep their value while it is closed, or, for the captures that open only
+before a use, that every use reads a word captured in the cycle before. The memory
+wrappers' assertion holds that the macro output does not change in a cycle without a
+read, which is what makes their gate invisible.
 
 Verification
 ------------
