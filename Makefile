@@ -42,13 +42,14 @@ cases-check:
 	python3 model/gen_cases.py --check
 
 # Function: lock, design and bench at both levels, then mutants
-function-lane function-top: function-%:
+# The configurations name the new kit release's cell views, which the build writes first.
+function-lane function-top: function-%: $(KIT_RELEASE)
 	signoff run signoff/arf_$*.toml --only lock,design,bench --out $(CI_OUT)/function_$*
 
-coverage-lane coverage-top: coverage-%:
+coverage-lane coverage-top: coverage-%: $(KIT_RELEASE)
 	signoff run signoff/arf_$*.toml --only coverage --out $(CI_OUT)/coverage_$*
 
-mutants-lane mutants-top: mutants-%:
+mutants-lane mutants-top: mutants-%: $(KIT_RELEASE)
 	signoff run signoff/arf_$*.toml --only mutants --out $(CI_OUT)/mutants_$*
 
 # Placed lane: flow gate, floorplan targets, equivalence, early sign-off
