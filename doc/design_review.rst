@@ -376,7 +376,7 @@ revision.
      - serious
      - The lane's area is budgeted in the specification (Floorplan): the enable
        multiplexers that the gates remove against the new gates and hold buffers. It
-       stands at 54.2%, within the ECO's band of 3 points, for the reason stated there.
+       stands at 54.6%, within the ECO's band of 3 points, for the reason stated there.
      - placed utilization in the placed-lane check; routed utilization in the target check
    * - P5
      - The pin-order check against release 1.0 needs 1.0's hand-off files, which live in

@@ -452,7 +452,8 @@ came to 54.2%. Revision 1.1 keeps the outline and is built on the new kit releas
 has no delay cells, so every hold buffer is an ``sg13g2_buf_2`` or larger. Its clock gates
 also put the lane's input captures on gated clocks, which reach them a little after the
 other registers at the ports, and those captures need hold buffers at the fast corner.
-The budget of the routed lane against release 1.0's RTL built the same way:
+The budget of the routed lane against release 1.0's RTL built the same way (cell areas of
+the new release, fill left out):
 
 .. list-table::
    :header-rows: 1
@@ -462,22 +463,28 @@ The budget of the routed lane against release 1.0's RTL built the same way:
      - area (um2)
    * - enable multiplexers that the gates replace
      - -219
-     - -3,974
+     - -3,977
    * - new clock gates
      - +12
      - +370
-   * - hold buffers (863 against 276)
-     - +587
-     - +5,336
-   * - fanout and timing buffers
-     - +328
-     - +3,387
-   * - routed lane, cells
-     - 38,149 against 37,552
-     - 611,892 against 605,710
+   * - hold buffers (1,779 against 276), at a hold margin of 0.12 ns against 0.05
+     - +1,503
+     - +13,744
+   * - other repair buffers
+     - +366
+     - +2,938
+   * - logic and registers, as synthesis and repair sized them
+     - -115
+     - -1,890
+   * - routed lane
+     - 39,099 against 37,552
+     - 617,796 against 606,611
 
-That is 0.5 point more of the core, and the lane stands at 54.2% (run records, *Power
-recovery*). It is the ECO's band of 3 points, for the same reason.
+That is 0.9 point more of the core, and the lane stands at 54.6% (run records, *Power
+recovery (revision 1.1)*). Most of it is hold buffers: the margin of 0.12 ns keeps the
+lane's hold at the fast corner above release 1.0's +0.060 ns (it reads +0.077 ns), and
+without delay cells each buffer gives little delay for its area. This is the ECO's band
+of 3 points, for the same reason.
 
 .. list-table::
    :header-rows: 1

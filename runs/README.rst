@@ -210,6 +210,66 @@ follow the table.
      - as routed 2 and ECO 2
      - 0
      - as routed 2 and ECO 2
+   * - native 1.0
+     - f27dedf, RTL of ad98e33
+     - lane and top
+     - routed on the new release; power run (lane 23.05, top's own 20.72 mW)
+     - lane +1.010 (sign-off)
+     - 0
+     - lane +0.041 (sign-off, fast)
+     -
+     -
+     - 591,024 and 1,500,845
+   * - E1, E2
+     - f27dedf, RTL of ad98e33, trial settings
+     - lane
+     - routed; dropped (no power saved, slack and area lost)
+     - +0.031 (E1, flow), +0.460 (E2, sign-off)
+     - 0
+     - +0.036 (E2, sign-off, fast)
+     -
+     -
+     -
+   * - gates 1
+     - 30ceb1f
+     - lane and top
+     - routed; power run (lane 21.30, top's own 16.60 mW)
+     - lane +0.784, top +1.450 (sign-off)
+     - 0
+     - lane +0.039, top +0.051 (sign-off, fast)
+     -
+     -
+     - 586,271 and 1,499,846
+   * - gates 2
+     - 38e5c23
+     - lane and top
+     - routed; power run (lane 20.26, top's own 16.33 mW); top hold failed
+     - lane +0.685, top +1.374 (sign-off)
+     - 0
+     - lane +0.052, top -0.00004 (sign-off, fast)
+     -
+     -
+     - 586,127 and 1,499,846
+   * - sign-off 1.1, first
+     - e68bedb
+     - lane (top not run)
+     - whole lane run: all pass but the record; floorplan check failed (unloaded tie cell)
+     - lane +0.922 (sign-off)
+     - 0
+     - lane +0.058 (sign-off, fast)
+     -
+     - 0
+     - as gates 2
+   * - clean sign-off 1.1
+     - af2038d
+     - lane and top
+     - GDS, whole sign-off of both levels, own checks, hand-off: all pass; record written
+     - lane +0.620, top +1.310 (sign-off)
+     - 0
+     - lane +0.077, top +0.074 (sign-off, fast)
+     - 0 (1 and 202 edges above the adjusted capacity, with free tracks)
+     - 0
+     - 586,127 and 1,499,846
 
 Records
 -------
@@ -222,3 +282,5 @@ Records
 - `Closure at the outline goals, and the layout review's findings <closure.rst>`_
 - `Kit-update ECO of both levels <eco.rst>`_
 - `Clean sign-off of the frozen design and its ECO <release.rst>`_
+- `Power recovery (revision 1.1) <power.rst>`_
+- `Clean sign-off and release of revision 1.1 <release_1.1.rst>`_
