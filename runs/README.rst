@@ -270,6 +270,16 @@ follow the table.
      - 0 (1 and 202 edges above the adjusted capacity, with free tracks)
      - 0
      - 586,127 and 1,499,846
+   * - release runs 1.1
+     - dfb07a7
+     - lane and top
+     - signoff run --release on the layouts of clean sign-off 1.1: SIGNOFF PASS at both
+     - as clean sign-off 1.1
+     - 0
+     - as clean sign-off 1.1
+     - as clean sign-off 1.1
+     - 0
+     - as clean sign-off 1.1
 
 Records
 -------

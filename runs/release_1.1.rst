@@ -66,3 +66,17 @@ Idle runs
 the same layouts: ``power_mw=7.1995`` for the lane and ``power_mw=35.491`` for the block
 (the top's idle configuration taking the lane's figure as ``macro_mw``). They are a record,
 not a goal (run records, *Power recovery (revision 1.1)*, Idle power).
+
+Release runs
+------------
+
+``signoff run --release -j 8`` on both configurations, on a checkout of dfb07a7 (which adds
+the record and documents to af2038d and changes no input of the layout) over the build of
+the clean run::
+
+   SIGNOFF PASS arf_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS arf_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The record check passed at both levels (every main figure within 2% of the record). After
+them, ``make handoff`` wrote the set 1.1 again, and both manifests name dfb07a7 with no
+changed tracked file.

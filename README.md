@@ -11,24 +11,26 @@ lane partitions, `arf_lane`, and 17 SRAMs.
 
 ![Routed top: four lanes west to east between the north and south calibration banks](doc/images/arf_top_routed.png)
 
-**Status: revision 1.1 signed off on the new kit release; release 1.0 is a024545.**
+**Status: revision 1.1 signed off on the new kit release; release 1.1 is dfb07a7, release
+1.0 is a024545.**
 Revision 1.1 is the block of release 1.0 at lower power, built from its RTL on the kit
 release that bans delay cells and drive-1 buffers and inverters and adds 12% to the
 Metal2 to Metal5 capacitance. It drops into the chip in place of release 1.0: the same
 function, clocks, modes, port budgets, outline, pin order, supply straps and SRAMs. One
 `make signoff SIGNOFF_ARGS=--record` from a clean checkout of af2038d rebuilt both levels
 to GDS and gave SIGNOFF PASS at `arf_lane` (29 checks) and `arf_top` (30), with both power
-goals met; every own check passed and the hand-off set was
-written. Nothing is pending in `signoff/`. The RTL freeze of revision 1.1 is at 38e5c23:
-its only changes from release 1.0 are clock gates (*Azimuth reconstruction filter bank:
-specification*, Power).
+goals met; every own check passed and the hand-off set was written. dfb07a7 records those
+figures, and `signoff run --release` on it gave SIGNOFF PASS at both levels (run records,
+*Clean sign-off and release of revision 1.1*). Nothing is pending in `signoff/`. The RTL
+freeze of revision 1.1 is at 38e5c23: its only changes from release 1.0 are clock gates
+(*Azimuth reconstruction filter bank: specification*, Power).
 
 ## Releases
 
 | release | commit | what it is | kit | rebuild |
 | --- | --- | --- | --- | --- |
 | 1.0 | a024545 | frozen design, signed off, and its kit-update ECO, signed off | installed kit (frozen), new release (ECO) | `git checkout a024545`, then `make signoff` (frozen and ECO, both levels) |
-| 1.1 | to be named after its release runs | revision 1.1, power recovery, built natively | new release | `make signoff` on this line |
+| 1.1 | dfb07a7 | revision 1.1, power recovery, built natively, signed off | new release | `git checkout dfb07a7`, then `make signoff` |
 
 ## Targets and results
 
