@@ -85,10 +85,11 @@ the chip makes no connection of its own to a lane.
 
 We chose a width and pitch that a chip of this size usually has on its thickest metal.
 At 0.0145 ohm per square a 15 um strap has about 1 ohm per mm and can carry 240 mA within
-the technology LEF's DC limit of 16 mA/um, while the whole block draws about 95 mA. At a
-150 um pitch a point of a TopMetal1 strap lies at most 75 um from a crossing of its net,
-or about 140 um at the straps' far ends (VDD to the north, VSS to the south). The grid
-takes 20% of TopMetal2, which the block leaves entirely to the chip's power.
+the technology LEF's DC limit of 16 mA/um, while the whole block draws 93 mA at the fast
+corner (revision 1.1). At a 150 um pitch a point of a TopMetal1 strap lies at most 75 um
+from a crossing of its net, or about 140 um at the straps' far ends (VDD to the north, VSS
+to the south). The grid takes 20% of TopMetal2, which the block leaves entirely to the
+chip's power.
 
 The top's sign-off feeds the block at these crossings (``signoff/arf_top_sources.toml``,
 written by ``scripts/supply_sources.py`` from the top's routed DEF). The TopVia2 arrays
