@@ -80,3 +80,12 @@ the clean run::
 The record check passed at both levels (every main figure within 2% of the record). After
 them, ``make handoff`` wrote the set 1.1 again, and both manifests name dfb07a7 with no
 changed tracked file.
+
+Release 1.0 from its own commit
+-------------------------------
+
+With its ECO stage and configurations off the main line, release 1.0 is rebuilt from a
+checkout of a024545. A clean checkout of it, with an empty build folder, built both levels
+to GDS, frozen and after the ECO (``make gds-top eco``, 6 threads, 2.5 minutes); the ECO
+swapped 1,262 banned instances in the lane and 344 in the top, as in release 1.0's own
+record. Its sign-off was not run again here.
