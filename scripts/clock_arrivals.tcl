@@ -1,6 +1,7 @@
 # Clock arrivals (midway between early and late) at the registers of a routed level in func at one corner: the spread and its ends, and
 # the port registers against the mean arrival that the port budgets count from.
-# Run as: FLOW_LEVEL=arf_top FLOW_BUILD=build/flow/arf_top FLOW_CORNER=slow laypnr -exit scripts/clock_arrivals.tcl
+# Run with the place-and-route command of tools/tools.mk (PNR_RUN), with FLOW_LEVEL=arf_top
+# FLOW_BUILD=build/flow/arf_top FLOW_CORNER=slow set.
 
 source flow/config.tcl
 set corner $::env(FLOW_CORNER)
