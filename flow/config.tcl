@@ -56,6 +56,7 @@ if {$level eq "arf_lane"} {
 # buffers, and the input captures behind the new clock gates need more of them (specification, Floorplan).
 set utilization_target 52.0
 set utilization_tolerance 3.0
+set utilization_bare_limit 54.0
 
 # Power grid
 set rail_width 0.44
@@ -93,6 +94,33 @@ set place_seed 1
 set scan_chains_lane 2
 set scan_chains_top_core 2
 set scan_chains_top_ring 1
+# Spare islands
+# What a late fix most often needs: two-input NAND and NOR, inverters and buffers at drive 2 and 4 (drive 1
+# is banned), AOI21 and OAI21, a mux, an XOR, scan flops with reset, and antenna diodes, so that a rerouted
+# net never needs a diode in a filler's site. About 280 um2 an island.
+set spare_cells {
+  sg13g2_sdfrbpq_1 2
+  sg13g2_nand2_2 2
+  sg13g2_nor2_2 2
+  sg13g2_inv_2 2
+  sg13g2_buf_2 2
+  sg13g2_buf_4 1
+  sg13g2_a21oi_1 1
+  sg13g2_o21ai_1 1
+  sg13g2_mux2_2 1
+  sg13g2_xor2_1 1
+  sg13g2_antennanp 2
+}
+set spare_tie_fanout 8
+set spare_island_width 40.0
+set spare_island_radius 25.0
+# Every register must lie within 250 um (Manhattan) of an island. The lane's 6 x 4 grid has pitches of
+# 253 x 216 um, so no point of its core is more than 235 um from a centre. The top's rows run along the
+# middle of its bands, each at most 175 um high, and a pitch of 300 um leaves at most 150 + 88 um.
+set spare_grid {6 4}
+set spare_pitch_x 300.0
+set spare_reach 250.0
+set spare_area_min_pct 1.0
 set scan_map {
   sg13g2_dfrbp_1 sg13g2_sdfrbp_1
   sg13g2_dfrbp_2 sg13g2_sdfrbp_2

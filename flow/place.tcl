@@ -20,8 +20,9 @@ set_dont_use $dont_use_cells
 # Global placement
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
-# Scan chains
+# Scan chains, then spare islands, which no chain takes
 source flow/scan_stitch.tcl
+source flow/spares.tcl
 global_connect
 
 # Port buffers

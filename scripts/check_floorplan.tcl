@@ -40,9 +40,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Utilization of cells and macros over the core
+# Utilization of cells and macros over the core, with and without the spare islands
 set cell_area 0.0
 set macro_area 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
@@ -50,10 +51,14 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
   } elseif {[$master getType] ni {CORE_SPACER CORE_WELLTAP}} {
     set cell_area [expr {$cell_area + $area}]
+    if {[string match spare_* [$inst getName]]} {
+      set spare_area [expr {$spare_area + $area}]
+    }
   }
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+set utilization_bare [expr {100.0 * ($cell_area - $spare_area + $macro_area) / $core_area}]
 if {$level eq "arf_lane"} {
   # A wider band, where the specification's floorplan section allows one
   if {[info exists ::env(CHECK_UTILIZATION_TOLERANCE)]} {
@@ -62,7 +67,9 @@ if {$level eq "arf_lane"} {
   set low [expr {$utilization_target - $utilization_tolerance}]
   set high [expr {$utilization_target + $utilization_tolerance}]
   report [expr {$utilization >= $low && $utilization <= $high}] \
-    [format "utilization %.1f%% within %.0f%% +/- %.1f%%" $utilization $utilization_target $utilization_tolerance]
+    [format "utilization %.1f%% with spares within %.0f%% +/- %.1f%%" $utilization $utilization_target $utilization_tolerance]
+  report [expr {$utilization_bare <= $utilization_bare_limit}] \
+    [format "utilization %.1f%% without spares (at most %.1f%%)" $utilization_bare $utilization_bare_limit]
 } else {
   puts [format "INFO top utilization %.1f%% (cells %.0f um2, macros and lanes %.0f um2)" $utilization $cell_area $macro_area]
 }
@@ -260,7 +267,7 @@ proc loads_through_buffers {net} {
 
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in $scan_masters} {
+  if {[[$inst getMaster] getName] in $scan_masters && ![string match spare_* [$inst getName]]} {
     incr scan_flops
   }
 }
@@ -367,9 +374,12 @@ foreach bterm [$block getBTerms] {
 }
 report [expr {$high_pins == 0}] "no pin above its layer limit ($high_pins found)"
 
-# Cells that drive nothing: every cell with outputs must drive a pin, a port or a lane
+# Cells that drive nothing: every cell with outputs but the spares must drive a pin, a port or a lane
 set unloaded {}
 foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [[$inst getMaster] getName] ni {sg13g2_tielo sg13g2_tiehi}} {
+    continue
+  }
   set outputs 0
   set loads 0
   foreach iterm [$inst getITerms] {
@@ -393,6 +403,97 @@ foreach inst [$block getInsts] {
   }
 }
 report [expr {[llength $unloaded] == 0}] "no cell without a load ([llength $unloaded] found[expr {[llength $unloaded] ? ": [lrange $unloaded 0 4]" : ""}])"
+
+# Spare islands
+# Each island holds the configured cells, every spare input sits on one of its tie cells and no spare
+# output is connected; the spares make at least 1% of the standard-cell area, and every register lies
+# within 250 um (Manhattan) of an island's centre.
+set islands [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^(spare_[0-9]+)_(.+)_[0-9]+$} [$inst getName] -> island kind]} {
+    dict lappend islands $island $inst
+  }
+}
+set incomplete {}
+set loose_pins 0
+set centres {}
+dict for {island members} $islands {
+  set found [dict create]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $members {
+    set master [[$inst getMaster] getName]
+    dict incr found $master
+    lassign [$inst getLocation] x y
+    set sum_x [expr {$sum_x + [um $x]}]
+    set sum_y [expr {$sum_y + [um $y]}]
+    if {$master in {sg13g2_tielo sg13g2_tiehi} || [[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      set pin [[$iterm getMTerm] getName]
+      if {[$iterm isOutputSignal] && $net ne "NULL"} {
+        incr loose_pins
+      }
+      if {[$iterm isInputSignal]} {
+        if {$net eq "NULL"} {
+          incr loose_pins
+        } elseif {$pin eq "CLK"} {
+          if {[clock_source $net] ne "core_clk"} {
+            incr loose_pins
+          }
+        } else {
+          set tied 0
+          foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal] && [string match "${island}_tie*" [[$driver getInst] getName]]} {
+              set tied 1
+            }
+          }
+          if {!$tied} {
+            incr loose_pins
+          }
+        }
+      }
+    }
+  }
+  foreach {master count} $spare_cells {
+    if {![dict exists $found $master] || [dict get $found $master] != $count} {
+      lappend incomplete $island
+      break
+    }
+  }
+  lappend centres [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+}
+report [expr {[dict size $islands] > 0 && [llength $incomplete] == 0}] \
+  "[dict size $islands] spare islands, each with its cells ([llength $incomplete] incomplete[expr {[llength $incomplete] ? ": [lrange $incomplete 0 4]" : ""}])"
+report [expr {$loose_pins == 0}] "spare inputs tied in their island, clocks on core_clk and outputs open ($loose_pins pins otherwise)"
+set standard_area [expr {$cell_area - $spare_area}]
+set spare_share [expr {$standard_area > 0 ? 100.0 * $spare_area / $standard_area : 0.0}]
+report [expr {$spare_share >= $spare_area_min_pct}] \
+  [format "spares %.0f um2, %.2f%% of the other cells' %.0f um2 (at least %.1f%%)" $spare_area $spare_share $standard_area $spare_area_min_pct]
+set registers 0
+set far {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm CLK] eq "NULL" || [[$inst getMaster] isBlock] || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  if {[[$inst getMaster] getType] ne "CORE" || [[$inst getMaster] getName] in {sg13g2_slgcp_1 sg13g2_lgcp_1}} {
+    continue
+  }
+  incr registers
+  lassign [$inst getLocation] x y
+  set nearest 1e9
+  foreach centre $centres {
+    lassign $centre centre_x centre_y
+    set nearest [expr {min($nearest, abs([um $x] - $centre_x) + abs([um $y] - $centre_y))}]
+  }
+  if {$nearest > $spare_reach} {
+    lappend far [list [$inst getName] [format %.0f $nearest]]
+  }
+}
+report [expr {$registers > 0 && [llength $far] == 0}] \
+  "$registers registers within $spare_reach um of a spare island ([llength $far] farther[expr {[llength $far] ? ": [lrange $far 0 4]" : ""}])"
 
 puts "check_floorplan $level: $failures failed"
 if {$failures > 0} {
