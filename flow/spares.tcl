@@ -112,12 +112,12 @@ foreach point $island_points {
     }
   }
   set ties {}
-  foreach {kind pins} [list tielo $low_pins tiehi $high_pins] {
+  foreach {kind value pins} [list tielo low $low_pins tiehi high $high_pins] {
     set output [expr {$kind eq "tielo" ? "L_LO" : "L_HI"}]
     for {set start 0} {$start < [llength $pins]} {incr start $spare_tie_fanout} {
       set index [expr {$start / $spare_tie_fanout}]
       set tie [odb::dbInst_create $block [$db findMaster sg13g2_$kind] "${prefix}_${kind}_$index"]
-      set net [odb::dbNet_create $block "${prefix}_${kind}_$index"]
+      set net [odb::dbNet_create $block "${prefix}_${value}_$index"]
       [$tie findITerm $output] connect $net
       foreach iterm [lrange $pins $start [expr {$start + $spare_tie_fanout - 1}]] {
         $iterm connect $net
