@@ -8,12 +8,12 @@ HANDOFF_OUT ?= build/handoff
 # The manifests name the commit that the routed databases were built from. A clean make signoff builds
 # them from the checkout, which is the default.
 HANDOFF_COMMIT ?= HEAD
-HANDOFF_SET := 1.1
+HANDOFF_SET := 1.2
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
 HANDOFF_MEMORIES := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 HANDOFF_FILES = $(addprefix $(HANDOFF_OUT)/$(1)/$(2)/$(2),.gds .lef .v $(HANDOFF_CORNERS:%=_%.lib) \
-	$(HANDOFF_CORNERS:%=_%.spef) $(HANDOFF_MODES:%=.%.sdc) _pin_order.tsv)
+	$(HANDOFF_CORNERS:%=_%.spef) $(HANDOFF_MODES:%=.%.sdc) _pin_order.tsv _spares.tsv)
 
 # Routed databases and views are named by their absolute paths, which make keeps apart from the flow's
 # own targets, so a hand-off takes them as they stand and never starts a flow stage. A missing one stops it.
@@ -85,6 +85,10 @@ $(HANDOFF_OUT)/$(1)/$(2)/$(2)_pin_order.tsv: $(3)/$(4).def $(HANDOFF_OUT)/$(1)/$
 		$(HANDOFF_OUT)/$(1)/$(2)/$(2).v scripts/handoff_manifest.py
 	$(PYTHON_EXE) scripts/handoff_manifest.py pins --level $(2) --def $(3)/$(4).def \
 		--lef $(HANDOFF_OUT)/$(1)/$(2)/$(2).lef --netlist $(HANDOFF_OUT)/$(1)/$(2)/$(2).v --out $$@
+
+$(HANDOFF_OUT)/$(1)/$(2)/$(2)_spares.tsv: $(3)/$(4).def scripts/handoff_manifest.py
+	mkdir -p $$(@D)
+	$(PYTHON_EXE) scripts/handoff_manifest.py spares --level $(2) --def $(3)/$(4).def --out $$@
 
 # Rewritten on every call, so that it names the checkout of the last one
 $(HANDOFF_OUT)/$(1)/$(2)/manifest.json: $(call HANDOFF_FILES,$(1),$(2)) $(HANDOFF_KIT_$(1)) scripts/handoff_manifest.py \

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Pin order and manifest of one level's hand-off set."""
+"""Pin order, spare list and manifest of one level's hand-off set."""
 
 import argparse
 import hashlib
@@ -15,6 +15,8 @@ MODES = ("func", "shift")
 CAPACITANCE_SCALE = {"slow": "1.12", "typ": "1", "fast": "0.88"}
 EDGES = ("north", "east", "south", "west")
 PIN_COLUMNS = ("pin", "direction", "edge", "order", "layer", "x_um", "y_um")
+SPARE_COLUMNS = ("instance", "master", "island", "x_um", "y_um", "orientation")
+SPARE_NAME = re.compile(r"^(spare_[0-9]+)_")
 
 # DEF orientations as maps of a shape's offset from the pin's placement point
 ORIENTATIONS = {
@@ -39,6 +41,7 @@ def set_files(level):
     names += [f"{level}_{corner}.spef" for corner in CORNERS]
     names += [f"{level}.{mode}.sdc" for mode in MODES]
     names.append(f"{level}_pin_order.tsv")
+    names.append(f"{level}_spares.tsv")
     return names
 
 
@@ -263,6 +266,48 @@ def write_pin_order(args):
     print(f"handoff {args.level}: {len(rows)} signal pins ({counts}) in {args.out}")
 
 
+# Spare cells
+
+def write_spares(args):
+    units = None
+    rows = []
+    in_components = False
+    statement = []
+    with open(args.def_file) as file:
+        for line in file:
+            words = line.split()
+            if not words:
+                continue
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                units = int(words[3])
+            elif words[0] == "COMPONENTS":
+                in_components = True
+            elif words[:2] == ["END", "COMPONENTS"]:
+                break
+            elif in_components:
+                statement += words
+                if statement[-1] != ";":
+                    continue
+                match = SPARE_NAME.match(statement[1]) if len(statement) > 2 and statement[0] == "-" else None
+                if match:
+                    if "(" not in statement or units is None:
+                        raise HandoffError(f"spare {statement[1]} has no placement in {args.def_file}")
+                    at = statement.index("(")
+                    x, y = int(statement[at + 1]), int(statement[at + 2])
+                    orientation = statement[at + 4]
+                    rows.append((statement[1], statement[2], match.group(1), f"{x / units:.3f}", f"{y / units:.3f}",
+                                 orientation))
+                statement = []
+    if not rows:
+        raise HandoffError(f"no spare cell in {args.def_file}")
+    with open(args.out, "w") as file:
+        file.write("\t".join(SPARE_COLUMNS) + "\n")
+        for row in sorted(rows):
+            file.write("\t".join(row) + "\n")
+    islands = len({row[2] for row in rows})
+    print(f"handoff {args.level}: {len(rows)} spare cells in {islands} islands in {args.out}")
+
+
 # Manifest
 
 def sha256(path):
@@ -311,6 +356,9 @@ def check_content(path, name, level):
             return "no create_clock"
         if re.search(r"^\s*source\b", text, re.MULTILINE) or "/opt/" in text:
             return "sources a file or names a machine path"
+    elif name.endswith("_spares.tsv"):
+        if head(path).split("\n", 1)[0] != "\t".join(SPARE_COLUMNS):
+            return "no spare list header"
     elif name.endswith(".tsv"):
         if head(path).split("\n", 1)[0] != "\t".join(PIN_COLUMNS):
             return "no pin order header"
@@ -402,6 +450,11 @@ def main():
     pins.add_argument("--netlist", required=True)
     pins.add_argument("--out", required=True)
 
+    spares = commands.add_parser("spares", help="spare cells of the routed DEF: instance, master, island and place")
+    spares.add_argument("--level", required=True)
+    spares.add_argument("--def", dest="def_file", required=True)
+    spares.add_argument("--out", required=True)
+
     manifest = commands.add_parser("manifest", help="manifest.json of a complete set")
     manifest.add_argument("--level", required=True)
     manifest.add_argument("--set", required=True)
@@ -417,6 +470,8 @@ def main():
     try:
         if args.command == "pins":
             write_pin_order(args)
+        elif args.command == "spares":
+            write_spares(args)
         else:
             write_manifest(args)
     except (HandoffError, OSError, ValueError) as error:
