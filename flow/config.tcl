@@ -143,14 +143,38 @@ set memory_clock_lead 0.95
 set memory_buffer_delay 0.25
 set memory_clock_buffer sg13g2_buf_16
 set memory_clock_reach 400.0
-# Hold margin of the repairs. The lane's input captures behind clock gates see their clock a little
-# after the other registers at ports, and at 0.05 sign-off read +0.052 ns there at the fast corner,
-# under release 1.0's +0.060. At 0.075 and 0.09 it still read +0.057 from gated coefficient entries
-# into the multipliers' free-running operand registers, which the routed flow put 0.01 to 0.03 ns
-# higher; 0.12 gave +0.077. At the top sign-off read 0.05 ns less than the routed flow's 0.05 on a
-# scan path from a bank's read data, clocked through its gate, into a register on the free clock.
-set hold_margin_of(arf_lane) 0.12
-set hold_margin_of(arf_top) 0.09
+# Clock gates at the ports, each with the shift of its clock at the slow corner (ns, negative is earlier).
+# Release 1.1's hold buffers were mostly at the ports: input captures behind these gates see their clock
+# after the registers' mean, against which the input budget counts, and output launches behind the lane's
+# segment gates and the top's output gate see theirs before it (run records, hold classes).
+set clock_gate_shifts(arf_lane) {
+  u_input_gate.u_cell -0.25
+  u_calibration_gate.u_cell -0.25
+  u_sine_gate.u_cell -0.25
+  u_solve_field_gate.u_cell -0.25
+  u_gate_field_gate.u_cell -0.25
+}
+set clock_gate_shifts(arf_top) {
+  u_distributor.u_input_gate.u_cell -0.20
+  {u_merge.g_capture\[1\].u_capture_gate.u_cell} -0.15
+  {u_merge.g_capture\[2\].u_capture_gate.u_cell} -0.15
+  u_merge.u_out_gate.u_cell 0.25
+}
+set spare_clock_buffer sg13g2_buf_4
+set spare_clock_delay 0.15
+# 0.1 ns of arrival counts as 100 um of wire when a tap is chosen.
+set spare_tap_weight 1e6
+set gate_tap_reach 600.0
+set gate_wire_delay 0.0005
+set gate_delay_buffer sg13g2_buf_4
+# Hold margin of the repairs: the largest measured loss from the flow's repair on global routes to
+# sign-off, plus the loss from a level to flat timing, plus a reserve of 0.030 ns for metal-only fixes.
+#   lane: 0.043 (release 1.1 repaired to 0.12 and sign-off read +0.077) + 0.013 (flat +0.064 against the
+#         lane's +0.077) + 0.030 = 0.086
+#   top:  0.050 (a repair to 0.05 read -0.00004 at sign-off) + 0.010 (flat +0.064 against the top's +0.074)
+#         + 0.030 = 0.090
+set hold_margin_of(arf_lane) 0.086
+set hold_margin_of(arf_top) 0.090
 set hold_margin $hold_margin_of($level)
 # Sign-off read a slew of 2.59 ns (limit 2.51) at a lane input that our extraction put at 1.16 ns: a
 # 2.2 mm net in the south strip behind one sg13g2_buf_4. The top's repairs therefore put a repeater on

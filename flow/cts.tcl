@@ -33,6 +33,20 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Spare flop clock pins
+# They too leave the clock net while the tree is built, since the islands' far corners would otherwise
+# deepen the whole tree, and join the nearest leaf net with room under the fanout limit afterwards.
+set spare_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [[$inst getMaster] findMTerm CLK] ne "NULL"} {
+    set iterm [$inst findITerm CLK]
+    if {[$iterm getNet] ne "NULL"} {
+      lappend spare_clock_pins $iterm
+      $iterm disconnect
+    }
+  }
+}
+
 # Clock tree
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
@@ -82,43 +96,154 @@ proc tap_location {tap} {
   lassign [$driver getAvgXY] found x y
   return [list $x $y]
 }
-set target [expr {$register_mean - $memory_clock_lead - $memory_buffer_delay}]
-puts "memory clocks: register mean $register_mean ns, tap target $target ns, [llength $taps] taps"
-set memory_buffers {}
-foreach inst $memory_pins {
-  set iterm [$inst findITerm A_CLK]
+# A pin hangs on the tap whose arrival lies closest to its target, the nearest driver winning among
+# those within $tolerance ns of it; a weight in database units per ns trades arrival against distance. A long unbuffered wire slows the clock edge at the pin (a macro's hold
+# time grows with that slew: 0.7 ns over 950 um at the fast corner), so repeaters stand every
+# $memory_clock_reach um from the pin back.
+proc hang_on_tap {iterm target tolerance name buffer_cell {weight 1e9}} {
+  global taps memory_clock_reach clock_cluster_size
+  set inst [$iterm getInst]
   lassign [$iterm getAvgXY] found pin_x pin_y
   set best ""
   set best_cost 1e9
   foreach tap $taps {
     lassign $tap net driver arrival
+    if {[llength [lsearch -all -inline [lmap sink [$net getITerms] {$sink isInputSignal}] 1]] >= $clock_cluster_size} {
+      continue
+    }
     lassign [tap_location $tap] driver_x driver_y
     set distance [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]
-    set cost [expr {max(abs($arrival - $target) - 0.1, 0.0) * 1e9 + $distance}]
+    set cost [expr {max(abs($arrival - $target) - $tolerance, 0.0) * $weight + $distance}]
     if {$cost < $best_cost} {
       set best_cost $cost
       set best $tap
     }
   }
   lassign $best net driver arrival
+  $iterm disconnect
   $iterm connect $net
   lassign [tap_location $best] driver_x driver_y
-
-  # A long unbuffered wire slows the clock edge at the macro, and its hold time grows with that slew
-  # (0.7 ns over 950 um at the fast corner), so repeaters stand every $memory_clock_reach um from the pin back.
   set distance [ord::dbu_to_microns [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]]
   set steps [expr {max(1, int(ceil($distance / $memory_clock_reach)))}]
-  set load [get_pins [$inst getName]/A_CLK]
+  set load [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+  set buffers {}
   for {set step 0} {$step < $steps} {incr step} {
     set fraction [expr {double($step) / $steps}]
     set x [ord::dbu_to_microns [expr {round($pin_x + ($driver_x - $pin_x) * $fraction)}]]
     set y [ord::dbu_to_microns [expr {round($pin_y + ($driver_y - $pin_y) * $fraction)}]]
-    set buffer [insert_buffer -buffer_cell $memory_clock_buffer -load_pins $load -location [list $x $y] \
-      -buffer_name memory_clock -net_name memory_clock]
-    lappend memory_buffers $buffer
+    set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins $load -location [list $x $y] \
+      -buffer_name $name -net_name $name]
+    lappend buffers $buffer
     set load [get_pins [get_full_name $buffer]/A]
   }
-  puts "memory clocks: [$inst getName] on [$net getName] (tap arrival [format %.3f $arrival] ns), $steps buffers over [format %.0f $distance] um"
+  puts "clock taps: [$inst getName] on [$net getName] (tap arrival [format %.3f $arrival] ns, target [format %.3f $target]), $steps buffers over [format %.0f $distance] um"
+  return $buffers
+}
+
+set target [expr {$register_mean - $memory_clock_lead - $memory_buffer_delay}]
+puts "memory clocks: register mean $register_mean ns, tap target $target ns, [llength $taps] taps"
+set memory_buffers {}
+foreach inst $memory_pins {
+  lappend memory_buffers {*}[hang_on_tap [$inst findITerm A_CLK] $target 0.1 memory_clock $memory_clock_buffer]
+}
+
+# Spare flops
+# Each island's flops share a clock buffer on the tap that brings them the registers' mean arrival.
+set islands [dict create]
+foreach iterm $spare_clock_pins {
+  regexp {^(spare_[0-9]+)_} [[$iterm getInst] getName] -> island
+  dict lappend islands $island $iterm
+}
+set spare_target [expr {$register_mean - $spare_clock_delay}]
+dict for {island pins} $islands {
+  set buffers [hang_on_tap [lindex $pins 0] $spare_target 0.05 spare_clock $spare_clock_buffer $spare_tap_weight]
+  lappend memory_buffers {*}$buffers
+  set net [[lindex $pins 0] getNet]
+  foreach iterm [lrange $pins 1 end] {
+    $iterm connect $net
+  }
+}
+estimate_parasitics -placement
+set latest 0.0
+foreach iterm $spare_clock_pins {
+  set latest [expr {max($latest, [rise_arrival [get_pins [[$iterm getInst] getName]/CLK] func_slow])}]
+}
+puts "spare flops: [llength $spare_clock_pins] clock pins in [dict size $islands] islands, latest at [format %.3f $latest] ns (registers [format %.3f $register_mean])"
+
+# Gated branches at the ports
+# The gates of the input captures take an earlier tap, and those of the output launches clock buffers in
+# front, so that their registers meet the ports' hold budget at the fast corner without hold buffers.
+foreach {gate shift} $clock_gate_shifts($level) {
+  set inst [$block findInst $gate]
+  if {$inst eq "NULL"} {
+    error "clock gate $gate not found"
+  }
+  set iterm [$inst findITerm CLK]
+  set pin [get_pins $gate/CLK]
+  set before [rise_arrival $pin func_slow]
+  set target [expr {$before + $shift}]
+  if {$shift < 0} {
+    # Nearby taps of the right arrival, tried on the estimated wires; the best one stays.
+    set old_net [$iterm getNet]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set candidates {}
+    foreach tap $taps {
+      lassign $tap net driver arrival
+      lassign [tap_location $tap] driver_x driver_y
+      set distance [ord::dbu_to_microns [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]]
+      if {$distance > $gate_tap_reach || $arrival > $target} {
+        continue
+      }
+      lappend candidates [list $net [expr {abs($arrival + $distance * $gate_wire_delay - $target)}]]
+    }
+    set candidates [lrange [lsort -real -index 1 $candidates] 0 4]
+
+    # The gate's own branch, a level up at a time
+    set net $old_net
+    for {set up 0} {$up < 4} {incr up} {
+      set driver ""
+      foreach driver_iterm [$net getITerms] {
+        if {[$driver_iterm isOutputSignal]} {
+          set driver [$driver_iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+      lappend candidates [list $net 0.0]
+    }
+
+    set best_net $old_net
+    set best_error [expr {abs($before - $target)}]
+    foreach candidate $candidates {
+      set net [lindex $candidate 0]
+      set loads [llength [lsearch -all -inline [lmap sink [$net getITerms] {$sink isInputSignal}] 1]]
+      if {$net eq "NULL" || $loads >= $clock_cluster_size} {
+        continue
+      }
+      $iterm disconnect
+      $iterm connect $net
+      estimate_parasitics -placement
+      set error [expr {abs([rise_arrival $pin func_slow] - $target)}]
+      if {$error < $best_error} {
+        set best_error $error
+        set best_net $net
+      }
+    }
+    $iterm disconnect
+    $iterm connect $best_net
+  } else {
+    lassign [$inst getLocation] x y
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    for {set count 0} {$count < 4 && [rise_arrival $pin func_slow] < $target - 0.02} {incr count} {
+      lappend memory_buffers [insert_buffer -buffer_cell $gate_delay_buffer -load_pins $pin -location $location \
+        -buffer_name gate_delay -net_name gate_delay]
+      estimate_parasitics -placement
+    }
+  }
+  estimate_parasitics -placement
+  puts "clock taps: $gate/CLK from [format %.3f $before] to [format %.3f [rise_arrival $pin func_slow]] ns at the slow corner (shift [format %+.3f $shift])"
 }
 set_dont_touch $memory_buffers
 detailed_placement
