@@ -143,10 +143,13 @@ set memory_clock_lead 0.95
 set memory_buffer_delay 0.25
 set memory_clock_buffer sg13g2_buf_16
 set memory_clock_reach 400.0
-# Clock gates at the ports, each with the shift of its clock at the slow corner (ns, negative is earlier).
-# Release 1.1's hold buffers were mostly at the ports: input captures behind these gates see their clock
-# after the registers' mean, against which the input budget counts, and output launches behind the lane's
-# segment gates and the top's output gate see theirs before it (run records, hold classes).
+# Clock gates at the ports, and the lanes' clock pins, each with the shift of its clock at the slow corner
+# (ns, negative is earlier). Release 1.1's hold buffers were mostly at the ports: input captures behind
+# these gates see their clock after the registers' mean, against which the input budget counts, and the
+# top's output launches behind its output gate see theirs before it (run records, hold classes). The
+# top's tree hangs each lane by its latest register, and in flat timing the lanes' registers ran 0.155 ns
+# ahead of the top's at the fast corner, which moved the ports' reference and cost the top's input
+# captures as much hold.
 set clock_gate_shifts(arf_lane) {
   u_input_gate.u_cell -0.25
   u_calibration_gate.u_cell -0.25
@@ -159,14 +162,19 @@ set clock_gate_shifts(arf_top) {
   {u_merge.g_capture\[1\].u_capture_gate.u_cell} -0.15
   {u_merge.g_capture\[2\].u_capture_gate.u_cell} -0.15
   u_merge.u_out_gate.u_cell 0.25
+  u_lane0/core_clk 0.30
+  u_lane1/core_clk 0.30
+  u_lane2/core_clk 0.30
+  u_lane3/core_clk 0.30
 }
+set spare_leaf_reach 150.0
 set spare_clock_buffer sg13g2_buf_4
 set spare_clock_delay 0.15
 # 0.1 ns of arrival counts as 100 um of wire when a tap is chosen.
 set spare_tap_weight 1e6
 set gate_tap_reach 600.0
 set gate_wire_delay 0.0005
-set gate_delay_buffer sg13g2_buf_4
+set gate_delay_buffer sg13g2_buf_8
 # Hold margin of the repairs: the largest measured loss from the flow's repair on global routes to
 # sign-off, plus the loss from a level to flat timing, plus a reserve of 0.030 ns for metal-only fixes.
 #   lane: 0.043 (release 1.1 repaired to 0.12 and sign-off read +0.077) + 0.013 (flat +0.064 against the

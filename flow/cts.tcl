@@ -148,11 +148,47 @@ foreach inst $memory_pins {
 }
 
 # Spare flops
-# Each island's flops share a clock buffer on the tap that brings them the registers' mean arrival.
+# Each joins the nearest leaf net of registers that has room under the fanout limit, within
+# $spare_leaf_reach um; an island with no such leaf near gets a clock buffer of its own on the tap that
+# brings its flops the registers' mean arrival.
+set leaves {}
+foreach tap $taps {
+  lassign $tap net driver arrival
+  if {$driver eq ""} {
+    continue
+  }
+  foreach sink [$net getITerms] {
+    if {[$sink isInputSignal] && [[[$sink getInst] getMaster] findMTerm SCD] ne "NULL"} {
+      lappend leaves [list $net $driver]
+      break
+    }
+  }
+}
 set islands [dict create]
+set on_leaves 0
 foreach iterm $spare_clock_pins {
-  regexp {^(spare_[0-9]+)_} [[$iterm getInst] getName] -> island
-  dict lappend islands $island $iterm
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance [ord::microns_to_dbu $spare_leaf_reach]
+  foreach leaf $leaves {
+    lassign $leaf net driver
+    if {[llength [lsearch -all -inline [lmap sink [$net getITerms] {$sink isInputSignal}] 1]] >= $clock_cluster_size} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set distance [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $net
+    }
+  }
+  if {$best ne ""} {
+    $iterm connect $best
+    incr on_leaves
+  } else {
+    regexp {^(spare_[0-9]+)_} [[$iterm getInst] getName] -> island
+    dict lappend islands $island $iterm
+  }
 }
 set spare_target [expr {$register_mean - $spare_clock_delay}]
 dict for {island pins} $islands {
@@ -168,18 +204,22 @@ set latest 0.0
 foreach iterm $spare_clock_pins {
   set latest [expr {max($latest, [rise_arrival [get_pins [[$iterm getInst] getName]/CLK] func_slow])}]
 }
-puts "spare flops: [llength $spare_clock_pins] clock pins in [dict size $islands] islands, latest at [format %.3f $latest] ns (registers [format %.3f $register_mean])"
+puts "spare flops: $on_leaves of [llength $spare_clock_pins] clock pins on leaf nets, [dict size $islands] islands buffered, latest at [format %.3f $latest] ns (registers [format %.3f $register_mean])"
 
-# Gated branches at the ports
+# Gated branches at the ports, and the lanes
 # The gates of the input captures take an earlier tap, and those of the output launches clock buffers in
-# front, so that their registers meet the ports' hold budget at the fast corner without hold buffers.
+# front, so that their registers meet the ports' hold budget at the fast corner without hold buffers. The
+# top's tree hangs each lane by its latest register, so the lanes' registers would run ahead of the top's;
+# clock buffers in front of each lane's clock pin bring them level.
 foreach {gate shift} $clock_gate_shifts($level) {
+  set pin_name CLK
+  regexp {^(.*)/([^/]+)$} $gate -> gate pin_name
   set inst [$block findInst $gate]
   if {$inst eq "NULL"} {
     error "clock gate $gate not found"
   }
-  set iterm [$inst findITerm CLK]
-  set pin [get_pins $gate/CLK]
+  set iterm [$inst findITerm $pin_name]
+  set pin [get_pins $gate/$pin_name]
   set before [rise_arrival $pin func_slow]
   set target [expr {$before + $shift}]
   if {$shift < 0} {
@@ -234,16 +274,20 @@ foreach {gate shift} $clock_gate_shifts($level) {
     $iterm disconnect
     $iterm connect $best_net
   } else {
-    lassign [$inst getLocation] x y
+    lassign [$iterm getAvgXY] found x y
     set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    for {set count 0} {$count < 4 && [rise_arrival $pin func_slow] < $target - 0.02} {incr count} {
+    # Buffers go in while the next one would bring the arrival nearer the target.
+    set step 0.0
+    for {set count 0} {$count < 4 && [rise_arrival $pin func_slow] < $target - $step / 2.0} {incr count} {
+      set was [rise_arrival $pin func_slow]
       lappend memory_buffers [insert_buffer -buffer_cell $gate_delay_buffer -load_pins $pin -location $location \
         -buffer_name gate_delay -net_name gate_delay]
       estimate_parasitics -placement
+      set step [expr {[rise_arrival $pin func_slow] - $was}]
     }
   }
   estimate_parasitics -placement
-  puts "clock taps: $gate/CLK from [format %.3f $before] to [format %.3f [rise_arrival $pin func_slow]] ns at the slow corner (shift [format %+.3f $shift])"
+  puts "clock taps: $gate/$pin_name from [format %.3f $before] to [format %.3f [rise_arrival $pin func_slow]] ns at the slow corner (shift [format %+.3f $shift])"
 }
 set_dont_touch $memory_buffers
 detailed_placement

@@ -16,6 +16,17 @@ proc output_net {block inst pin} {
   return $net
 }
 
+# A flop behind a clock gate: its clock net is driven by the gate before the tree is built
+proc gated {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match {sg13g2_*lgcp*} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Flops by clock, with synchronizer first stages marked
 set flops_by_clock [dict create]
 set clock_of [dict create]
@@ -98,6 +109,18 @@ foreach {clock chains} $chain_plan {
     set last [lindex $order end]
     if {[$last getName] in $first_stages} {
       set order [linsert [lrange $order 0 end-1] 0 $last]
+    }
+
+    # The scan input's budget counts from the registers' mean clock arrival, and a register behind a
+    # clock gate sees its clock later, so the chain starts on the nearest free-running flop.
+    if {[gated [lindex $order 0]]} {
+      for {set index 1} {$index < [llength $order]} {incr index} {
+        set candidate [lindex $order $index]
+        if {![gated $candidate] && [$candidate getName] ni $first_stages} {
+          set order [linsert [lreplace $order $index $index] 0 $candidate]
+          break
+        }
+      }
     }
 
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
