@@ -10,6 +10,8 @@ TOP_REPORT = "build/signoff/arf_top_full/report.json"
 IR_TOTAL_PCT = 3.0
 UTILIZATION_PCT = 52.0
 UTILIZATION_TOLERANCE = 3.0
+# Hold at the fast corner keeps a reserve for metal-only fixes at each level
+HOLD_RESERVE_NS = 0.030
 
 failures = 0
 
@@ -58,6 +60,12 @@ if utilization is not None:
     low = UTILIZATION_PCT - UTILIZATION_TOLERANCE
     high = UTILIZATION_PCT + UTILIZATION_TOLERANCE
     report(low <= utilization <= high, f"lane utilization {utilization:.1f}% ({low}% to {high}%)")
+
+# Hold reserve of each level
+for name, path, values in (("lane", lane_path, lane), ("top", top_path, top)):
+    hold = figure(values, "hold_slack_ns", path)
+    if hold is not None:
+        report(hold >= HOLD_RESERVE_NS, f"{name} hold slack {hold:.3f} ns (at least {HOLD_RESERVE_NS})")
 
 # Clock skew and insertion delay, recorded for integration
 for name, path, values in (("lane", lane_path, lane), ("top", top_path, top)):

@@ -72,7 +72,8 @@ if {![regexp {Found \d+ unannotated drivers} $annotation] || ![regexp {Found \d+
   fail "no annotation counts in $report_dir/${tag}_annotation.rpt"
 }
 
-# A driver whose net has no load has no wire to extract, so it is listed apart and passes.
+# A driver with no net or whose net has no load (a spare's output) has no wire to extract, so it is
+# listed apart and passes.
 set unannotated {}
 set loadless {}
 foreach line [split $annotation \n] {
@@ -83,7 +84,12 @@ foreach line [split $annotation \n] {
   if {![llength $object]} {
     set object [get_ports -quiet $name]
   }
-  with_output_to_variable text [list report_net [get_full_name [get_nets -of_objects $object]]]
+  set nets [get_nets -quiet -of_objects $object]
+  if {![llength $nets] || $nets eq "NULL"} {
+    lappend loadless $name
+    continue
+  }
+  with_output_to_variable text [list report_net [get_full_name $nets]]
   if {[regexp {Number of loads: 0\y} $text]} {
     lappend loadless $name
   } else {
@@ -149,8 +155,11 @@ foreach value [list $setup_wns $setup_tns $hold_wns $hold_tns] {
     fail "no slack found (unconstrained design?)"
   }
 }
-set figures [format "setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns TNS %.3f ns" $setup_wns $setup_tns $hold_wns $hold_tns]
-if {$setup_wns < 0 || $hold_wns < 0} {
+# Hold keeps a reserve for metal-only fixes, which reroute neighbours and clock trunks.
+set hold_reserve [expr {[info exists ::env(FLAT_HOLD_RESERVE)] ? $::env(FLAT_HOLD_RESERVE) : 0.030}]
+set figures [format "setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns TNS %.3f ns (reserve %.3f)" $setup_wns $setup_tns \
+  $hold_wns $hold_tns $hold_reserve]
+if {$setup_wns < 0 || $hold_wns < $hold_reserve} {
   puts "$tag FAIL: $figures"
   exit 1
 }
