@@ -6,6 +6,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/flow.mk
 include flow/handoff.mk
+include flow/metal_fix.mk
 -include tb/bench.mk
 
 CI_OUT := build/ci
