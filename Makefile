@@ -17,7 +17,7 @@ CHECK_PLACED = FLOW_LEVEL=$(1) FLOW_BUILD=build/flow/$(1) CHECK_DEF=$(2) CHECK_M
 .PHONY: help check-tools ci cases cases-check function-lane function-top coverage-lane coverage-top \
 	mutants-lane mutants-top \
 	check-placed-lane equivalence-lane early-lane early-top check-floorplan-lane scan-check xcheck flat-timing signoff equivalence-routed \
-	antenna-strict handoff banned-cells release-match current-density
+	antenna-strict handoff banned-cells release-match current-density drc-extra-lane drc-extra-top
 
 help:
 	@echo "make ci                 checks of every landing"
@@ -124,14 +124,27 @@ current-density:
 antenna-strict: $(TOP_OUT)/arf_top.gds
 	scripts/antenna_strict.sh $(TOP_OUT)/arf_top.gds arf_top $(VERIFY_OUT)/antenna
 
+# The kit's extra DRC rules on each level's GDS as it stands, which the signed-off runs leave out as at a
+# release. No stage is named, so that they can run beside another make; the top's run reads the lane's own
+# whole run for the lane's layout.
+drc-extra-lane:
+	signoff run signoff/arf_lane_drc.toml --only drc -j $(NUM_CORES) --out $(SIGNOFF_OUT)/arf_lane_drc
+
+drc-extra-top:
+	signoff run signoff/arf_top_drc.toml --only drc -j $(NUM_CORES) --out $(SIGNOFF_OUT)/arf_top_drc
+
 # Every level from a clean checkout to GDS, the sign-off command on both configurations, then the
 # project's own checks. The strict antenna run starts first, beside the rest, as a plain script on the
-# GDS just built, so that no second make walks the stages at the same time.
+# GDS just built, so that no second make walks the stages at the same time; the extra DRC rules start
+# once the lane's whole run is done, since the top's take over an hour.
 signoff:
 	$(MAKE) --no-print-directory gds-top views-top
 	scripts/antenna_strict.sh $(TOP_OUT)/arf_top.gds arf_top $(VERIFY_OUT)/antenna > build/antenna_strict.log 2>&1 & \
 	status=0; \
-	$(MAKE) --no-print-directory -k signoff-lane signoff-top || status=1; \
+	$(MAKE) --no-print-directory signoff-lane || status=1; \
+	{ $(MAKE) --no-print-directory -k drc-extra-lane drc-extra-top > build/drc_extra.log 2>&1; \
+	  echo "drc-extra exit $$?" >> build/drc_extra.log; } & \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
 	$(MAKE) --no-print-directory check-floorplan scan-check xcheck flat-timing equivalence-routed || status=1; \
 	python3 scripts/check_targets.py || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
@@ -139,6 +152,8 @@ signoff:
 	wait; \
 	tail -n 3 build/antenna_strict.log; \
 	grep -q '^antenna PASS' build/antenna_strict.log || status=1; \
+	grep -E '^(SIGNOFF|PASS|FAIL|ERROR) ' build/drc_extra.log; \
+	grep -q '^drc-extra exit 0$$' build/drc_extra.log || status=1; \
 	exit $$status
 
 # Every landing
