@@ -395,3 +395,73 @@ revision.
        most (1.14 times the typical), and states that the limits hold at 105 C.
      - current density check in ``make signoff``, seen to fail on a lowered limit and on
        scaled currents
+
+Tape-out base (revision 1.2)
+----------------------------
+
+The plan of revision 1.2 (spare cells, hold repaired at its cause, the lane's
+utilization and the kit's extra DRC rules) was reviewed by reading only, by a reader who
+had no part in it and got the requirements, the plan and the project at release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - T1
+     - The lane's 617,796 um2 of cells and 100,978 um2 of macros over a 1,315,049 um2 core
+       stand at 54.66%, and a point is 13,150 um2. At most 54.0% with about 6,100 um2 of
+       spares needs about 14,700 um2 removed, more than all 1,503 extra hold buffers, some
+       of which the gated input captures still need.
+     - serious
+     - With its spares the lane is held to the specification's 3-point allowance (at most
+       55.0%); at most 54.0% without them is the area-recovery aim. The budget is made on
+       the real core before layout (specification, Floorplan).
+     - routed utilization with and without spares in the floorplan check; lane
+       utilization in the target check
+   * - T2
+     - A repair margin equal to the flow-to-sign-off loss leaves no guard: at the top that
+       loss is 0.05 ns, and a run at exactly that margin read -0.00004 ns. A base at zero
+       hold fails its first metal-only fix.
+     - serious
+     - A target of at least +0.030 ns of hold at the fast corner at each level and in flat
+       timing. Each margin is the measured loss from the flow to sign-off, plus the loss
+       from the level to flat timing, plus that reserve, each figure beside the setting.
+     - sign-off hold at both levels, checked against the reserve in the target check;
+       flat timing, which fails under the reserve; hold classes before and after (run
+       records, *Tape-out base (revision 1.2)*)
+   * - T3
+     - The flow's removal of unloaded buffers and inverters deletes every spare buffer
+       and inverter, or stops on a ``dont_touch`` one; scan stitching chains every scan
+       flop, spares included; a ``dont_touch`` spare flop stops the tree builder.
+     - serious
+     - Islands go in after stitching, the removal skips cells named ``spare_*``, and only
+       spare gates are ``dont_touch``. Spare flops leave the clock net while the tree is
+       built and then join a leaf, with their clock power counted.
+     - spare list in the hand-off against the routed DEF; floorplan check of each
+       island's cells, ties, open outputs, clock and reach; scan shift through all 11
+       chains; power goals
+   * - T4
+     - A metal-only stage that repeats antenna repair puts diodes into freed filler sites,
+       which ``base_layers`` reports as new while ``cells_added`` stays 0. Rewiring a
+       ``dont_touch`` spare stops the database.
+     - serious
+     - The stage leaves fillers alone, lifts ``dont_touch`` only from the spares that the
+       patch uses, meets antennas by the router's layer changes (islands carry spare
+       diodes) and stops on any added, removed, moved or resized cell.
+     - the metal-only trial's sign-off with ``base_layers``, ``pins``, ``pin_order`` and
+       ``outline`` frozen and goals of 0 on cells added, removed, moved and resized
+   * - T5
+     - The signed-off configurations set ``extra_rules = false``; a configuration that
+       includes them and sets it true stops with an error, and one that leaves it out
+       never runs the extra rules while the record would say they ran.
+     - serious
+     - Everything but ``[decks]`` moved into a file per level that both the signed-off
+       configuration and a DRC configuration include; ``make signoff`` runs the DRC
+       configurations with the extra rules at both levels and fails unless they pass.
+     - ``drc`` of ``arf_lane_drc`` and ``arf_top_drc`` in ``make signoff``, with their
+       items in the run record

@@ -121,11 +121,50 @@ view of 1.1 is built on the new kit release (banned delay cells, ``sg13g2_buf_1`
 ``sg13g2_inv_1``, and 12% more capacitance on Metal2 to Metal5), and no netlist holds a
 banned cell.
 
+Revision 1.2
+------------
+
+Revision 1.2 is the tape-out base. It replaces revision 1.1 in the chip, again without a
+change to the outline, the pin order or the supply straps, which our own check still
+compares with release 1.0's. The function, clocks, modes, port budgets and SRAMs are
+unchanged, and the RTL is revision 1.1's. What changes for the chip is the timing views,
+since the layout was built anew with hold repaired at its cause and a reserve of 0.030 ns
+kept at the fast corner, and the spare cells that both levels now carry for metal-only
+fixes. Inside the top, each lane's clock pin is reached through buffers that bring its
+clock about 0.3 ns later at the slow corner than the top's tree alone would.
+
+Spare cells
+-----------
+
+Each level's hand-off set lists its spares in ``LEVEL_spares.tsv``: instance, master,
+island and place. The lane has 24 islands and the top 55, and every register lies within
+250 um of one (*Azimuth reconstruction filter bank: specification*, Spare cells). A fix is
+made in metal only:
+
+#. Synthesize the changed logic and choose the spares of the island nearest the registers
+   that it touches. Write the fix as a patch of rows (instance, pin, net), as
+   ``eco/trial_patch.txt`` does, where a net may be named by a pin that is on it before
+   the fix.
+#. Run the metal-only fix stage (``make metal-fix-lane``, ``FIX_PATCH`` names the patch).
+   It lifts ``dont_touch`` from the spares that the patch uses, rewires them, reroutes the
+   changed nets, writes the GDS again and stops if any cell was added, removed, moved or
+   resized, or if an antenna or routing fault is left. ``make metal-fix-masks`` lists the
+   masks that changed.
+#. A spare flop that replaces a register takes its place on the scan chain, and the old
+   register's scan pins go to the ties that the spare leaves.
+#. Sign the fix off against the routed base with a configuration such as
+   ``signoff/arf_lane_metal_fix.toml``, which freezes the base layers, pins, pin order and
+   outline.
+
+Spare gates are ``dont_touch`` in the routed databases. A spare flop's clock pin is on a
+leaf of the tree or, where no leaf nearby has room, on a clock buffer of its island, so its
+data pins are the only ones a fix needs to wire.
+
 Hand-off
 --------
 
-``make handoff`` writes the set of revision 1.1 for ``arf_lane`` and ``arf_top`` under
-``build/handoff/1.1/``, for use with the new kit release that ``flow/kit_update.py``
+``make handoff`` writes the set of revision 1.2 for ``arf_lane`` and ``arf_top`` under
+``build/handoff/1.2/``, for use with the new kit release that ``flow/kit_update.py``
 writes from the installed kit. Release 1.0's sets, frozen and after its ECO, are rebuilt
 from a checkout of its commit (*cabanatuan-arf: azimuth reconstruction filter bank*,
 Releases).
@@ -150,6 +189,8 @@ Each level's folder holds:
      - constraints by mode, written out resolved, so they source nothing
    * - ``LEVEL_pin_order.tsv``
      - every signal pin with its edge, order along the edge, layer and position
+   * - ``LEVEL_spares.tsv``
+     - every spare cell with its master, island and place
    * - ``manifest.json``
      - checksum of each file, the commit and the kit release they come from
 

@@ -417,13 +417,63 @@ clocks run at 25 MHz. Every clock gate is an ``sg13g2_slgcp_1`` behind
 ``arf_clock_gate``, with ``scan_en`` on its test enable. Full scan uses 11 chains: two
 in each lane, two in the top's ``core_clk`` domain and one on ``ring_clk``. No chain
 crosses a clock domain or ends on a synchronizer's first stage. Chains are stitched by
-location after global placement.
+location after global placement, and each starts on a register of the free-running clock,
+since the scan input's budget counts from the registers' mean clock arrival and a gated
+register sees its clock later.
 
 Timing budgets: uncertainty 260 ps for setup and 50 ps for hold, 5% on-chip variation
 on cells and nets, corners slow_1p08V_125C (setup and hold), typ_1p20V_25C and
 fast_1p32V_m40C (hold). The SRAMs have no fast_1p32V_m40C view and use their
 fast_1p32V_m55C view there. External delays are 3.9 ns on the input stream, 3.5 ns on
 the output stream and 18 ns on the ring and on the scan ports in shift.
+
+Clock tree and hold
+~~~~~~~~~~~~~~~~~~~
+
+Hold is repaired with ``sg13g2_buf_2`` buffers, since the kit release has no delay
+cells. Revision 1.1 repaired every endpoint to a flat margin of 0.12 ns in the lane and
+0.09 ns in the top. Classed by the endpoint that they serve, most of its hold buffers sat
+at the ports: the input captures sit behind clock gates and see their clock after the
+registers' mean arrival, against which the input budget counts, and the top's output
+registers sit behind a gate that delivers its clock early. Revision 1.2 fixes these where
+they arise, after the tree is built:
+
+* The gates of the input captures (the lane's input, calibration, sine, solve field and
+  gate field gates, and the top's input gate) hang on an earlier net of their own branch,
+  about 0.2 ns earlier at the slow corner.
+* The top's output gate and the merge's capture gates for lanes 1 and 2 move 0.25 ns
+  later and 0.15 ns earlier.
+* Each lane's clock pin gets clock buffers that bring it 0.3 ns later. The top's tree
+  hangs a lane by its latest register, so without them the lanes' registers ran 0.155 ns
+  ahead of the top's at the fast corner, which in flat timing moved the ports' reference
+  (the mean over every register) and cost the top's input captures as much hold.
+* Scan chains start on a free-running register, as above.
+
+Each level's repair margin is then the largest measured loss from the flow's repair on
+global routes to sign-off, plus the loss from the level to flat timing, plus a reserve of
+0.030 ns for metal-only fixes. Such a fix reroutes neighbouring nets and clock trunks and
+can reach only distant drive-2 spares for hold repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - flow to sign-off
+     - level to flat
+     - reserve
+     - margin (ns)
+   * - lane
+     - 0.043
+     - 0.013
+     - 0.030
+     - 0.086
+   * - top
+     - 0.050
+     - 0.010
+     - 0.030
+     - 0.090
+
+The hold target at the fast corner is therefore +0.030 ns at each level and in flat timing.
 
 SRAM timing
 ~~~~~~~~~~~
@@ -480,11 +530,33 @@ the new release, fill left out):
      - 39,099 against 37,552
      - 617,796 against 606,611
 
-That is 0.9 point more of the core, and the lane stands at 54.6% (run records, *Power
-recovery (revision 1.1)*). Most of it is hold buffers: the margin of 0.12 ns keeps the
-lane's hold at the fast corner above release 1.0's +0.060 ns (it reads +0.077 ns), and
-without delay cells each buffer gives little delay for its area. This is the ECO's band
-of 3 points, for the same reason.
+That is 0.9 point more of the core, and revision 1.1's lane stood at 54.6% (run records,
+*Power recovery (revision 1.1)*). Most of it was hold buffers at a flat margin of 0.12 ns.
+
+Revision 1.2 adds spare islands and repairs hold at its cause (Clocks, modes and test).
+Its budget on the real core of 1,315,049 um2, where a point is 13,150 um2, was made before
+layout against revision 1.1's 617,796 um2 of cells and 100,978 um2 of macros (54.66%):
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - area (um2)
+     - utilization
+   * - revision 1.1
+     - 617,796
+     - 54.66%
+   * - hold buffers not needed at their cause and margin (about 1,100 of 1,779)
+     - about -10,000
+     - 53.9%
+   * - 24 spare islands, 22 cells each with their ties
+     - +7,620
+     - 54.5%
+
+So the lane is held to 52% within 3 points with its spares (at most 55.0%), and to at most
+54.0% without them as the area-recovery aim. The routed lane of revision 1.2 came to
+615,118 um2 of cells, 54.45% with its spares and 53.87% without (run records, *Tape-out
+base (revision 1.2)*).
 
 .. list-table::
    :header-rows: 1
@@ -526,6 +598,67 @@ The memories' clock pins leave the clock tree while it is built and hang on an e
 tap through repeaters every 400 um. They lead the registers around them by 0.6 to 0.8 ns
 in the lane and 0.8 to 1.1 ns in the top at the slow corner, which meets their input
 hold with no delay cell.
+
+Spare cells
+-----------
+
+Both levels carry islands of spare cells for metal-only fixes after the base masks are
+cut. An island holds what a late fix most often needs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - for
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - a register bit, as every register of the design (scan flop with reset)
+   * - ``sg13g2_nand2_2``, ``sg13g2_nor2_2``
+     - 2 each
+     - any two-input function, with the inverters
+   * - ``sg13g2_inv_2``, ``sg13g2_buf_2``, ``sg13g2_buf_4``
+     - 2, 2, 1
+     - polarity, buffering and hold repair (drive 1 is banned)
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - enables and gated terms in one cell
+   * - ``sg13g2_mux2_2``, ``sg13g2_xor2_1``
+     - 1 each
+     - selects, parity and compares
+   * - ``sg13g2_antennanp``
+     - 2
+     - antenna diodes, so that a rerouted net never needs a diode in a filler's site
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 4, 1
+     - the ties of the island's inputs, at most 8 pins each
+
+An island is about 320 um2 with its ties. Every register must lie within 250 um
+(Manhattan) of an island. The lane has a regular grid of 6 x 4 islands over its whole
+core, at pitches of 253 x 216 um, so no point of the core is more than 235 um from an
+island's centre. The top has rows at a pitch of 300 um along the middle of each band (the
+south banks' band, the south strip, the north strip and the north banks' band), each at
+most 175 um high, so a register is at most 150 + 88 um from one. Points over a macro, a
+lane or their halo are dropped, which leaves 24 islands in the lane (7,620 um2, 1.23% of
+its other cells) and 55 in the top (17,464 um2, 3.9%).
+
+Islands are placed after scan stitching, so no chain takes a spare flop. Every spare
+input sits on one of its island's tie cells (reset pins high, every other input low), and
+every output is left open, so a fix changes only metal. The spare gates are
+``dont_touch``, and the flow's removal of unloaded buffers and inverters skips every cell
+named ``spare_*``. Spare flops are not ``dont_touch``, because the tree builder stops on
+such a sink. Their clock pins leave the clock net while the tree is built, so that the
+islands do not deepen the tree, and then join the nearest leaf net of registers that has
+room under the fanout limit of 8 within 150 um, or else a clock buffer of their island on
+a tap of the registers' mean arrival. They are clocked on every edge, and their clock
+power is in the power figures.
+
+A fix that uses a spare flop gives it the replaced register's place on its scan chain: the
+spare's scan input goes to the net of the register's scan input, its output takes the
+register's output net, and its scan enable and reset go to the register's nets. The old
+register's scan pins then take the tie nets that the spare leaves, so the chain keeps its
+length and no net gains a load. The hand-off lists each level's spares with their masters
+and places (*Azimuth reconstruction filter bank: integration notes*, Spare cells).
 
 Kit release
 -----------

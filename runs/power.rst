@@ -424,10 +424,12 @@ so the last output beat falls at the same time, before the window. The block's i
 falls by 38%, more than its whole-run power, since in the idle window nearly every new gate
 stays closed.
 
-Idle power is all clock. In the lane, 7.61 mW goes to the free-running registers, 3.76 mW
-to the clock tree and 0.13 mW to the clock gates and memories. The gated registers,
-logic and repair buffers draw nothing. In the top's own part, 5.57 mW goes to the
-free-running registers, 4.88 mW to the clock tree and 0.36 mW to the memories. The
+Idle power is all clock. The split that follows is release 1.0's, from the idle run of its
+ECO layouts; revision 1.1's idle power was not broken down by kind. In release 1.0's lane,
+7.61 mW goes to the free-running registers, 3.76 mW to the clock tree and 0.13 mW to the
+clock gates and memories, and the gated registers, logic and repair buffers draw nothing.
+In release 1.0's top, its own part draws 5.57 mW in the free-running registers, 4.88 mW in
+the clock tree and 0.36 mW in the memories. The
 sign-off note that the lanes' power at the top "is only what Liberty and power.macro_mw
 state" is expected here, since the idle configuration replaces each lane's own run with
 its idle figure.
