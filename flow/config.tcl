@@ -175,8 +175,9 @@ set spare_tap_weight 1e6
 set gate_tap_reach 600.0
 set gate_wire_delay 0.0005
 set gate_delay_buffer sg13g2_buf_8
-# Hold margin of the repairs: the largest measured loss from the flow's repair on global routes to
-# sign-off, plus the loss from a level to flat timing, plus a reserve of 0.030 ns for metal-only fixes.
+# Hold margin of the repairs: the loss measured on release 1.1 from the flow's repair on global routes to
+# sign-off, plus the loss from the level to flat timing, plus a reserve of 0.030 ns for metal-only fixes.
+# Revision 1.2's clean run lost 0.025 (lane) and 0.002 ns (top) to sign-off and 0.005 ns (top) to flat.
 #   lane: 0.043 (release 1.1 repaired to 0.12 and sign-off read +0.077) + 0.013 (flat +0.064 against the
 #         lane's +0.077) + 0.030 = 0.086
 #   top:  0.050 (a repair to 0.05 read -0.00004 at sign-off) + 0.010 (flat +0.064 against the top's +0.074)
