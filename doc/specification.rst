@@ -639,8 +639,8 @@ core, at pitches of 253 x 216 um, so no point of the core is more than 235 um fr
 island's centre. The top has rows at a pitch of 300 um along the middle of each band (the
 south banks' band, the south strip, the north strip and the north banks' band), each at
 most 175 um high, so a register is at most 150 + 88 um from one. Points over a macro, a
-lane or their halo are dropped, which leaves 24 islands in the lane (7,620 um2, 1.23% of
-its other cells) and 55 in the top (17,464 um2, 3.9%).
+lane or their halo are dropped, which leaves 24 islands in the lane (7,620 um2, 1.25% of
+its other cells) and 55 in the top (17,464 um2, 4.0%).
 
 Islands are placed after scan stitching, so no chain takes a spare flop. Every spare
 input sits on one of its island's tie cells (reset pins high, every other input low), and

@@ -280,6 +280,69 @@ follow the table.
      - as clean sign-off 1.1
      - 0
      - as clean sign-off 1.1
+   * - spares 1
+     - a006432
+     - lane and top
+     - routed with spare islands, spare flops as tree sinks, margins 0.12 and 0.09
+     - lane +0.746, top +1.361 (flow)
+     - 0
+     - lane +0.099, top +0.062 (flow, fast)
+     -
+     -
+     - lane 55.2% routed with spares
+   * - spare clocks on taps
+     - (working tree)
+     - lane and top
+     - routed; spare flops on repeated taps up to 2.54 ns; top needed 8,480 hold buffers
+     - lane +0.655, top +0.672 (flow)
+     - 0
+     - lane +0.061, top +0.033 (flow, fast)
+     -
+     -
+     - lane 614,768 um2 of cells
+   * - hold at its cause 1
+     - 079d4ed
+     - lane and top
+     - routed; gate taps, spare flops on island taps, margins 0.086 and 0.090; flat timing
+       failed
+     - lane +0.650, top +1.638 (sign-off)
+     - 0
+     - lane +0.052, top +0.031 (sign-off, fast); flat -0.049
+     -
+     -
+     - lane 54.5% with spares
+   * - hold at its cause 2
+     - bf9bb3a
+     - lane and top
+     - routed; lanes' clock pins 0.3 ns later, chains start on free flops: all hold targets
+       met
+     - lane +0.879, top +1.731 (sign-off)
+     - 0
+     - lane +0.061, top +0.088 (sign-off, fast); flat +0.068
+     -
+     -
+     - lane 54.5% with spares, 53.9% without
+   * - clean sign-off 1.2
+     - 9f70d39
+     - lane and top
+     - GDS, whole sign-off of both levels, extra DRC rules, own checks, hand-off: all pass;
+       record written
+     - lane +0.879, top +1.731 (sign-off)
+     - 0
+     - lane +0.061, top +0.088 (sign-off, fast)
+     -
+     - 0 (extra rules too)
+     - lane 615,118, top 458,791 um2 of cells
+   * - metal-only trial
+     - 9f70d39 layout
+     - lane
+     - fix stage on the routed lane, its sign-off with base layers frozen: SIGNOFF PASS
+     - lane +0.731 (sign-off)
+     - 0
+     - lane +0.061 (sign-off, fast)
+     -
+     - 0
+     - as clean sign-off 1.2
 
 Records
 -------
@@ -294,3 +357,4 @@ Records
 - `Clean sign-off of the frozen design and its ECO <release.rst>`_
 - `Power recovery (revision 1.1) <power.rst>`_
 - `Clean sign-off and release of revision 1.1 <release_1.1.rst>`_
+- `Tape-out base (revision 1.2) <release_1.2.rst>`_
