@@ -333,6 +333,16 @@ follow the table.
      -
      - 0 (extra rules too)
      - lane 615,118, top 458,791 um2 of cells
+   * - release runs 1.2
+     - e803a00
+     - lane and top
+     - signoff run --release on the layouts of clean sign-off 1.2: SIGNOFF PASS at both
+     - as clean sign-off 1.2
+     - 0
+     - as clean sign-off 1.2
+     -
+     - 0
+     - as clean sign-off 1.2
    * - metal-only trial
      - 9f70d39 layout
      - lane

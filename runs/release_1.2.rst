@@ -263,6 +263,22 @@ a top spare on an island buffer far from the tree sees its clock up to 1.16 ns a
 registers' mean at the slow corner (4.20 against 3.05 ns in the flow's estimate), and a fix that uses one should move its clock pin
 to a nearby leaf.
 
+Release
+-------
+
+``signoff run --release`` on both configurations at e803a00, the commit that records these
+figures (nothing of the layout changed since 9f70d39), on the clean run's layouts::
+
+   SIGNOFF PASS arf_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS arf_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Both record checks passed, and both runs note that a release of over 10,000 cells leaves
+out the extra DRC rules, which the clean run ran on the same GDS. ``make handoff`` then
+wrote set 1.2 of both levels, 13 files each with the spare lists, naming e803a00. A clean
+checkout of dfb07a7 still builds release 1.1 to GDS (``make gds-top views-top``, 2.5
+minutes on 4 threads), and its routed lane DEF is the same file as an 8-thread build of
+it; its sign-off was not rerun.
+
 Not run or open
 ---------------
 

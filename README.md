@@ -11,8 +11,8 @@ lane partitions, `arf_lane`, and 17 SRAMs.
 
 ![Routed top: four lanes west to east between the north and south calibration banks](doc/images/arf_top_routed.png)
 
-**Status: revision 1.2, the tape-out base, signed off on the new kit release (clean run at
-9f70d39); release 1.1 is dfb07a7 and release 1.0 is a024545.**
+**Status: revision 1.2, the tape-out base, signed off on the new kit release; release 1.2
+is e803a00, release 1.1 is dfb07a7 and release 1.0 is a024545.**
 Revision 1.2 is revision 1.1 made into a base for metal-only fixes, with the same RTL
 (freeze at 38e5c23): spare islands at both levels (24 in the lane, 55 in the top, every
 register within 250 um of one), hold repaired at its cause with a reserve of 0.030 ns at
@@ -24,7 +24,9 @@ SIGNOFF PASS at `arf_lane` (29 checks) and `arf_top` (30), the extra DRC rules p
 both levels, every own check passed and the hand-off set was written (run records,
 *Tape-out base (revision 1.2)*). A scripted metal-only fix moved a register bit and a
 gate of the lane onto spares and passed its own sign-off with the base layers frozen.
-Nothing is pending in `signoff/`.
+e803a00 records those figures, and `signoff run --release` on it gave SIGNOFF PASS at both
+levels (the release leaves the extra DRC rules out, which the clean run ran on the same
+GDS). Nothing is pending in `signoff/`.
 
 ## Releases
 
@@ -32,6 +34,7 @@ Nothing is pending in `signoff/`.
 | --- | --- | --- | --- | --- |
 | 1.0 | a024545 | frozen design, signed off, and its kit-update ECO, signed off | installed kit (frozen), new release (ECO) | `git checkout a024545`, then `make signoff` (frozen and ECO, both levels) |
 | 1.1 | dfb07a7 | revision 1.1, power recovery, built natively, signed off | new release | `git checkout dfb07a7`, then `make signoff` |
+| 1.2 | e803a00 | revision 1.2, tape-out base with spare islands, signed off with the kit's extra DRC rules | new release | `git checkout e803a00`, then `make signoff` |
 
 ## Targets and results
 
