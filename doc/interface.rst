@@ -176,7 +176,13 @@ writes.
      - ``DROPPED``
      - read
      - 0x0000
-     - beats dropped by the distributor, wraps
+     - beats dropped by the distributor, holds at 0xFFFF
+   * - 0x05
+     - ``REVISION``
+     - read
+     - 0x0103
+     - bits 15:8 the major and bits 7:0 the minor revision number (0x0103 is
+       revision 1.3)
 
 .. list-table:: ``STATUS`` flags
    :header-rows: 1
@@ -208,6 +214,12 @@ writes.
    * - 7
      - ``header_dropped``
      - a header arrived while a table was invalid
+
+Writes to ``REVISION``, ``BLOCKS``, ``DROPPED`` and unlisted addresses change nothing
+and start no control transfer. ``BLOCKS`` wraps from 0xFFFF to 0, so software reads it as
+differences. ``DROPPED`` stops at 0xFFFF, so a storm of dropped beats never reads as few
+or none. A core reset clears both. ``REVISION`` reads 0x0103 from revision 1.3 on and 0
+in earlier revisions, where 0x05 was unlisted.
 
 ``STATUS``, ``BLOCKS`` and ``DROPPED`` read the core's latest snapshot, which lags the
 core by at most about 16 ring cycles. A clear reaches the core with the next control

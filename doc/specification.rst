@@ -149,7 +149,10 @@ Dropped beats
 ~~~~~~~~~~~~~
 
 Every dropped beat (orphan samples, headers without valid tables, load beats past the
-end) counts in the ``DROPPED`` register.
+end) counts in the ``DROPPED`` register. The count holds at 0xFFFF (from revision 1.3 on)
+until a core reset, because a count that wraps after 65,536 drops would read as few or
+none after a storm of bad beats. ``BLOCKS`` keeps wrapping, since software reads it as
+differences.
 
 A solve that an early close discards may already have set ``pivot_underflow`` or
 ``solve_saturation``; whether it has depends on how far the solver ran ahead. The flags
@@ -360,7 +363,13 @@ core copies the payload when it sees the request, applies ``enable`` and the cle
 at once, and places lambda and the output shift in its control shadow, which a header
 copies into the block's control. A new control value therefore never changes a block
 in flight. A write to ``CONTROL``, ``LAMBDA`` or ``STATUS`` starts a transfer, or marks
-one pending while another is in flight.
+one pending while another is in flight. A write to any other address, ``REVISION``
+included, is ignored.
+
+``REVISION`` (from revision 1.3 on) reads the revision as major and minor numbers,
+0x0103 for 1.3. It is not a register: the ring's read multiplexer takes its bits from tie
+cells of the spare islands, wired in metal, so a later metal-only revision sets a new
+minor number by wiring alone (Spare cells).
 
 Status crosses back the same way: the core sends a snapshot of its flags, valid bits
 and counters in a continuous series of four-phase transfers, and ``STATUS``, ``BLOCKS``
