@@ -54,7 +54,10 @@ def main():
         if cell.is_empty() and not (allowed and allowed.match(cell.name)):
             print(f"error: cell {cell.name} has no layout")
             errors += 1
-    output.write(args.out)
+    # No time stamps, so that a rebuild of the same layout gives the same file and checksum
+    save_options = db.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    output.write(args.out, save_options)
     print(f"wrote {args.out}: {output.cells()} cells, {errors} without layout")
     return 1 if errors else 0
 
