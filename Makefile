@@ -7,6 +7,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/handoff.mk
 include flow/metal_fix.mk
+include flow/revision.mk
 -include tb/bench.mk
 
 CI_OUT := build/ci
