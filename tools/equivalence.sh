@@ -1,15 +1,18 @@
 #!/usr/bin/env bash
 # Equivalence of a level's netlist with its RTL (eqcheck against a gatesyn reference), scan held off.
-# Usage: tools/equivalence.sh arf_lane|arf_top NETLIST
+# Usage: tools/equivalence.sh arf_lane|arf_top NETLIST [DESIGN_JSON [RUN_NAME]]
+# A revision's copy gives its own design file, whose sources lie in that copy.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 level=${1:?level}
 netlist=${2:?netlist}
-work=$(readlink -f build)/eq/$level
+design=${3:-designs/$level.json}
+work=$(readlink -f build)/eq/${4:-$level}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 cells=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-sources=$(python3 -c 'import json, sys; print(" ".join(json.load(open(f"designs/{sys.argv[1]}.json"))["files"]))' "$level")
+[ -f "$design" ] || { echo "equivalence $level: FAIL (missing design $design)"; exit 1; }
+sources=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 [ -f "$netlist" ] || { echo "equivalence $level: FAIL (missing netlist $netlist)"; exit 1; }
 
 if [ "$level" = arf_lane ]; then
