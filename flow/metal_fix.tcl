@@ -135,8 +135,10 @@ foreach row $rows {
 }
 
 # Drivers and loads of the changed nets
-# One driver each and at most the kit's fanout limit of 8 loads, as on every other net of the level.
+# One driver each and at most the kit's fanout limit of 8 loads, as on every other net of the level. An
+# island's tie net may lose all its loads to the fix, since the tie cell stays in the base layers.
 set fanout_limit 8
+set idle_ties {}
 foreach net_name $changed_nets {
   set net [$block findNet $net_name]
   set drivers 0
@@ -153,6 +155,18 @@ foreach net_name $changed_nets {
       incr drivers
     } elseif {[$iterm isInputSignal]} {
       incr loads
+    }
+  }
+  if {$drivers == 1 && $loads == 0} {
+    set tie ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set tie [[$iterm getInst] getName]
+      }
+    }
+    if {[regexp {^spare_[0-9]+_tie(lo|hi)_[0-9]+$} $tie]} {
+      lappend idle_ties $tie
+      continue
     }
   }
   if {$drivers != 1 || $loads == 0 || $loads > $fanout_limit} {
@@ -222,6 +236,7 @@ puts $file "patch $patch_file"
 puts $file "spares_used [llength $used_spares] $used_spares"
 puts $file "dont_touch_lifted [llength $lifted] $lifted"
 puts $file "nets_changed [llength $changed_nets] $changed_nets"
+puts $file "ties_without_loads [llength $idle_ties] $idle_ties"
 puts $file "cells_changed [llength $differences]"
 puts $file "antenna_violations $antenna_violations"
 puts $file "route_report_bytes $route_errors"
