@@ -1,4 +1,4 @@
-include = "signoff/arf_top_common.toml"
+include = ["signoff/arf_top_common.toml", "signoff/arf_top_base.toml"]
 
 # The top holds over 10,000 cells, so the decks run as at a release. The kit's extra rules run in
 # arf_top_drc, on the same files.
