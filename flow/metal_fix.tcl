@@ -246,6 +246,39 @@ foreach scene {func_slow func_fast shift_slow shift_fast} {
   puts $file "$scene [scene_slacks $scene]"
 }
 puts $file "setup_tns_ns [format %.3f [sta::total_negative_slack -max]]"
+
+# New paths
+# The worst setup and hold through each net that the patch created, against the hold reserve that the
+# base keeps for metal-only fixes.
+set hold_reserve 0.030
+set paths [open $fix_dir/reports/new_paths.txt w]
+puts $paths [format "%-28s %12s %12s %12s %12s %s" net setup_slow hold_slow hold_fast reserve_used hold_endpoint]
+foreach net_name [lsort $changed_nets] {
+  if {![string match eco_* $net_name]} {
+    continue
+  }
+  set net [get_nets $net_name]
+  # A revision bit whose multiplexer has both inputs on one tie value is a constant, and has no path.
+  set driver [get_pins -of_objects $net -filter "direction==output"]
+  set value [sta::pin_sim_logic_value $driver]
+  if {$value in {0 1}} {
+    puts $paths [format "%-28s %12s %12s %12s %12s %s" $net_name - - - - "constant $value"]
+    continue
+  }
+  set slacks {}
+  foreach {scene delay} {func_slow max func_slow min func_fast min} {
+    set worst [lindex [find_timing_paths -through $net -path_delay $delay -scenes $scene] 0]
+    if {$worst eq ""} {
+      error "no timed path through $net_name in $scene"
+    }
+    lappend slacks [get_property $worst slack]
+  }
+  set endpoint [get_full_name [get_property $worst endpoint]]
+  lassign $slacks setup hold_slow hold_fast
+  set used [expr {max(0.0, $hold_reserve - min($hold_slow, $hold_fast))}]
+  puts $paths [format "%-28s %12.3f %12.3f %12.3f %12.3f %s" $net_name $setup $hold_slow $hold_fast $used $endpoint]
+}
+close $paths
 puts $file "hold_tns_ns [format %.3f [sta::total_negative_slack -min]]"
 puts $file "run_time_s [expr {[clock seconds] - $start_time}]"
 close $file
