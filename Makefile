@@ -18,7 +18,7 @@ CHECK_PLACED = FLOW_LEVEL=$(1) FLOW_BUILD=build/flow/$(1) CHECK_DEF=$(2) CHECK_M
 .PHONY: help check-tools ci cases cases-check function-lane function-top coverage-lane coverage-top \
 	mutants-lane mutants-top \
 	check-placed-lane equivalence-lane early-lane early-top check-floorplan-lane scan-check xcheck flat-timing signoff equivalence-routed \
-	antenna-strict handoff banned-cells release-match current-density drc-extra-lane drc-extra-top
+	antenna-strict handoff banned-cells release-match current-density drc-extra-lane drc-extra-top clock-skew
 
 help:
 	@echo "make ci                 checks of every landing"
@@ -96,6 +96,21 @@ FLAT_TOP_SPEF ?= $(TOP_OUT)/route_CORNER.spef
 flat-timing:
 	scripts/flat_timing.sh $(FLAT_LANE_NETLIST) $(FLAT_LANE_SPEF) $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(VERIFY_OUT)/flat
 
+# Clock arrivals of both routed levels, functional registers apart from the spare flops and the groups
+# shifted on purpose. scripts/check_targets.py reads the tables, so old ones go first.
+CLOCK_SKEW_OUT := $(VERIFY_OUT)/clock_skew
+CLOCK_SKEW = $(1) FLOW_CORNER=$(3) CLOCK_SKEW_TABLE=$(CLOCK_SKEW_OUT)/$(2)_$(3).tsv $(PNR_RUN) scripts/clock_skew.tcl \
+	> $(CLOCK_SKEW_OUT)/$(2)_$(3).log 2>&1 || { tail -n 3 $(CLOCK_SKEW_OUT)/$(2)_$(3).log; exit 1; }
+
+clock-skew:
+	rm -rf $(CLOCK_SKEW_OUT)
+	mkdir -p $(CLOCK_SKEW_OUT)
+	$(call CLOCK_SKEW,$(LANE_ENV),arf_lane,slow)
+	$(call CLOCK_SKEW,$(LANE_ENV),arf_lane,fast)
+	$(call CLOCK_SKEW,$(TOP_ENV),arf_top,slow)
+	$(call CLOCK_SKEW,$(TOP_ENV),arf_top,fast)
+	ls $(CLOCK_SKEW_OUT)/*.tsv
+
 # The new release's banned cells in every netlist of both levels, and release 1.0's pin order, outline
 # and straps against the hand-off set and routed layout of each level
 RELEASE_REFERENCE := tests/fixtures/release_1.0
@@ -146,7 +161,7 @@ signoff:
 	{ $(MAKE) --no-print-directory -k drc-extra-lane drc-extra-top > build/drc_extra.log 2>&1; \
 	  echo "drc-extra exit $$?" >> build/drc_extra.log; } & \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
-	$(MAKE) --no-print-directory check-floorplan scan-check xcheck flat-timing equivalence-routed || status=1; \
+	$(MAKE) --no-print-directory check-floorplan scan-check xcheck flat-timing equivalence-routed clock-skew || status=1; \
 	python3 scripts/check_targets.py || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory -k banned-cells release-match current-density || status=1; \

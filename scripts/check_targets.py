@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 # Targets that span the levels or that the sign-off command does not bound, from the two whole runs' reports
 import json
+import math
+import os
 import sys
 
 LANE_REPORT = "build/signoff/arf_lane_full/report.json"
@@ -12,6 +14,18 @@ UTILIZATION_PCT = 52.0
 UTILIZATION_TOLERANCE = 3.0
 # Hold at the fast corner keeps a reserve for metal-only fixes at each level
 HOLD_RESERVE_NS = 0.030
+
+# Clock tables of the routed levels (make clock-skew)
+CLOCK_DIR = os.environ.get("CLOCK_SKEW_DIR", "build/verify/clock_skew")
+CLOCK_COLUMNS = ["level", "corner", "group", "kind", "count", "mean_ns", "earliest_ns", "latest_ns", "spread_ns",
+                 "offset_ns", "shift_ns", "earliest_pin", "latest_pin"]
+CLOCK_KINDS = ("register", "subset", "memory", "block")
+CLOCK_CORNERS = ("slow", "fast")
+GROUP_NAMES = {
+    "memory_clock_pins": "memory clock pins",
+    "spare_flops_on_leaves": "spare flops on leaves",
+    "spare_flops_on_island_buffers": "spare flops on island buffers",
+}
 
 failures = 0
 
@@ -72,7 +86,102 @@ for name, path, values in (("lane", lane_path, lane), ("top", top_path, top)):
     skew = figure(values, "clock_skew_ns", path)
     latency = figure(values, "clock_latency_ns", path)
     if skew is not None and latency is not None:
-        print(f"INFO {name} clock skew {skew:.3f} ns, insertion delay {latency:.3f} ns")
+        print(f"INFO {name} clock skew {skew:.3f} ns, insertion delay {latency:.3f} ns (sign-off, all registers)")
+
+
+# Skew of the functional registers alone, from the routed levels' clock tables (make clock-skew)
+# Spare flops, the gates shifted on purpose, the memories' early clock pins and, at the top, the lanes'
+# clock pins are left out and listed against the functional registers' mean arrival.
+def clock_table(path, level, corner):
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        report(False, f"clock table {path} cannot be read: {error}")
+        return None
+    if not lines or lines[0].split("\t") != CLOCK_COLUMNS:
+        report(False, f"clock table {path} has no header of {len(CLOCK_COLUMNS)} columns")
+        return None
+    rows = {}
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        try:
+            if len(fields) != len(CLOCK_COLUMNS):
+                raise ValueError(f"{len(fields)} fields")
+            row = dict(zip(CLOCK_COLUMNS, fields))
+            if (row["level"], row["corner"]) != (level, corner) or row["kind"] not in CLOCK_KINDS:
+                raise ValueError(f"level {row['level']}, corner {row['corner']}, kind {row['kind']}")
+            row["count"] = int(row["count"])
+            for column in ("mean_ns", "earliest_ns", "latest_ns", "spread_ns", "offset_ns"):
+                row[column] = float(row[column])
+                if not math.isfinite(row[column]):
+                    raise ValueError(f"{column} {row[column]}")
+            row["shift_ns"] = None if row["shift_ns"] == "-" else float(row["shift_ns"])
+            if row["count"] < 1 or not row["earliest_ns"] <= row["mean_ns"] <= row["latest_ns"] \
+                    or abs(row["latest_ns"] - row["earliest_ns"] - row["spread_ns"]) > 0.001:
+                raise ValueError("figures that disagree")
+        except ValueError as error:
+            report(False, f"clock table {path} line {number} cannot be read ({error})")
+            return None
+        rows[row["group"]] = row
+    if "functional" not in rows:
+        report(False, f"clock table {path} has no functional registers")
+        return None
+    return rows
+
+
+clocks = {}
+for level in ("arf_lane", "arf_top"):
+    for corner in CLOCK_CORNERS:
+        clocks[level, corner] = clock_table(f"{CLOCK_DIR}/{level}_{corner}.tsv", level, corner)
+
+for level, name in (("arf_lane", "lane"), ("arf_top", "top")):
+    for corner in CLOCK_CORNERS:
+        rows = clocks[level, corner]
+        if rows is None:
+            continue
+        functional = rows["functional"]
+        mean = functional["mean_ns"]
+        print(f"INFO {name} {corner}: {functional['count']} functional registers, skew {functional['spread_ns']:.3f} ns"
+              f" ({functional['earliest_ns']:.3f} to {functional['latest_ns']:.3f} ns), insertion delay"
+              f" {mean:.3f} ns mean and {functional['latest_ns']:.3f} ns latest from the clock port")
+        on_spares = rows.get("functional_on_spare_leaves")
+        off_spares = rows.get("functional_off_spare_leaves")
+        if on_spares and off_spares:
+            print(f"INFO {name} {corner}: skew {off_spares['spread_ns']:.3f} ns without the {on_spares['count']}"
+                  f" that share a leaf with spare flops ({on_spares['offset_ns']:+.3f} ns on average)")
+        print(f"INFO {name} {corner}: left out, in ns against the functional mean"
+              f" (aim: the clock tree stage's shift at the slow corner)")
+        lines = [("group", "count", "mean", "earliest", "latest", "aim")]
+        block_ends = []
+        for group, row in rows.items():
+            if group == "functional" or row["kind"] == "subset":
+                continue
+            aim = "" if row["shift_ns"] is None else f"{row['shift_ns']:+.2f}"
+            columns = ("mean_ns", "earliest_ns", "latest_ns")
+            offsets = [row[column] - mean for column in columns]
+            count = row["count"]
+            if row["kind"] == "block":
+                # A lane's registers see its pin's arrival plus the lane's own tree, from the lane's table (an
+                # estimate, since the lane's own run drives its port with a buffer of its own).
+                lane_rows = clocks.get(("arf_lane", corner))
+                if lane_rows is None:
+                    report(False, f"the lane's {corner} clock table is needed for {group}")
+                    continue
+                inside = lane_rows["functional"]
+                offsets = [row["mean_ns"] + inside[column] - mean for column in columns]
+                count = inside["count"]
+                group = f"{group} registers (pin at {row['mean_ns']:.3f} ns)"
+                block_ends.extend([row["mean_ns"] + inside["earliest_ns"], row["mean_ns"] + inside["latest_ns"]])
+            lines.append((GROUP_NAMES.get(group, group), str(count), *(f"{offset:+.3f}" for offset in offsets), aim))
+        widths = [max(len(line[column]) for line in lines) for column in range(len(lines[0]))]
+        for line in lines:
+            cells = [line[0].ljust(widths[0])] + [cell.rjust(width) for cell, width in zip(line[1:], widths[1:])]
+            print(f"INFO {name} {corner}:   " + "  ".join(cells))
+        if block_ends:
+            block_ends += [functional["earliest_ns"], functional["latest_ns"]]
+            print(f"INFO {name} {corner}: skew {max(block_ends) - min(block_ends):.3f} ns over the functional registers"
+                  f" of the top and its lanes together ({min(block_ends):.3f} to {max(block_ends):.3f} ns, estimate)")
 
 print(f"check_targets: {'PASS' if failures == 0 else 'FAIL'} ({failures} failures)")
 sys.exit(1 if failures else 0)

@@ -3,6 +3,7 @@
 import argparse
 import collections
 import json
+import math
 import os
 import re
 import sys
@@ -27,6 +28,7 @@ KINDS = [
     "repair and port buffers",
     "memories",
     "hardened blocks (own runs)",
+    "spare cells",
     "fill, tie and antenna cells",
 ]
 
@@ -34,6 +36,8 @@ OWN = "own logic of the level"
 CLOCK_TREE = "clock tree buffers"
 MEMORIES = "memories"
 BLOCKS = "hardened blocks (own runs)"
+SPARES = "spare islands"
+SPARE_CELL = re.compile(r"spare_\d+_\w+")
 ENABLE = re.compile(r"\$_[A-Z]*E_")
 
 
@@ -157,15 +161,29 @@ def read_activity(path):
     return rates
 
 
+POWER_COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
+
+
 def read_power(path):
+    """{instance: {cell, internal_w, switching_w, leakage_w, total_w}} of the power check's table."""
     power = {}
     with open(path) as stream:
         header = stream.readline().rstrip("\n").split("\t")
-        if header[:2] != ["instance", "cell"] or header[-1] != "total_w":
+        if header != POWER_COLUMNS:
             raise Failure(f"{path} is not a table of instance power")
-        for line in stream:
+        for number, line in enumerate(stream, 2):
             row = line.rstrip("\n").split("\t")
-            power[row[0]] = (row[1], float(row[-1]))
+            if len(row) != len(POWER_COLUMNS):
+                raise Failure(f"{path} line {number} has {len(row)} fields, not {len(POWER_COLUMNS)}")
+            try:
+                values = {column: float(value) for column, value in zip(POWER_COLUMNS[2:], row[2:])}
+            except ValueError:
+                values = {}
+            if len(values) != len(POWER_COLUMNS) - 2 or not all(map(math.isfinite, values.values())):
+                raise Failure(f"{path} line {number} holds a power that is no number")
+            power[row[0]] = {"cell": row[1], **values}
+    if not power:
+        raise Failure(f"{path} holds no instance")
     return power
 
 
@@ -288,6 +306,8 @@ def breakdown(report_dir, netlist, top, given, period_ns):
             kind = "hardened blocks (own runs)"
         elif instance.master.startswith("RM_IHPSG13_"):
             kind = "memories"
+        elif SPARE_CELL.fullmatch(name):
+            kind = "spare cells"
         elif cell.clock_gate:
             kind = "clock gates"
         elif cell.sequential:
@@ -316,6 +336,8 @@ def breakdown(report_dir, netlist, top, given, period_ns):
             units[name] = CLOCK_TREE
         elif kind == "memories":
             units[name] = MEMORIES
+        elif kind == "spare cells":
+            units[name] = SPARES
         elif unit_of(name):
             units[name] = unit_of(name)
         elif kind.startswith(("registers", "clock gates", "fill")):
@@ -339,7 +361,8 @@ def breakdown(report_dir, netlist, top, given, period_ns):
                 labels[other] = labels[net]
                 queue.append(other)
     queue = collections.deque(instance for instance in instances.values() if instance.name in units
-                              and kinds[instance.name] not in ("hardened blocks (own runs)", "clock tree buffers", "fill, tie and antenna cells"))
+                              and kinds[instance.name] not in ("hardened blocks (own runs)", "clock tree buffers", "spare cells",
+                                                               "fill, tie and antenna cells"))
     while queue:
         instance = queue.popleft()
         label = unit_of(instance.name) or (OWN if units[instance.name] == MEMORIES else units[instance.name])
@@ -352,7 +375,7 @@ def breakdown(report_dir, netlist, top, given, period_ns):
         units.setdefault(name, OWN)
 
     # Sums
-    watts = {name: power[name][1] for name in instances}
+    watts = {name: power[name]["total_w"] for name in instances}
     for instance in instances.values():
         if instance.master in blocks:
             watts[instance.name] += figures[instance.master] / 1e3
@@ -423,8 +446,74 @@ def breakdown(report_dir, netlist, top, given, period_ns):
     print(f"Free-running registers with a load enable (a multiplexer before D): {sum(count for count, _ in enabled)},"
           f" about {sum(mw for _, mw in enabled):.2f} mW")
 
+    spares(instances, cells, power, loads, output_nets, blocks, total_mw, total_mw - by_kind[BLOCKS])
+
     if abs(total_mw - reported_mw) > TOLERANCE * reported_mw:
         raise Failure(f"the sum, {total_mw:.3f} mW, differs from power_mw {reported_mw:.3f} by more than {100 * TOLERANCE:g}%")
+
+
+ISLAND_CLOCK = re.compile(r"spare_clock\d+")
+SHIFT_BUFFER = re.compile(r"gate_delay\d+")
+
+
+def spares(instances, cells, power, loads, output_nets, blocks, total_mw, own_mw):
+    """Power of the spare flops' clock pins, the islands' clock buffers and the clock shift buffers."""
+    parts = collections.defaultdict(list)
+    for instance in instances.values():
+        if SPARE_CELL.fullmatch(instance.name):
+            part = "spare flops" if cells[instance.master].sequential else "other spare cells"
+            parts[part].append(instance.name)
+        elif ISLAND_CLOCK.fullmatch(instance.name):
+            parts["islands' clock buffers"].append(instance.name)
+    if not parts["spare flops"]:
+        raise Failure("no spare flop (spare_N_...) in the netlist")
+
+    # Clock shift buffers by the pin that their chain feeds: a lane's clock pin, or a clock gate's
+    for instance in instances.values():
+        if not (SHIFT_BUFFER.fullmatch(instance.name) and BUFFER.fullmatch(instance.master)):
+            continue
+        end = instance
+        for _ in range(100):
+            sinks = [(load, pin) for net in output_nets(end) for load, pin in loads[net]]
+            if len(sinks) != 1:
+                raise Failure(f"the clock shift buffer {end.name} drives {len(sinks)} pins, not one")
+            end, pin = sinks[0]
+            if not SHIFT_BUFFER.fullmatch(end.name):
+                break
+        parts[f"clock buffers of {end.name}/{pin}"].append(instance.name)
+
+    columns = ("internal_w", "switching_w", "leakage_w", "total_w")
+
+    def row(label, count, figures):
+        cells = [label, count] + [f"{figures[column]:.3f}" for column in columns]
+        cells.append(f"{100 * figures['total_w'] / total_mw:.2f}")
+        if blocks:
+            cells.append(f"{100 * figures['total_w'] / own_mw:.2f}")
+        return cells
+
+    rows, sums, count = [], collections.Counter(), 0
+    order = ["spare flops", "islands' clock buffers"] + sorted(part for part in parts if part.startswith("clock buffers"))
+    for part in order + ["other spare cells"]:
+        names = parts.get(part, [])
+        if not names:
+            continue
+        figures = {column: sum(power[name][column] for name in names) * 1e3 for column in columns}
+        masters = sorted({instances[name].master for name in names})
+        rows.append(row(part if part == "other spare cells" else f"{part} ({', '.join(masters)})", len(names), figures))
+        if part in order:
+            count += len(names)
+            sums.update(figures)
+    rows.append(row("spare clocks and shift buffers", count, sums))
+
+    print()
+    print(f"Spare cells and clock shift buffers (the clock pins of spare flops count as their internal power;"
+          f" % of the level's {total_mw:.2f} mW" + (f" and of its own {own_mw:.2f} mW)" if blocks else ")"))
+    print()
+    header = ["part", "instances", "internal mW", "switching mW", "leakage mW", "total mW", "%"]
+    print(table(header + ["% own"] if blocks else header, rows))
+    for instance in instances.values():
+        if instance.master in blocks and not any(part.startswith(f"clock buffers of {instance.name}/") for part in parts):
+            print(f"{instance.name} has no clock shift buffer in front of its clock pins")
 
 
 def main():
