@@ -5,9 +5,9 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/revision.mk
 include flow/handoff.mk
 include flow/metal_fix.mk
-include flow/revision.mk
 -include tb/bench.mk
 
 CI_OUT := build/ci
@@ -85,8 +85,10 @@ SCAN_TOP_NETLIST ?= $(firstword $(wildcard $(TOP_OUT)/route.v) $(TOP_OUT)/place.
 scan-check:
 	$(SCAN_CHECK) $(SCAN_LANE_NETLIST) $(SCAN_TOP_NETLIST) $(LANE_OUT)/place.log $(TOP_OUT)/place.log $(VERIFY_OUT)/scan
 
+XCHECK_RTL ?= $(FLOW_RTL)
+
 xcheck:
-	$(XCHECK_RUN) $(FLOW_RTL) $(VERIFY_OUT)/xcheck
+	$(XCHECK_RUN) $(XCHECK_RTL) $(VERIFY_OUT)/xcheck
 
 FLAT_LANE_NETLIST ?= $(LANE_OUT)/route.v
 FLAT_LANE_SPEF ?= $(LANE_OUT)/route_CORNER.spef
@@ -99,6 +101,7 @@ flat-timing:
 # Clock arrivals of both routed levels, functional registers apart from the spare flops and the groups
 # shifted on purpose. scripts/check_targets.py reads the tables, so old ones go first.
 CLOCK_SKEW_OUT := $(VERIFY_OUT)/clock_skew
+CLOCK_SKEW_TOP_ENV ?= $(TOP_ENV)
 CLOCK_SKEW = $(1) FLOW_CORNER=$(3) CLOCK_SKEW_TABLE=$(CLOCK_SKEW_OUT)/$(2)_$(3).tsv $(PNR_RUN) scripts/clock_skew.tcl \
 	> $(CLOCK_SKEW_OUT)/$(2)_$(3).log 2>&1 || { tail -n 3 $(CLOCK_SKEW_OUT)/$(2)_$(3).log; exit 1; }
 
@@ -107,8 +110,8 @@ clock-skew:
 	mkdir -p $(CLOCK_SKEW_OUT)
 	$(call CLOCK_SKEW,$(LANE_ENV),arf_lane,slow)
 	$(call CLOCK_SKEW,$(LANE_ENV),arf_lane,fast)
-	$(call CLOCK_SKEW,$(TOP_ENV),arf_top,slow)
-	$(call CLOCK_SKEW,$(TOP_ENV),arf_top,fast)
+	$(call CLOCK_SKEW,$(CLOCK_SKEW_TOP_ENV),arf_top,slow)
+	$(call CLOCK_SKEW,$(CLOCK_SKEW_TOP_ENV),arf_top,fast)
 	ls $(CLOCK_SKEW_OUT)/*.tsv
 
 # The new release's banned cells in every netlist of both levels, and release 1.0's pin order, outline
@@ -116,16 +119,22 @@ clock-skew:
 RELEASE_REFERENCE := tests/fixtures/release_1.0
 BANNED_NETLISTS = $(FLOW_OUT)/synth_lane/arf_lane.v $(FLOW_OUT)/synth_top/arf_top.v \
 	$(foreach out,$(LANE_OUT) $(TOP_OUT),$(addprefix $(out)/,floorplan.v place.v cts.def route.v route.def)) \
+	$(REVISION_SYNTH) $(REVISION_TOP)/route.v $(REVISION_TOP)/route.def \
 	$(HANDOFF_OUT)/$(HANDOFF_SET)/arf_lane/arf_lane.v $(HANDOFF_OUT)/$(HANDOFF_SET)/arf_top/arf_top.v
 
 banned-cells:
 	$(PYTHON_EXE) scripts/check_banned.py $(KIT_UPDATE)/dont_use.tcl $(BANNED_NETLISTS)
 
+# The hand-off set's levels: release 1.2's lane and revision 1.3's fixed top
+RELEASE_DEF_arf_lane := $(LANE_OUT)/route.def
+RELEASE_DEF_arf_top := $(REVISION_TOP)/route.def
+
 release-match:
 	status=0; \
 	for level in arf_lane arf_top; do \
+	  def=$(RELEASE_DEF_arf_lane); [ $$level = arf_top ] && def=$(RELEASE_DEF_arf_top); \
 	  $(PYTHON_EXE) scripts/check_release_match.py $$level $(HANDOFF_OUT)/$(HANDOFF_SET)/$$level/$${level}_pin_order.tsv \
-	    $(FLOW_OUT)/$$level/route.def $(RELEASE_REFERENCE) || status=1; \
+	    $$def $(RELEASE_REFERENCE) || status=1; \
 	done; \
 	exit $$status
 
@@ -134,7 +143,10 @@ current-density:
 	$(PYTHON_EXE) scripts/check_current_density.py --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 		--cell-libs $(KIT_UPDATE)/lib --macro-libs $(KIT_REF)/sg13g2_sram/lib --out $(VERIFY_OUT)/current_density \
 		--level arf_lane $(SIGNOFF_OUT)/arf_lane_full $(LANE_OUT)/route.def \
-		--level arf_top $(SIGNOFF_OUT)/arf_top_full $(TOP_OUT)/route.def
+		--level arf_top $(CURRENT_TOP_RUN) $(CURRENT_TOP_DEF)
+
+CURRENT_TOP_RUN ?= $(SIGNOFF_OUT)/arf_top_metal_fix
+CURRENT_TOP_DEF ?= $(REVISION_TOP)/route.def
 
 # Antennas across the lanes' edges, in the merged GDS of the top, by the kit's deck made stricter
 antenna-strict: $(TOP_OUT)/arf_top.gds
@@ -149,27 +161,39 @@ drc-extra-lane:
 drc-extra-top:
 	signoff run signoff/arf_top_drc.toml --only drc -j $(NUM_CORES) --out $(SIGNOFF_OUT)/arf_top_drc
 
-# Every level from a clean checkout to GDS, the sign-off command on both configurations, then the
-# project's own checks. The strict antenna run starts first, beside the rest, as a plain script on the
-# GDS just built, so that no second make walks the stages at the same time; the extra DRC rules start
-# once the lane's whole run is done, since the top's take over an hour.
+# Release 1.2's lane and top from a clean checkout to GDS, revision 1.3's metal-only fix of the top, the
+# sign-off command on the lane, the base top and the fixed top, then the project's own checks on the lane
+# and the fixed top. The strict antenna run and the mask comparison start first, beside the rest, as plain
+# scripts on the GDS just built, so that no second make walks the flow's stages at the same time; the
+# extra DRC rules start once the lane's whole run is done, since the top's take over half an hour. The
+# base top's own checks and extra rules passed at release 1.2, whose routed DEF and GDS it equals.
+REVISION_CHECKS = SCAN_TOP_NETLIST=$(REVISION_TOP)/route.v FLAT_TOP_NETLIST=$(REVISION_TOP)/route.v \
+	FLAT_TOP_SPEF=$(REVISION_TOP)/route_CORNER.spef XCHECK_RTL=$(REVISION_SRC)/rtl CLOCK_SKEW_TOP_ENV='$(REVISION_TOP_ENV)'
+
 signoff:
-	$(MAKE) --no-print-directory gds-top views-top
-	scripts/antenna_strict.sh $(TOP_OUT)/arf_top.gds arf_top $(VERIFY_OUT)/antenna > build/antenna_strict.log 2>&1 & \
+	$(MAKE) --no-print-directory gds-top views-top revision-base revision-top revision-synth revision-views
+	scripts/antenna_strict.sh $(REVISION_TOP)/arf_top.gds arf_top $(VERIFY_OUT)/antenna > build/antenna_strict.log 2>&1 & \
+	{ $(MAKE) --no-print-directory revision-masks > build/revision_masks.log 2>&1; \
+	  echo "masks exit $$?" >> build/revision_masks.log; } & \
 	status=0; \
 	$(MAKE) --no-print-directory signoff-lane || status=1; \
-	{ $(MAKE) --no-print-directory -k drc-extra-lane drc-extra-top > build/drc_extra.log 2>&1; \
+	{ $(MAKE) --no-print-directory -k drc-extra-lane drc-extra-revision > build/drc_extra.log 2>&1; \
 	  echo "drc-extra exit $$?" >> build/drc_extra.log; } & \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
-	$(MAKE) --no-print-directory check-floorplan scan-check xcheck flat-timing equivalence-routed clock-skew || status=1; \
-	python3 scripts/check_targets.py || status=1; \
-	$(MAKE) --no-print-directory handoff || status=1; \
-	$(MAKE) --no-print-directory -k banned-cells release-match current-density || status=1; \
+	$(MAKE) --no-print-directory signoff-revision || status=1; \
+	$(MAKE) --no-print-directory -k check-floorplan check-floorplan-revision scan-check xcheck flat-timing \
+	  equivalence-routed equivalence-revision clock-skew revision-counters $(REVISION_CHECKS) || status=1; \
+	python3 scripts/check_targets.py $(SIGNOFF_OUT)/arf_lane_full/report.json \
+	  $(SIGNOFF_OUT)/arf_top_metal_fix/report.json || status=1; \
 	wait; \
 	tail -n 3 build/antenna_strict.log; \
 	grep -q '^antenna PASS' build/antenna_strict.log || status=1; \
+	tail -n 2 build/revision_masks.log; \
+	grep -q '^masks exit 0$$' build/revision_masks.log || status=1; \
 	grep -E '^(SIGNOFF|PASS|FAIL|ERROR) ' build/drc_extra.log; \
 	grep -q '^drc-extra exit 0$$' build/drc_extra.log || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory -k banned-cells release-match current-density || status=1; \
 	exit $$status
 
 # Every landing

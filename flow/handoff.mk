@@ -8,17 +8,22 @@ HANDOFF_OUT ?= build/handoff
 # The manifests name the commit that the routed databases were built from. A clean make signoff builds
 # them from the checkout, which is the default.
 HANDOFF_COMMIT ?= HEAD
-HANDOFF_SET := 1.2
+HANDOFF_SET := $(REVISION)
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
 HANDOFF_MEMORIES := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 HANDOFF_FILES = $(addprefix $(HANDOFF_OUT)/$(1)/$(2)/$(2),.gds .lef .v $(HANDOFF_CORNERS:%=_%.lib) \
-	$(HANDOFF_CORNERS:%=_%.spef) $(HANDOFF_MODES:%=.%.sdc) _pin_order.tsv _spares.tsv)
+	$(HANDOFF_CORNERS:%=_%.spef) $(HANDOFF_MODES:%=.%.sdc) _pin_order.tsv _spares.tsv) \
+	$(addprefix $(HANDOFF_OUT)/$(1)/$(2)/,$(HANDOFF_EXTRA_$(2)))
 
 # Routed databases and views are named by their absolute paths, which make keeps apart from the flow's
 # own targets, so a hand-off takes them as they stand and never starts a flow stage. A missing one stops it.
 HANDOFF_LANE := $(abspath $(LANE_OUT))
-HANDOFF_TOP := $(abspath $(TOP_OUT))
+# Revision 1.3 hands over release 1.2's lane and the top with its metal-only fix, the spares that the fix
+# wires marked in the top's list, and the masks that it changed.
+HANDOFF_TOP := $(abspath $(REVISION_TOP))
+HANDOFF_USED_arf_top := $(REVISION_TOP_PATCH)
+HANDOFF_EXTRA_arf_top := arf_top_masks.txt
 HANDOFF_LANE_VIEW_DIR := $(abspath $(LANE_VIEWS))
 HANDOFF_TOP_VIEW_DIR := $(HANDOFF_TOP)/views
 HANDOFF_RELEASE := $(abspath $(KIT_UPDATE))
@@ -86,15 +91,20 @@ $(HANDOFF_OUT)/$(1)/$(2)/$(2)_pin_order.tsv: $(3)/$(4).def $(HANDOFF_OUT)/$(1)/$
 	$(PYTHON_EXE) scripts/handoff_manifest.py pins --level $(2) --def $(3)/$(4).def \
 		--lef $(HANDOFF_OUT)/$(1)/$(2)/$(2).lef --netlist $(HANDOFF_OUT)/$(1)/$(2)/$(2).v --out $$@
 
-$(HANDOFF_OUT)/$(1)/$(2)/$(2)_spares.tsv: $(3)/$(4).def scripts/handoff_manifest.py
+$(HANDOFF_OUT)/$(1)/$(2)/$(2)_spares.tsv: $(3)/$(4).def scripts/handoff_manifest.py $(HANDOFF_USED_$(2))
 	mkdir -p $$(@D)
-	$(PYTHON_EXE) scripts/handoff_manifest.py spares --level $(2) --def $(3)/$(4).def --out $$@
+	$(PYTHON_EXE) scripts/handoff_manifest.py spares --level $(2) --def $(3)/$(4).def \
+		$(addprefix --used ,$(HANDOFF_USED_$(2))) --out $$@
+
+$(HANDOFF_OUT)/$(1)/$(2)/$(2)_masks.txt: $(3)/masks.txt
+	mkdir -p $$(@D)
+	cp $$< $$@
 
 # Rewritten on every call, so that it names the checkout of the last one
 $(HANDOFF_OUT)/$(1)/$(2)/manifest.json: $(call HANDOFF_FILES,$(1),$(2)) $(HANDOFF_KIT_$(1)) scripts/handoff_manifest.py \
 		handoff-always
 	$(PYTHON_EXE) scripts/handoff_manifest.py manifest --level $(2) --set $(1) --dir $$(@D) --commit $(HANDOFF_COMMIT) \
-		$(HANDOFF_RELEASE_$(1)) $(addprefix --kit-file ,$(HANDOFF_KIT_$(1)))
+		$(HANDOFF_RELEASE_$(1)) $(addprefix --kit-file ,$(HANDOFF_KIT_$(1))) $(addprefix --extra ,$(HANDOFF_EXTRA_$(2)))
 endef
 
 $(eval $(call HANDOFF_LEVEL,$(HANDOFF_SET),arf_lane,$(HANDOFF_LANE),route,$(HANDOFF_LANE_VIEW_DIR)))

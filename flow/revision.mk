@@ -17,6 +17,7 @@ REVISION_FLOW := $(REVISION_OUT)/flow
 REVISION_TOP := $(REVISION_FLOW)/arf_top
 REVISION_SYNTH := $(REVISION_FLOW)/synth_top/arf_top.v
 REVISION_BASE_SUMS := $(REVISION_DIR)/base.sha256
+REVISION_TOP_ENV = FLOW_LEVEL=arf_top FLOW_BUILD=$(REVISION_TOP) FLOW_SDC=$(TOP_SDC) FLOW_LANE_VIEWS=$(LANE_VIEWS)
 
 STAMP_INPUTS_revision_source = $(REVISION_PATCHES) scripts/revision_source.py $(sort $(wildcard rtl/*.sv tb/*.sv \
 	tb/*/*.sv tb/*/*.v model/*.py designs/*.json tests/cases/*/*.txt))
@@ -25,7 +26,7 @@ STAMP_INPUTS_revision_top = $(TOP_SDC_ALL) flow/metal_fix.tcl flow/config.tcl fl
 	flow/parasitics.tcl $(REVISION_TOP_PATCH) $(KIT_RELEASE)
 
 .PHONY: revision-source revision-synth revision-base revision-top revision-masks revision-views \
-	signoff-revision drc-extra-revision
+	signoff-revision drc-extra-revision revision-counters revision-function check-floorplan-revision equivalence-revision
 
 revision-source: $(REVISION_DESIGN)
 revision-synth: $(REVISION_SYNTH)
@@ -88,3 +89,22 @@ signoff-revision: $(REVISION_TOP)/arf_top.gds $(REVISION_SYNTH) $(REVISION_DESIG
 
 drc-extra-revision:
 	signoff run signoff/arf_top_metal_fix_drc.toml --only drc -j $(NUM_CORES) --out $(SIGNOFF_OUT)/arf_top_metal_fix_drc
+
+# The counters' own bench in the copy: BLOCKS wraps, DROPPED holds at 0xFFFF, a core reset clears both.
+# The top's bench can't reach a wrap of BLOCKS (65,536 range blocks).
+revision-counters: $(REVISION_DESIGN)
+	$(MAKE) --no-print-directory -f $(REVISION_SRC)/tb/bench.mk bench-counters BENCH_OUT=$(abspath $(REVISION_OUT))/bench
+
+# The patched bench on the patched RTL, with the lock compared, as CI runs the base's
+revision-function: $(REVISION_DESIGN) $(KIT_RELEASE)
+	signoff run signoff/arf_top_metal_fix.toml --only lock,design,bench --out $(CI_OUT)/function_revision
+
+# Floorplan, scan and spare targets of the fixed top, with the spares that the patch wires left out of
+# the unused islands' rules
+check-floorplan-revision: $(REVISION_TOP)/route.odb
+	$(REVISION_TOP_ENV) CHECK_DEF=$(REVISION_TOP)/route.def CHECK_SPARES_USED=$(REVISION_TOP_PATCH) \
+		openroad -exit -no_splash scripts/check_floorplan.tcl
+
+# The fixed top against the patched RTL
+equivalence-revision: $(REVISION_TOP)/route.odb $(REVISION_DESIGN)
+	$(EQUIVALENCE_RUN) arf_top $(REVISION_TOP)/route.v $(REVISION_DESIGN) arf_top_$(REVISION)

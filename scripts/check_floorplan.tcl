@@ -374,10 +374,36 @@ foreach bterm [$block getBTerms] {
 }
 report [expr {$high_pins == 0}] "no pin above its layer limit ($high_pins found)"
 
-# Cells that drive nothing: every cell with outputs but the spares must drive a pin, a port or a lane
+# Spares that a metal-only fix wires, from its patch (CHECK_SPARES_USED)
+set used_spares {}
+if {[info exists ::env(CHECK_SPARES_USED)]} {
+  set file [open $::env(CHECK_SPARES_USED)]
+  foreach line [split [read $file] \n] {
+    set name [lindex [regexp -all -inline {\S+} $line] 0]
+    if {[string match spare_* $name] && $name ni $used_spares} {
+      if {[$block findInst $name] eq "NULL"} {
+        error "$::env(CHECK_SPARES_USED) names $name, which the layout lacks"
+      }
+      lappend used_spares $name
+    }
+  }
+  close $file
+  if {[llength $used_spares] == 0} {
+    error "$::env(CHECK_SPARES_USED) uses no spare"
+  }
+}
+set used_islands [lsort -unique [lmap name $used_spares {regsub {^(spare_[0-9]+)_.*$} $name {\1}}]]
+
+# Cells that drive nothing: every cell with outputs but the unused spares must drive a pin, a port or a
+# lane. A fix may leave a tie cell of an island that it used without a load.
 set unloaded {}
 foreach inst [$block getInsts] {
-  if {[string match spare_* [$inst getName]] && [[$inst getMaster] getName] ni {sg13g2_tielo sg13g2_tiehi}} {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[string match spare_* $name] && $master ni {sg13g2_tielo sg13g2_tiehi} && $name ni $used_spares} {
+    continue
+  }
+  if {$master in {sg13g2_tielo sg13g2_tiehi} && [regsub {^(spare_[0-9]+)_.*$} $name {\1}] in $used_islands} {
     continue
   }
   set outputs 0
@@ -427,7 +453,8 @@ dict for {island members} $islands {
     lassign [$inst getLocation] x y
     set sum_x [expr {$sum_x + [um $x]}]
     set sum_y [expr {$sum_y + [um $y]}]
-    if {$master in {sg13g2_tielo sg13g2_tiehi} || [[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+    if {$master in {sg13g2_tielo sg13g2_tiehi} || [[$inst getMaster] getType] eq "CORE_ANTENNACELL" ||
+        [$inst getName] in $used_spares} {
       continue
     }
     foreach iterm [$inst getITerms] {
@@ -467,7 +494,7 @@ dict for {island members} $islands {
 }
 report [expr {[dict size $islands] > 0 && [llength $incomplete] == 0}] \
   "[dict size $islands] spare islands, each with its cells ([llength $incomplete] incomplete[expr {[llength $incomplete] ? ": [lrange $incomplete 0 4]" : ""}])"
-report [expr {$loose_pins == 0}] "spare inputs tied in their island, clocks on core_clk and outputs open ($loose_pins pins otherwise)"
+report [expr {$loose_pins == 0}] "spare inputs tied in their island, clocks on core_clk and outputs open ($loose_pins pins otherwise, [llength $used_spares] spares in use left out)"
 set standard_area [expr {$cell_area - $spare_area}]
 set spare_share [expr {$standard_area > 0 ? 100.0 * $spare_area / $standard_area : 0.0}]
 report [expr {$spare_share >= $spare_area_min_pct}] \

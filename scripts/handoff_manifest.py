@@ -15,7 +15,7 @@ MODES = ("func", "shift")
 CAPACITANCE_SCALE = {"slow": "1.12", "typ": "1", "fast": "0.88"}
 EDGES = ("north", "east", "south", "west")
 PIN_COLUMNS = ("pin", "direction", "edge", "order", "layer", "x_um", "y_um")
-SPARE_COLUMNS = ("instance", "master", "island", "x_um", "y_um", "orientation")
+SPARE_COLUMNS = ("instance", "master", "island", "x_um", "y_um", "orientation", "state")
 SPARE_NAME = re.compile(r"^(spare_[0-9]+)_")
 
 # DEF orientations as maps of a shape's offset from the pin's placement point
@@ -35,8 +35,8 @@ class HandoffError(Exception):
     pass
 
 
-def set_files(level):
-    names = [f"{level}.gds", f"{level}.lef", f"{level}.v"]
+def set_files(level, extra=()):
+    names = [f"{level}.gds", f"{level}.lef", f"{level}.v", *extra]
     names += [f"{level}_{corner}.lib" for corner in CORNERS]
     names += [f"{level}_{corner}.spef" for corner in CORNERS]
     names += [f"{level}.{mode}.sdc" for mode in MODES]
@@ -268,7 +268,21 @@ def write_pin_order(args):
 
 # Spare cells
 
+def used_spares(path):
+    """Spares that a metal-only fix's patch wires: the first field of its rows."""
+    used = set()
+    with open(path) as file:
+        for line in file:
+            fields = line.split()
+            if fields and not fields[0].startswith("#") and SPARE_NAME.match(fields[0]):
+                used.add(fields[0])
+    if not used:
+        raise HandoffError(f"{path} wires no spare")
+    return used
+
+
 def write_spares(args):
+    used = used_spares(args.used) if args.used else set()
     units = None
     rows = []
     in_components = False
@@ -295,17 +309,21 @@ def write_spares(args):
                     at = statement.index("(")
                     x, y = int(statement[at + 1]), int(statement[at + 2])
                     orientation = statement[at + 4]
-                    rows.append((statement[1], statement[2], match.group(1), f"{x / units:.3f}", f"{y / units:.3f}",
-                                 orientation))
+                    name = statement[1].replace("\\", "")
+                    rows.append((name, statement[2], match.group(1), f"{x / units:.3f}", f"{y / units:.3f}",
+                                 orientation, "used" if name in used else "free"))
                 statement = []
     if not rows:
         raise HandoffError(f"no spare cell in {args.def_file}")
+    missing = used - {row[0] for row in rows}
+    if missing:
+        raise HandoffError(f"{args.used} wires spares that {args.def_file} lacks: {sorted(missing)[:5]}")
     with open(args.out, "w") as file:
         file.write("\t".join(SPARE_COLUMNS) + "\n")
         for row in sorted(rows):
             file.write("\t".join(row) + "\n")
     islands = len({row[2] for row in rows})
-    print(f"handoff {args.level}: {len(rows)} spare cells in {islands} islands in {args.out}")
+    print(f"handoff {args.level}: {len(rows)} spare cells in {islands} islands, {len(used)} used, in {args.out}")
 
 
 # Manifest
@@ -396,7 +414,7 @@ def kit_release(args):
 
 
 def write_manifest(args):
-    expected = set_files(args.level)
+    expected = set_files(args.level, args.extra)
     present = sorted(name for name in os.listdir(args.dir) if name != "manifest.json")
     problems = [f"missing {name}" for name in expected if name not in present]
     problems += [f"unexpected {name}" for name in present if name not in expected]
@@ -453,6 +471,7 @@ def main():
     spares = commands.add_parser("spares", help="spare cells of the routed DEF: instance, master, island and place")
     spares.add_argument("--level", required=True)
     spares.add_argument("--def", dest="def_file", required=True)
+    spares.add_argument("--used", help="patch of a metal-only fix, whose spares are marked used")
     spares.add_argument("--out", required=True)
 
     manifest = commands.add_parser("manifest", help="manifest.json of a complete set")
@@ -465,6 +484,7 @@ def main():
     release.add_argument("--kit-release-file", help="release.txt of an updated kit, whose first line names it")
     manifest.add_argument("--kit-root", required=True)
     manifest.add_argument("--kit-file", action="append", default=[])
+    manifest.add_argument("--extra", action="append", default=[], help="a further file of the set, such as a mask list")
 
     args = parser.parse_args()
     try:
