@@ -8,6 +8,8 @@ steps=(
   cases-check
   function-lane
   function-top
+  revision-function
+  revision-counters
   coverage-lane
   coverage-top
   mutants-lane
