@@ -133,6 +133,40 @@ kept at the fast corner, and the spare cells that both levels now carry for meta
 fixes. Inside the top, each lane's clock pin is reached through buffers that bring its
 clock about 0.3 ns later at the slow corner than the top's tree alone would.
 
+Revision 1.3
+------------
+
+Revision 1.3 is release 1.2 with two changes to the register interface, made in metal on
+release 1.2's base layers. The lane is release 1.2's, unchanged. The top's cells, pins,
+pin order, outline and supply straps are release 1.2's, and only the interconnect and via
+masks from Metal2 to Metal5 differ (the hand-off set lists them). It drops into the chip in
+place of release 1.2 with the same clocks, modes, port budgets and SRAMs.
+
+For software:
+
+* ``REVISION`` (0x05) reads 0x0103, the major number in bits 15:8 and the minor number in
+  bits 7:0. Releases up to 1.2 read 0 there, so software can tell them apart. A write to
+  0x05 is ignored.
+* ``DROPPED`` (0x04) holds at 0xFFFF instead of wrapping, so a count of 0xFFFF means 65,535
+  or more dropped beats since the last core reset. ``BLOCKS`` (0x03) still wraps, and is
+  read as a difference between two reads.
+
+For the chip, the timing views, netlist, SPEF and GDS of the top are new. The top's setup
+slack at the slow corner is smaller (the new DROPPED enable is the top's worst path), and
+its hold is unchanged (*cabanatuan-arf: azimuth reconstruction filter bank*, Targets and
+results).
+
+A later metal-only revision sets its minor number in metal alone. Each bit of ``REVISION``
+that can be 1 comes from a spare ``mux2`` whose two data inputs sit on tie cells of its
+island: ``A0`` holds the minor number's bit (read in the register's low byte) and ``A1``
+the major number's bit (high byte), selected by the byte counter. Its output is ORed into
+that bit of ``ring_out_data`` by a spare ``a21oi`` and ``inv`` under the decode of a read
+of 0x05 (net ``eco_revision_select``). In revision 1.3 bits 0 and 1 have this path. A 1 becomes
+a 0 by moving the multiplexer's input from the island's ``tiehi`` net to a ``tielo``
+net. A bit that is 0 and has no path becomes 1 with a further ``mux2``, ``a21oi`` and ``inv``
+of a free island, wired the same way to ``eco_revision_select``, ``u_ring.byte_count[0]``
+and the bit's register, as the patch of revision 1.3 does for bits 0 and 1.
+
 Spare cells
 -----------
 
@@ -143,18 +177,20 @@ made in metal only:
 
 #. Synthesize the changed logic and choose the spares of the island nearest the registers
    that it touches. Write the fix as a patch of rows (instance, pin, net), as
-   ``eco/trial_patch.txt`` does, where a net may be named by a pin that is on it before
-   the fix.
-#. Run the metal-only fix stage (``make metal-fix-lane``, ``FIX_PATCH`` names the patch).
+   ``eco/revision_1.3/top_patch.txt`` does for the top, where a net may be named by a pin
+   that is on it before the fix.
+#. Run the metal-only fix stage, ``flow/metal_fix.tcl`` (``make revision-top`` for the
+   top, ``make metal-fix-lane`` for the lane's trial).
    It lifts ``dont_touch`` from the spares that the patch uses, rewires them, reroutes the
    changed nets, writes the GDS again and stops if any cell was added, removed, moved or
-   resized, or if an antenna or routing fault is left. ``make metal-fix-masks`` lists the
-   masks that changed.
+   resized, or if an antenna or routing fault is left. It reports each new net's setup and
+   hold. ``make revision-masks`` lists the masks that changed.
 #. A spare flop that replaces a register takes its place on the scan chain, and the old
    register's scan pins go to the ties that the spare leaves.
 #. Sign the fix off against the routed base with a configuration such as
-   ``signoff/arf_lane_metal_fix.toml``, which freezes the base layers, pins, pin order and
-   outline.
+   ``signoff/arf_top_metal_fix.toml``, which freezes the base layers, pins, pin order and
+   outline. A fix of a lane also needs the top's nets over that lane rerouted, since the
+   top's wires run over the lanes on Metal2 to Metal5.
 
 Spare gates are ``dont_touch`` in the routed databases. A spare flop's clock pin is on a
 leaf of the tree or, where no leaf nearby has room, on a clock buffer of its island, so its
@@ -163,11 +199,11 @@ data pins are the only ones a fix needs to wire.
 Hand-off
 --------
 
-``make handoff`` writes the set of revision 1.2 for ``arf_lane`` and ``arf_top`` under
-``build/handoff/1.2/``, for use with the new kit release that ``flow/kit_update.py``
-writes from the installed kit. Release 1.0's sets, frozen and after its ECO, are rebuilt
-from a checkout of its commit (*cabanatuan-arf: azimuth reconstruction filter bank*,
-Releases).
+``make handoff`` writes the set of revision 1.3 for ``arf_lane`` and ``arf_top`` under
+``build/handoff/1.3/``, release 1.2's lane with revision 1.3's top, for use with the new
+kit release that ``flow/kit_update.py`` writes from the installed kit. The sets of earlier
+releases are rebuilt from a checkout of their commits (*cabanatuan-arf: azimuth
+reconstruction filter bank*, Releases).
 
 Each level's folder holds:
 
@@ -190,7 +226,11 @@ Each level's folder holds:
    * - ``LEVEL_pin_order.tsv``
      - every signal pin with its edge, order along the edge, layer and position
    * - ``LEVEL_spares.tsv``
-     - every spare cell with its master, island and place
+     - every spare cell with its master, island, place and state (``used`` for the spares
+       that a metal-only fix wires, else ``free``)
+   * - ``arf_top_masks.txt``
+     - the top's layers, each with its area before and after the metal-only fix, and the
+       masks that changed
    * - ``manifest.json``
      - checksum of each file, the commit and the kit release they come from
 
