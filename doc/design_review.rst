@@ -465,3 +465,57 @@ had no part in it and got the requirements, the plan and the project at release 
        configurations with the extra rules at both levels and fails unless they pass.
      - ``drc`` of ``arf_lane_drc`` and ``arf_top_drc`` in ``make signoff``, with their
        items in the run record
+
+Findings on release 1.2 (revision 1.3)
+--------------------------------------
+
+Release 1.2 was read against the requirements before revision 1.3 was planned, and three
+findings came with the two register changes. They are answered by revision 1.3's work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R1
+     - Only the lane's half of a metal-only fix had been tried. The top's spares lie in
+       narrow bands along 6 mm, and a fix there reroutes nets against the lanes as blocks.
+     - serious
+     - Revision 1.3 is itself a metal-only fix of the top: 28 spares of four islands,
+       chosen by distance to the logic they join, wired by the fix stage of the lane's
+       trial extended to the top. An island's tie net may lose all its loads, which the
+       stage and the floorplan check allow only for islands that the patch uses.
+     - ``arf_top_metal_fix`` with ``[frozen]`` base layers, pins, pin order and outline
+       against release 1.2's routed top and goals of 0 cells added, removed, moved and
+       resized; the extra DRC rules on the fixed top; the mask list; equivalence of the
+       fixed netlist with the 1.3 RTL
+   * - R2
+     - The clock skew figures (lane 0.494 ns, top 1.403 ns) count the gates that are
+       shifted on purpose and the spare flops, so a worse tree would go unseen.
+     - minor
+     - The target check prints the skew and insertion delay of each level's functional
+       registers alone, at the slow and fast corners, with the spare flops and each shifted
+       group listed by offset.
+     - ``make clock-skew`` and the target check in ``make signoff``, seen to fail on a
+       missing or damaged table
+   * - R3
+     - Block power rose from 98.45 to 101.38 mW (goal 102.0) with no figure for the spare
+       flops' clocks, the islands' clock buffers or the lanes' clock-pin buffers.
+     - minor
+     - The power breakdown gives each of them at both levels from the sign-off power
+       table.
+     - run records, *Metal-only revision 1.3*, from the clean run's power tables
+   * - R4
+     - The top's bench can't reach a wrap of ``BLOCKS`` (65,536 range blocks), and a write
+       to ``REVISION`` that started an empty control transfer would be invisible at the
+       ports.
+     - minor
+     - A bench of the counters alone shows the wrap, the saturation and the reset. The
+       transfer is left to the RTL's decode, which names only ``CONTROL``, ``LAMBDA`` and
+       ``STATUS``, and to equivalence with it; the top's bench checks that the write
+       changes nothing visible.
+     - ``make revision-counters``; the control run of the patched bench

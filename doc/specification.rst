@@ -669,6 +669,33 @@ register's scan pins then take the tie nets that the spare leaves, so the chain 
 length and no net gains a load. The hand-off lists each level's spares with their masters
 and places (*Azimuth reconstruction filter bank: integration notes*, Spare cells).
 
+Revision 1.3 on the spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision 1.3 adds ``REVISION`` and the saturation of ``DROPPED`` to release 1.2's routed
+top by a metal-only fix. The RTL, model and bench changes are patches in
+``eco/revision_1.3``, which the build applies to a copy of release 1.2's sources, and the
+gate-level change is a patch of 28 spares of the north strip's islands 32 to 35
+(``eco/revision_1.3/top_patch.txt``). The ring's registers and the ``DROPPED`` counter lie
+between islands 33 and 34, so the ring's decode takes island 33, the nearest, and the
+counter's detection fills 34, then 32 and 35, about 300 um to either side.
+
+``REVISION`` is read as a decode of a read of 0x05 in a data byte, built from the ring's
+own partial decodes (``command[6:4]`` and ``command[3:2]``, and ``byte_count[1]`` with
+``answer`` and ``!command[7]``) with ``command[1:0]`` and ``ring_in_valid``. Each bit
+that is 1 is ORed into the next state of its ``ring_out_data`` register, whose old logic
+gives 0 on those bytes. The value comes from tie cells through a multiplexer on
+``byte_count[0]`` (*Azimuth reconstruction filter bank: integration notes*, Revision
+1.3).
+
+The counter's increment is a ripple chain from the enable, so none of its nets is an AND
+of the count alone. The fix builds the 16-bit all-ones detection from pairs, quarters and
+halves, and gives the chain's first two gates an enable that is held low at 0xFFFF. The
+counter's clock gate keeps the old enable, so its clock still runs on a drop at 0xFFFF,
+and the count holds. That new enable is the top's worst setup path, at +1.391 ns in the
+flow. Every new path keeps at least 0.4 ns of hold at the fast corner, so the fix uses none
+of the 0.030 ns reserve (run records, *Metal-only revision 1.3*).
+
 Kit release
 -----------
 
