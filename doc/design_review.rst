@@ -470,7 +470,8 @@ Findings on release 1.2 (revision 1.3)
 --------------------------------------
 
 Release 1.2 was read against the requirements before revision 1.3 was planned, and three
-findings came with the two register changes. They are answered by revision 1.3's work.
+findings (R1 to R3) came with the two register changes. R4 was found while the bench of
+revision 1.3 was written. All four are answered by revision 1.3's work.
 
 .. list-table::
    :header-rows: 1
