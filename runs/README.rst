@@ -353,6 +353,38 @@ follow the table.
      -
      - 0
      - as clean sign-off 1.2
+   * - fix 1.3, first
+     - before a81e38c
+     - top
+     - fix stage stopped: a spare tie net left without loads
+     -
+     -
+     -
+     -
+     -
+     -
+   * - fix 1.3
+     - a81e38c layout
+     - top
+     - fix stage on release 1.2's routed top: 28 spares, 71 nets, 0 cells changed, 0 antenna
+       or routing faults; equivalence with the 1.3 RTL proved
+     - top +1.391 (flow)
+     - 0
+     - top +0.083 (flow, fast)
+     -
+     - 0
+     - as clean sign-off 1.2
+   * - clean sign-off 1.3
+     - 27b234e
+     - lane, base top, fixed top
+     - release 1.2 rebuilt to its checksums, fix, whole sign-off of all three, extra DRC
+       rules on the lane and the fixed top, own checks, hand-off: all pass; record written
+     - lane +0.879, fixed top +1.730 (sign-off)
+     - 0
+     - lane +0.061, fixed top +0.088 (sign-off, fast)
+     -
+     - 0 (extra rules too)
+     - as clean sign-off 1.2
 
 Records
 -------
@@ -368,3 +400,4 @@ Records
 - `Power recovery (revision 1.1) <power.rst>`_
 - `Clean sign-off and release of revision 1.1 <release_1.1.rst>`_
 - `Tape-out base (revision 1.2) <release_1.2.rst>`_
+- `Metal-only revision 1.3 <release_1.3.rst>`_

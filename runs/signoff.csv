@@ -42,3 +42,18 @@ arf_top,setup_slack_ns,1.73107
 arf_top,synth_cells,8870
 arf_top,timed_endpoints,21910
 arf_top,wire_length_um,4.96883e+06
+arf_top_metal_fix,bench_beat_cycles,4
+arf_top_metal_fix,bench_cycles,59830
+arf_top_metal_fix,cell_area_um2,458791
+arf_top_metal_fix,core_area_um2,9.63084e+06
+arf_top_metal_fix,die_area_um2,9.7344e+06
+arf_top_metal_fix,excepted_endpoints,1268
+arf_top_metal_fix,exceptions,12
+arf_top_metal_fix,hold_slack_ns,0.087552
+arf_top_metal_fix,max_delays_ns,8.695
+arf_top_metal_fix,period_ns,8.695
+arf_top_metal_fix,power_mw,101.376
+arf_top_metal_fix,setup_slack_ns,1.73049
+arf_top_metal_fix,synth_cells,8901
+arf_top_metal_fix,timed_endpoints,21910
+arf_top_metal_fix,wire_length_um,4.97972e+06
