@@ -385,6 +385,17 @@ follow the table.
      -
      - 0 (extra rules too)
      - as clean sign-off 1.2
+   * - release runs 1.3
+     - 090cd2f
+     - lane and fixed top
+     - signoff run --release on the layouts of clean sign-off 1.3: SIGNOFF PASS at
+       ``arf_lane`` (30) and ``arf_top_metal_fix`` (32)
+     - as clean sign-off 1.3
+     - 0
+     - as clean sign-off 1.3
+     -
+     - 0
+     - as clean sign-off 1.3
 
 Records
 -------

@@ -317,5 +317,16 @@ Runs that failed on the way
 * The floorplan check on the fixed top without the patch's spare list fails (81 spare pins
   off their ties, 1 tie cell without a load), as it should.
 
+Release
+-------
+
+``signoff run --release`` on the record commit, 090cd2f, with the clean run's layouts::
+
+   SIGNOFF PASS arf_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS arf_top_metal_fix: 32 passed; not applicable: rebuilt, faults
+
+``make handoff`` then wrote set 1.3 naming 090cd2f. CI's command on a clean clone of
+090cd2f with an empty HOME: 18 passed, 0 failed, in about 8.5 minutes.
+
 Not run: the kit's density rules; typical-corner and ``ring_clk`` clock tables; the base
 top's own checks and extra DRC rules (release 1.2's, on the same files).
