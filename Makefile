@@ -45,13 +45,13 @@ cases-check:
 # Function: lock, design and bench at both levels, then mutants
 # The configurations name the new kit release's cell views, which the build writes first.
 function-lane function-top: function-%: $(KIT_RELEASE)
-	signoff run signoff/arf_$*_130.toml --only lock,design,bench --out $(CI_OUT)/function_$*
+	signoff run signoff/arf_$*_16gate.toml --only lock,design,bench --out $(CI_OUT)/function_$*
 
 coverage-lane coverage-top: coverage-%: $(KIT_RELEASE)
-	signoff run signoff/arf_$*_130.toml --only coverage --out $(CI_OUT)/coverage_$*
+	signoff run signoff/arf_$*_16gate.toml --only coverage --out $(CI_OUT)/coverage_$*
 
 mutants-lane mutants-top: mutants-%: $(KIT_RELEASE)
-	signoff run signoff/arf_$*_130.toml --only mutants --out $(CI_OUT)/mutants_$*
+	signoff run signoff/arf_$*_16gate.toml --only mutants --out $(CI_OUT)/mutants_$*
 
 # Placed lane: flow gate, floorplan targets, equivalence, early sign-off
 check-placed-lane: $(LANE_OUT)/place.odb
@@ -139,8 +139,8 @@ release-match:
 current-density:
 	$(PYTHON_EXE) scripts/check_current_density.py --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 		--cell-libs $(KIT_UPDATE)/lib --macro-libs $(KIT_REF)/sg13g2_sram/lib --out $(VERIFY_OUT)/current_density \
-		--level arf_lane $(SIGNOFF_OUT)/arf_lane_130 $(LANE_OUT)/route.def \
-		--level arf_top $(SIGNOFF_OUT)/arf_top_130 $(TOP_OUT)/route.def
+		--level arf_lane $(SIGNOFF_OUT)/arf_lane_16gate $(LANE_OUT)/route.def \
+		--level arf_top $(SIGNOFF_OUT)/arf_top_16gate $(TOP_OUT)/route.def
 
 # Antennas across the lanes' edges, in the merged GDS of the top, by the kit's deck made stricter
 antenna-strict: $(TOP_OUT)/arf_top.gds
@@ -150,10 +150,10 @@ antenna-strict: $(TOP_OUT)/arf_top.gds
 # release. No stage is named, so that they can run beside another make; the top's run reads the lane's own
 # whole run for the lane's layout.
 drc-extra-lane:
-	signoff run signoff/arf_lane_130_drc.toml --only drc -j $(NUM_CORES) --out $(SIGNOFF_OUT)/arf_lane_130_drc
+	signoff run signoff/arf_lane_16gate_drc.toml --only drc -j $(NUM_CORES) --out $(SIGNOFF_OUT)/arf_lane_16gate_drc
 
 drc-extra-top:
-	signoff run signoff/arf_top_130_drc.toml --only drc -j $(NUM_CORES) --out $(SIGNOFF_OUT)/arf_top_130_drc
+	signoff run signoff/arf_top_16gate_drc.toml --only drc -j $(NUM_CORES) --out $(SIGNOFF_OUT)/arf_top_16gate_drc
 
 # Both levels from a clean checkout to GDS, the sign-off command on each and on the lane's metal-only
 # trial, then the project's own checks.
@@ -171,8 +171,8 @@ signoff:
 	$(MAKE) --no-print-directory -k signoff-metal-fix metal-fix-timing metal-fix-masks || status=1; \
 	$(MAKE) --no-print-directory -k check-floorplan scan-check xcheck flat-timing equivalence-routed clock-skew \
 	  bench-counters || status=1; \
-	python3 scripts/check_targets.py $(SIGNOFF_OUT)/arf_lane_130/report.json \
-	  $(SIGNOFF_OUT)/arf_top_130/report.json || status=1; \
+	python3 scripts/check_targets.py $(SIGNOFF_OUT)/arf_lane_16gate/report.json \
+	  $(SIGNOFF_OUT)/arf_top_16gate/report.json || status=1; \
 	wait; \
 	tail -n 3 build/antenna_strict.log; \
 	grep -q '^antenna PASS' build/antenna_strict.log || status=1; \

@@ -194,14 +194,14 @@ $(TOP_OUT)/views/arf_top.lef: $(TOP_OUT)/views/arf_top_slow.lib
 
 # Sign-off, one whole run at a time; SIGNOFF_ARGS=--record renews runs/signoff.csv
 SIGNOFF_ARGS ?=
-LANE_CONFIG := signoff/arf_lane_130.toml
-TOP_CONFIG := signoff/arf_top_130.toml
+LANE_CONFIG := signoff/arf_lane_16gate.toml
+TOP_CONFIG := signoff/arf_top_16gate.toml
 
 signoff-lane: $(LANE_OUT)/arf_lane.gds
-	signoff run $(LANE_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/arf_lane_130
+	signoff run $(LANE_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/arf_lane_16gate
 
 signoff-top: $(TOP_OUT)/arf_top.gds views-lane
-	signoff run $(TOP_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/arf_top_130
+	signoff run $(TOP_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/arf_top_16gate
 
 # Checks and pictures
 check-floorplan: $(LANE_OUT)/route.odb $(TOP_OUT)/route.odb

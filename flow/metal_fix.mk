@@ -39,8 +39,8 @@ $(FIX_LANE_OUT)/masks.txt: $(LANE_OUT)/arf_lane.gds $(FIX_LANE_OUT)/arf_lane.gds
 	cat $@
 
 signoff-metal-fix: metal-fix-lane
-	signoff run signoff/arf_lane_130_metal_fix.toml -D flow=$(FIX_OUT) -j $(NUM_CORES) $(SIGNOFF_ARGS) \
-		--out $(SIGNOFF_OUT)/arf_lane_130_metal_fix
+	signoff run signoff/arf_lane_16gate_metal_fix.toml -D flow=$(FIX_OUT) -j $(NUM_CORES) $(SIGNOFF_ARGS) \
+		--out $(SIGNOFF_OUT)/arf_lane_16gate_metal_fix
 
 # The used spare flop's setup and hold at its data and scan inputs and recovery and removal at its reset,
 # in both modes at the slow and fast corners

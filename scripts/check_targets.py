@@ -5,8 +5,8 @@ import math
 import os
 import sys
 
-LANE_REPORT = "build/signoff/arf_lane_130/report.json"
-TOP_REPORT = "build/signoff/arf_top_130/report.json"
+LANE_REPORT = "build/signoff/arf_lane_16gate/report.json"
+TOP_REPORT = "build/signoff/arf_top_16gate/report.json"
 
 # The static IR budget per rail, which the levels share; the sign-off command bounds each level alone
 IR_TOTAL_PCT = 3.0

@@ -6,7 +6,7 @@ design = "designs/arf_top.json"
 lane_views = "build/flow/arf_lane/views"
 flow = "build/flow"
 # The lane's own whole run, whose power the top counts for each lane
-lane_report = "build/signoff/arf_lane_130/report.json"
+lane_report = "build/signoff/arf_lane_16gate/report.json"
 
 [files]
 synth = "$flow/synth_top/arf_top.v"

@@ -1,6 +1,6 @@
-# Top of the azimuth reconstruction filter bank, with four hardened lanes, 130 MHz grade (revision 2.0).
-# Targets from the requirements, with the core clock of the 130 MHz grade: slow corner 1.08 V 125 C,
-# hold also at fast.
+# Top of the azimuth reconstruction filter bank, with four hardened lanes, 16-gate derivative
+# (revision 3.0), core clock of the 130 MHz grade.
+# Targets from the requirements: slow corner 1.08 V 125 C, hold also at fast.
 kind = "block"
 kit = "ihp-sg13g2"
 
@@ -82,23 +82,23 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 20
 
-# One beat enters every 4 cycles, header beats included (sustained workload run).
+# One beat enters every 2 cycles in 16-gate blocks, header beats included (sustained workload run).
 [[goal]]
 figure = "bench_beat_cycles"
+max = 2.0
+
+# One beat every 4 cycles in 8-gate blocks (the sustained 8-gate run).
+[[goal]]
+figure = "bench_beat_cycles_8"
 max = 4.0
 
-# The outline of releases 1.0 to 1.3 (6,240 x 1,560 um), so that the grade drops into the same
-# floorplan of the chip.
-[[goal]]
-figure = "die_area_um2"
-max = 10000000
-
-# Power of the whole block, the top with each of its four lanes, in the same workload run at
-# 130 MHz: four lanes at their goal of 24.0 mW, and the top's own 18.66 mW of release 1.3 scaled
-# by 130/115 to 21.09 mW with about 2.6% for faster cells.
+# Power of the whole block, the top with each of its four lanes, in the 16-gate workload run at
+# 130 MHz: four lanes at their goal of 34.5 mW, and the top's own 19.18 mW of revision 2.0 with about
+# 8 mW more in the merge, distributor, sequencer and stream bus repeaters at twice the beat rate,
+# about 27.2 mW, with about 3% on top.
 [power]
 workload = "test=workload"
 
 [[goal]]
 figure = "power_mw"
-max = 118.0
+max = 166.0

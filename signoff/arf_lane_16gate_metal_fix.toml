@@ -1,4 +1,4 @@
-include = "signoff/arf_lane_130.toml"
+include = "signoff/arf_lane_16gate.toml"
 
 # Run with -D flow=build/flow/metal_fix: the fixed lane's DEF and GDS, and the base synthesis netlist
 # beside them, since a metal-only fix keeps the function.

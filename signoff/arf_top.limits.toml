@@ -1,104 +1,0 @@
-# Top of the azimuth reconstruction filter bank, with four hardened lanes.
-# Targets from the requirements: slow corner 1.08 V 125 C, hold also at fast.
-kind = "block"
-kit = "ihp-sg13g2"
-
-# Ceiling: twice the 11,000-cell estimate of the top's own logic.
-cells = 22000
-
-# Share of the 3% static IR budget left to the top; each lane keeps 2.0%.
-[limits]
-ir_drop_pct = 1.0
-
-# Top up to TopMetal1; TopMetal2 is left to the chip's power.
-[routing]
-top_layer = "TopMetal1"
-top_supply_layer = "TopMetal1"
-
-# Bound on ring-to-core crossings and the asynchronous resets: one core period.
-[timing]
-max_delay_ns = 8.695
-
-[[timing.clock]]
-name = "core_clk"
-modes = ["func"]
-period_ns = 8.695
-uncertainty_ns = [0.05, 0.26]
-
-[[timing.clock]]
-name = "ring_clk"
-modes = ["func"]
-period_ns = 40.0
-uncertainty_ns = [0.05, 0.26]
-
-[[timing.clock]]
-name = "*"
-modes = ["shift"]
-period_ns = 40.0
-uncertainty_ns = [0.05, 0.26]
-
-[[timing.port]]
-name = "s_axis_*"
-modes = ["func"]
-input_ns = [0.0, 3.9]
-output_ns = [0.0, 3.9]
-driver = "sg13g2_buf_2"
-load_ff = 20
-
-[[timing.port]]
-name = "m_axis_*"
-modes = ["func"]
-input_ns = [0.0, 3.5]
-output_ns = [0.0, 3.5]
-driver = "sg13g2_buf_2"
-load_ff = 20
-
-[[timing.port]]
-name = "ring_in_*"
-modes = ["func"]
-input_ns = [0.0, 18.0]
-driver = "sg13g2_buf_2"
-load_ff = 20
-
-[[timing.port]]
-name = "ring_out_*"
-modes = ["func"]
-output_ns = [0.0, 18.0]
-driver = "sg13g2_buf_2"
-load_ff = 20
-
-# Scan ports in shift take the ring's 18 ns: both are 25 MHz tester-side interfaces.
-[[timing.port]]
-name = "scan_*"
-modes = ["shift"]
-input_ns = [0.0, 18.0]
-output_ns = [0.0, 18.0]
-driver = "sg13g2_buf_2"
-load_ff = 20
-
-[[timing.port]]
-name = "*"
-driver = "sg13g2_buf_4"
-load_ff = 20
-
-# One beat enters every 4 cycles, header beats included (sustained workload run).
-[[goal]]
-figure = "bench_beat_cycles"
-max = 4.0
-
-# Outline: a 4:1 strip that holds four lanes at their 52% outline (1,530 x 901 um), the
-# 30 um channels and the north and south bands of calibration banks (680 um together),
-# so 6,323 x 1,581 um.
-[[goal]]
-figure = "die_area_um2"
-max = 10000000
-
-# Power of the whole block, the top with each of its four lanes, in the same workload run: about
-# 89% of the 114.12 mW that release 1.0 gave after the kit-update ECO, under the new kit release
-# (four lanes at their goal and the top's own cells 3 mW under their 20.9 mW).
-[power]
-workload = "test=workload"
-
-[[goal]]
-figure = "power_mw"
-max = 102.0

@@ -7,8 +7,10 @@ builds the 4x4 complex matrix of channel transfer functions over four PRF segmen
 inverts it by Gauss-Jordan elimination with diagonal loading, and applies the inverse
 to each gate's channel samples, giving the unambiguous spectrum at f, f+PRF, f+2PRF and
 f+3PRF. It is built in IHP SG13G2 as a top, `arf_top`, with four hardened lane
-partitions, `arf_lane`, and 17 SRAMs. The main line is revision 2.0, the 130 MHz grade of
-release 1.3's function; releases 1.0 to 1.3 are the 115 MHz part.
+partitions, `arf_lane`, and 17 SRAMs. The main line is revision 3.0 in progress, the 16-gate
+derivative of release 2.0 (the 130 MHz grade), configured as `arf_lane_16gate` and
+`arf_top_16gate`. Release 2.0 rebuilds from 025fdda, and releases 1.0 to 1.3 (the 115 MHz
+part) from their own commits.
 
 ![Routed top: four lanes west to east between the north and south calibration banks](doc/images/arf_top_routed.png)
 
