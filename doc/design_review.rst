@@ -581,3 +581,81 @@ project at release 1.3, before the grade's work began. The plan was changed as s
      - the own clock table with the spare rule (fails above it); sign-off recovery and
        hold of the grade's base; the metal-only trial on the grade's lane with its frozen
        sign-off
+
+Review of the 16-gate derivative plan (revision 3.0)
+----------------------------------------------------
+
+The plan of revision 3.0 (revision 2.0's function at 7.692 ns with 16-gate range blocks
+added, two apply MACs a lane and its own outline) was reviewed by reading only, against the
+requirements and the project at release 2.0, before the derivative's work began. The plan
+was changed as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - V1
+     - Once gates pile up (the first group of every block waits for its solve), gate
+       starts come 8 cycles apart, while the start line reaches lane 3 12 cycles after
+       lane 0 with its fields in one shared register. Lanes 2 and 3 would take gate
+       ``g+1``'s fields with gate ``g``'s pulse, skip ``g``, apply ``g+1`` twice and at a
+       group's end use the next group's entry.
+     - serious
+     - Each gate start pulse carries its own fields down the line, one register per
+       stage, and gate starts reach lane ``l`` ``2l`` cycles after lane 0. The sequencer
+       asserts the 8-cycle spacing and, at each tap, that the fields with the pulse are
+       those decided for that gate.
+     - the 8-gate sustained run (every block's first group builds a backlog) and every
+       16-gate run; the sequencer's spacing and field assertions in every run
+   * - V2
+     - With the block size in ``CONTROL``, a ring reset alone in a 16-gate swath returns
+       it to 8 gates; the next block is framed as 8 gates on a 16-gate stream, every
+       output beat gets the wrong bin and ``P``, and half of each block is dropped as
+       orphans until software writes ``CONTROL`` again.
+     - serious
+     - The block size travels in each header (``s_axis_tuser[2]``), so no register and no
+       ring reset can change the framing.
+     - the ring reset run: a ring reset alone in the middle of a 16-gate block, every
+       output beat compared with the model
+   * - V3
+     - The power goals took the apply's share from release 1.0 at 115 MHz. Revision 2.0's
+       own breakdown gives the apply 6.87 mW of 22.91, so a two-MAC lane comes to about
+       32.4 to 32.7 mW against a goal of 33.0 mW, within the 0.6 mW spread between builds
+       of the same RTL; the top's goal left out the larger FIFO, the sequencer and the
+       stream buses' repeaters.
+     - serious
+     - Goals rebased on revision 2.0's breakdown: a lane about 32.4 mW, goal 34.5 mW; the
+       top's own logic about 27.2 mW; the block 166.0 mW.
+     - sign-off power at both levels in the 16-gate workload run; the power breakdown
+       by unit against the budget (specification, Revision 3.0)
+   * - V4
+     - Doubling the derivative's own synthesized count (38,000) gave a lane ceiling of
+       76,000, which the design can no longer fail, while the requirements' 18,000-cell
+       estimate gives 36,000, which a two-MAC lane exceeds.
+     - serious
+     - The ceiling is the requirements' estimate scaled by the second MAC's measured
+       share (1.17), 21,000, and doubled: 42,000.
+     - the size check at sign-off; the cells of the first synthesis recorded against the
+       estimate (run records)
+   * - V5
+     - With gate starts ``2l`` apart and solve starts at their ``4l`` slots, lane 3 sees
+       its first gate 6 cycles sooner after its own solve start than lane 0; with the
+       sequencer waiting 121 cycles ``P`` would be needed by cycle 114 there, and one
+       more multiplier stage (copy at 115) would not fit.
+     - serious
+     - A group's first gate starts only when its solve began at least 127 cycles before,
+       so every lane keeps the copy bound of cycle 119.
+     - the lanes' coefficient-ready and copy-deadline assertions in every bench run
+
+Checked and found sound in the review: a 16-gate group of 64 beats at 2 cycles lasts 128
+cycles, one solve a lane; 256 products a bin need two MACs, and the output moves to lane
+cycle 15; a lane buffers 64 gates in either size; two writes and two reads every 8 cycles
+fit with one access a cycle across both macros; 2,048 gate starts at 8 cycles over 8,193
+beats need a standing backlog of about 17 to 25 gates, under the 63-gate limit; bits 11:0
+of the output TUSER read as before in an 8-gate block; the 4:1 outline arithmetic; IR drop
+at 0.35 to 0.38% together.

@@ -43,9 +43,10 @@ Top ports
      - input beat
    * - ``s_axis_tuser``
      - in
-     - 2
+     - 3
      - core
-     - beat kind (0 sample, 1 header, 2 calibration, 3 sine table)
+     - bits 1:0 the beat kind (0 sample, 1 header, 2 calibration, 3 sine table); bit 2
+       on a header the block size (0 for 8 gates, 1 for 16), ignored on other kinds
    * - ``s_axis_tlast``
      - in
      - 1
@@ -68,14 +69,14 @@ Top ports
      - output beat, lane ``k`` is bin ``f + 512k``
    * - ``m_axis_tuser``
      - out
-     - 12
+     - 13
      - core
-     - ``{gate[2:0], bin[8:0]}``
+     - ``{gate[3:0], bin[8:0]}``; ``gate[3]`` is 0 in an 8-gate block
    * - ``m_axis_tlast``
      - out
      - 1
      - core
-     - gate 7 of the block's last bin
+     - the last gate (7 or 15) of the block's last bin
    * - ``m_axis_tvalid``
      - out
      - 1
@@ -130,12 +131,15 @@ Top ports
 
 Both streams follow AXI4-Stream: a beat moves in a cycle where ``tvalid`` and
 ``tready`` are both high, and ``tvalid`` with its data is held until then.
-``s_axis_tready`` may wait for ``s_axis_tvalid``; it is high at most one cycle in
-four. ``m_axis_tvalid`` never waits for ``m_axis_tready``.
+``s_axis_tready`` does not wait for ``s_axis_tvalid``, and it can be high in every cycle:
+the input FIFO holds two beats, and the distributor takes samples from it at one every
+2 cycles in a 16-gate block and one every 4 cycles in an 8-gate block. A burst therefore
+sees ``s_axis_tready`` high for two beats in a row, then at the block's rate.
+``m_axis_tvalid`` never waits for ``m_axis_tready``.
 
 ``s_axis_tready`` is low while ``core_rst_n`` is low, until the first control transfer
-after a core reset has landed, while ``CONTROL.enable`` is 0, and while a beat waits in
-the input register. ``m_axis_tvalid`` is low while the core is in reset.
+after a core reset has landed, while ``CONTROL.enable`` is 0, and while both entries of
+the input FIFO are taken. ``m_axis_tvalid`` is low while the core is in reset.
 
 Registers
 ---------
@@ -180,9 +184,9 @@ writes.
    * - 0x05
      - ``REVISION``
      - read
-     - 0x0103
-     - bits 15:8 the major and bits 7:0 the minor revision number (0x0103 is
-       revision 1.3)
+     - 0x0300
+     - bits 15:8 the major and bits 7:0 the minor revision number (0x0300 is
+       revision 3.0)
 
 .. list-table:: ``STATUS`` flags
    :header-rows: 1
@@ -201,13 +205,14 @@ writes.
      - an output sample saturated
    * - 3
      - ``early_close``
-     - a block closed before its 4,096th sample
+     - a block closed before its last sample (the 4,096th, or the 8,192nd in a 16-gate
+       block)
    * - 4
      - ``orphan_sample``
      - a sample arrived outside an open block
    * - 5
      - ``tlast_missing``
-     - a block's 4,096th sample had no TLAST
+     - a block's last sample (the 4,096th or the 8,192nd) had no TLAST
    * - 6
      - ``load_error``
      - a table load ended off its last beat, overran, or was cut by another kind
@@ -218,8 +223,8 @@ writes.
 Writes to ``REVISION``, ``BLOCKS``, ``DROPPED`` and unlisted addresses change nothing
 and start no control transfer. ``BLOCKS`` wraps from 0xFFFF to 0, so software reads it as
 differences. ``DROPPED`` stops at 0xFFFF, so a storm of dropped beats never reads as few
-or none. A core reset clears both. ``REVISION`` reads 0x0103 from revision 1.3 on and 0
-in earlier revisions, where 0x05 was unlisted.
+or none. A core reset clears both. ``REVISION`` reads 0x0300 in revision 3.0, 0x0103 in
+release 1.3 and revision 2.0, and 0 in earlier revisions, where 0x05 was unlisted.
 
 ``STATUS``, ``BLOCKS`` and ``DROPPED`` read the core's latest snapshot, which lags the
 core by at most about 16 ring cycles. A clear reaches the core with the next control
@@ -248,14 +253,22 @@ Where requests meet
      - a sample write; an apply read
      - The read wins; the write waits in the lane's input register and completes
        within 4 cycles.
+   * - lane input register
+     - a sample waiting for its buffer write; a header
+     - The header goes straight into the steering's registers and never touches the
+       waiting sample.
    * - buffer slot
      - a new gate's write; the apply of the gate 64 earlier
      - The distributor holds the beat until fewer than 63 gates are buffered, so the
        read comes first.
    * - coefficient entry
      - a new solve's write; the apply of the group it held
-     - The entry is released at its group's gate 7 start, and the solver writes no
-       word before lane cycle 24, after the apply's last read at cycle 20.
+     - The entry is released when its group's last gate (7 or 15) starts, and the solver
+       writes no word before lane cycle 24, after the apply's last read at cycle 12.
+   * - gate numbering and buffer slots
+     - a header of the other block size; gates of earlier blocks in the buffers
+     - The header waits until every earlier gate has started and its output has left
+       the lanes; numbering then restarts at 0.
    * - steering registers
      - a header or step broadcast; a solve reading them
      - A header waits until the last solve started has passed lane cycle 40 in lane 3.
@@ -274,8 +287,10 @@ Lane partition ports
 --------------------
 
 Every input but ``rst_n`` is driven by a flop in the top and captured by a flop at the
-lane's edge, and every output leaves a flop. ``rst_n`` asserts asynchronously. Start pulses and their fields reach lane ``l`` ``4l``
-cycles after lane 0; the broadcast buses (``in_data``, ``sine_data``, ``cal_*``) are
+lane's edge, and every output leaves a flop; a header's ``in_data`` is captured by the
+steering's own registers. ``rst_n`` asserts asynchronously. A solve start and its
+fields reach lane ``l`` ``4l`` cycles after lane 0, and a gate start with its own fields
+``2l`` cycles after. The broadcast buses (``in_data``, ``sine_data``, ``cal_*``) are
 shared, and each lane takes them in its own cycles.
 
 .. list-table::
@@ -320,7 +335,7 @@ shared, and each lane takes them in its own cycles.
      - in
      - 3, 3
      - north
-     - buffer bin slot and gate of the sample
+     - buffer slot ``G[5:3]`` and ``G[2:0]`` of the sample's gate
    * - ``hdr_valid``
      - in
      - 1
@@ -363,9 +378,10 @@ shared, and each lane takes them in its own cycles.
      - start the apply of one gate
    * - ``gate_slot``, ``gate_index``, ``gate_entry``, ``gate_last``
      - in
-     - 3, 3, 1, 1
+     - 3, 4, 1, 1
      - north
-     - buffer slot, gate, coefficient entry, last gate of the block (lane 3 only)
+     - buffer slot ``G[5:3]``, gate within its bin (0 to 15), coefficient entry, last
+       gate of the block (lane 3 only)
    * - ``sine_addr``
      - out
      - 10
@@ -388,6 +404,6 @@ shared, and each lane takes them in its own cycles.
      - output beat
    * - ``out_gate``, ``out_bin``, ``out_last``
      - out
-     - 3, 9, 1
+     - 4, 9, 1
      - south
      - gate, bin and TLAST of the beat

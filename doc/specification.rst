@@ -3,18 +3,20 @@ Azimuth reconstruction filter bank: specification
 
 The filter bank takes the azimuth spectra of four along-track receive channels, each
 undersampled at the PRF, and rebuilds the unambiguous spectrum. For every Doppler bin
-``f`` (0 to 511) of every 8-gate range block it forms the 4x4 complex matrix ``H`` of
+``f`` (0 to 511) of every range block of 8 or 16 gates it forms the 4x4 complex matrix ``H`` of
 channel transfer functions over four PRF segments, inverts it by Gauss-Jordan
 elimination with diagonal loading, and multiplies each gate's four channel samples by
 the inverse ``P``. The four results are the samples at unambiguous bins ``f``,
 ``f+512``, ``f+1024`` and ``f+1536``.
 
-The block is built in IHP SG13G2 at 130 MHz, the speed grade of revision 2.0, as a
-drop-in for the 115 MHz part of releases 1.0 to 1.3. The top ``arf_top`` holds the input
-distributor, the calibration store and sine table behind a crossbar, the output merge
-and the register ring. Four identical hardened lane partitions ``u_lane0`` to
-``u_lane3`` (module ``arf_lane``) each hold a spectrum buffer, the steering generator,
-the solver and the apply MAC. Lane ``l`` handles the bins ``f`` with ``f mod 4 = l``.
+The block is built in IHP SG13G2 at 130 MHz. Revision 3.0 is the 16-gate derivative of
+revision 2.0, the 130 MHz grade: it keeps every function of revision 2.0 and adds range
+blocks of 16 gates, which it takes at twice the sample rate, one beat every 2 cycles. The
+top ``arf_top`` holds the input distributor, the calibration store and sine table behind a
+crossbar, the output merge and the register ring. Four identical hardened lane partitions
+``u_lane0`` to ``u_lane3`` (module ``arf_lane``) each hold a spectrum buffer, the steering
+generator, the solver and two apply MACs (``APPLY_MACS`` = 2). Lane ``l`` handles the bins
+``f`` with ``f mod 4 = l``.
 
 This document is the plan of record. Ports and registers are listed in the interface
 specification (*Azimuth reconstruction filter bank: interface*), and the review of the
@@ -24,33 +26,39 @@ Normal operation
 ----------------
 
 Software first loads the calibration store and the sine table through the input stream,
-then sends range blocks. A range block is one header beat and exactly 4,096 sample
-beats. Within a block the samples come in 128 groups of four bins. Group ``m`` holds
-bins ``4m`` to ``4m+3``, and beat ``32m + 4g + l`` of the block's samples carries gate
-``g`` (0 to 7) of bin ``4m + l``. Lane ``l`` therefore receives one beat in four, and the
-four lanes work in lock step, 4 cycles apart.
+then sends range blocks. A range block is one header beat and the samples of 8 or 16
+gates of every bin, as the header says: 4,096 sample beats in an 8-gate block and 8,192 in
+a 16-gate block. Within a block the samples come in 128 groups of four bins. Group ``m``
+holds bins ``4m`` to ``4m+3``. In an 8-gate block beat ``32m + 4g + l`` of the block's
+samples carries gate ``g`` (0 to 7) of bin ``4m + l``, and in a 16-gate block beat
+``64m + 4g + l`` carries gate ``g`` (0 to 15) of bin ``4m + l``. Lane ``l`` therefore
+receives one beat in four.
 
 For every group the top starts one solve in each lane. The lane reads its 16
 calibration values and four sine-table phasors, builds ``H``, inverts it and writes
 ``P`` into one of its two coefficient entries. The solver runs one group ahead of the
 data, so in steady flow ``P`` is ready when the group's gates arrive. The first group
 of a block is the exception: its solve starts only after the header's step phasors,
-so the apply of every block starts about 140 cycles after its header and keeps that lag
-to the block's end. Once all
-four beats of a gate are in the lane buffers and ``P`` is ready, the top starts the
-apply of that gate in every lane, lane ``l`` ``4l`` cycles after lane 0. Each lane
-produces one output beat per gate, and the output merge sends them in the input order.
+so the apply of every block starts about 150 cycles after its header and keeps that lag
+to the block's end. Once all four beats of a gate are in the lane buffers and ``P`` is
+ready, the top starts the apply of that gate in every lane, lane ``l`` ``2l`` cycles after
+lane 0. The two MACs of a lane take the 16 products of a gate in 8 cycles, so gates can
+start every 8 cycles. Each lane produces one output beat per gate, and the output merge
+sends them in the input order.
 
-One beat enters every 4 cycles, and one leaves every 4 cycles. A header costs one
-4-cycle beat slot and nothing more in steady flow, so a block of 4,097 input beats takes
-16,388 cycles.
+A 16-gate block enters at one beat every 2 cycles, and an 8-gate block at one beat every
+4 cycles, as in revision 2.0. Either way a group of four bins lasts 128 cycles, and each
+lane solves one bin in that time. A header takes one cycle, so a 16-gate block of 8,193
+input beats takes 16,385 cycles (1.9999 cycles a beat) and an 8-gate block of 4,097 beats
+also 16,385 (3.9993). The output leaves at the same rates.
 
 Data formats
 ------------
 
 A beat is 128 bits, four 32-bit lanes. Complex values are 32 bits with the real part in
 bits 15:0 and the imaginary part in bits 31:16, both two's complement.
-``s_axis_tuser[1:0]`` gives the beat kind.
+``s_axis_tuser[1:0]`` gives the beat kind. On a header, ``s_axis_tuser[2]`` gives the
+block size (0 for 8 gates, 1 for 16 gates); on the other kinds that bit is ignored.
 
 .. list-table:: Input beat kinds
    :header-rows: 1
@@ -73,8 +81,10 @@ bits 15:0 and the imaginary part in bits 31:16, both two's complement.
      - table entry ``4n + c``: cosine in bits 15:0, sine in bits 31:16, Q1.15
 
 In the output, lane ``k`` carries unambiguous bin ``f + 512k`` of the gate, Q1.15
-scaled by the block's output shift. ``m_axis_tuser[11:0]`` is ``{gate[2:0], bin[8:0]}``
-and ``m_axis_tlast`` marks gate 7 of the block's last bin (bin 511 in a full block).
+scaled by the block's output shift. ``m_axis_tuser[12:0]`` is ``{gate[3:0], bin[8:0]}``,
+so in an 8-gate block, where ``gate[3]`` is 0, bits 11:0 read as in revision 2.0.
+``m_axis_tlast`` marks the last gate (7 or 15) of the block's last bin (bin 511 in a full
+block).
 
 The sine table holds a quarter wave. Entry ``i`` (0 to 255) is expected to hold
 ``(round(32767 cos(2 pi i/1024)), round(32767 sin(2 pi i/1024)))``; the block uses
@@ -88,9 +98,13 @@ and 3) in the south band.
 Stream rules
 ------------
 
-The distributor takes at most one beat every 4 cycles. It registers the beat and then
-handles it by kind, in order. A beat that must wait stays in the input register, and
-``s_axis_tready`` stays low meanwhile.
+The distributor takes a beat in any cycle in which its two-entry input FIFO has room,
+and handles the beats at the FIFO's head by kind, in order. A beat that must wait stays
+at the head, and ``s_axis_tready`` falls once both entries are taken. Sample beats go on
+to the lanes at most one every 2 cycles in a 16-gate block and one every 4 cycles in an
+8-gate block. A header takes one cycle, and the next sample may follow in the cycle
+after it. Load beats keep revision 2.0's pace (at most one every 4 cycles), since a sine
+table beat writes four entries.
 
 Range blocks
 ~~~~~~~~~~~~
@@ -101,26 +115,31 @@ Range blocks
   started, until the last solve started has passed its steering step in all four
   lanes (lane cycle 40 of lane 3), and until the previous header's step reads and
   broadcast have finished. In steady flow this never waits.
+- A header whose block size differs from that of the last header taken also waits
+  until every gate of the earlier blocks has been started for apply and its output beat
+  has left the lanes (Block size changes).
 - When the header is taken, the block's control (diagonal loading and output shift) is
   copied from the control shadow. The top then reads the 12 step phasors of the block
   in a slot of its own and broadcasts them to the lanes, and only then starts the
   solve of group 0.
 - Sample beats of an open block go to lane ``p mod 4``, where ``p`` is the sample's
-  position in the block. The 4,096th sample closes the block. If it has no TLAST,
-  ``tlast_missing`` is set.
+  position in the block. The last sample (position 4,095 in an 8-gate block, 8,191 in a
+  16-gate block) closes the block. If it has no TLAST, ``tlast_missing`` is set.
 - A sample outside an open block (no header since the last close, or after a core
   reset) is dropped and sets ``orphan_sample``.
-- A block closes early on a sample with TLAST before position 4095, or on any header or
-  load beat while it is open. The open group is then padded with zero samples, which
-  the distributor generates at one beat every 4 cycles, and ``early_close`` is set. The
+- A block closes early on a sample with TLAST before its last position, or on any header
+  or load beat while it is open. The open group (32 beats, or 64 in a 16-gate block) is
+  then padded with zero samples, which the distributor generates at the block's sample
+  rate, and ``early_close`` is set. The
   padded group is processed and output like any other, and its last gate carries
   TLAST. A solve started for a group beyond the block's last group is discarded, and
   its coefficient entry is freed. Group and bin counting restart with the next block.
 - The beat that closed a block early is then handled by its own kind.
 - A block with no samples produces no output.
-- TLAST goes out on gate 7 of the last bin of a group that ends on the 4,096th sample,
-  on a sample with TLAST (on the last beat of a group nothing is padded), or with
-  padding. A block that a header or load beat closes exactly at a group boundary has
+- TLAST goes out on the last gate (7 or 15) of the last bin of a group that ends on the
+  block's last sample, on a sample with TLAST (on the last beat of a group nothing is
+  padded), or with padding. A block that a header or load beat closes exactly at a group
+  boundary has
   no TLAST in its output and does not count in ``BLOCKS``, however long its last gate
   waited in the buffer.
 
@@ -145,6 +164,20 @@ Table loads
 
 A table load therefore never changes a table that an accepted group still needs: every
 group accepted before the load has been solved before the first write.
+
+Block size changes
+~~~~~~~~~~~~~~~~~~
+
+The size travels with the data, in each header, so no register write and no reset of the
+ring alone can change the framing of a stream. The gate numbering and the buffer's slot
+mapping follow the block size (Spectrum buffer), and a block always holds a whole number
+of groups, 8 or 16 gates a bin, padding included. So a header whose size differs from that
+of the last header taken waits until every gate of the earlier blocks has been started for
+apply and the last output beat has left the lanes (lane 3's output beat, about 24 cycles after
+the last gate start), and gate numbering then restarts at 0. Blocks of the same size follow each
+other without a gap. After a core reset the first header taken sets the size with no wait.
+A dropped header changes nothing. Size changes are expected between swaths, and the wait
+costs at most one buffer's drain, about 1,000 cycles for 63 gates of an 8-gate block.
 
 Dropped beats
 ~~~~~~~~~~~~~
@@ -244,23 +277,54 @@ Scheduling
 
 All scheduling decisions are made by the group sequencer in the distributor. The lanes
 follow the sequencer's start pulses, so the lanes and their coefficient entries stay
-aligned through any gap in the input and any stall at the output. Every start pulse
-and the data that belong to it reach lane ``l`` ``4l`` cycles after lane 0.
+aligned through any gap in the input and any stall at the output. A solve start and its
+fields reach lane ``l`` ``4l`` cycles after lane 0, in the lane's crossbar slot; solve
+starts are at least 121 cycles apart, so their fields are held in one register from one
+start to the next. A gate start reaches lane ``l`` ``2l`` cycles after lane 0, so the
+lanes' output beats of a gate reach the merge 2 cycles apart. Gate starts can come 8
+cycles apart while the line to lane 3 is 6 cycles long, so every gate start pulse carries
+its own fields (slot, index, entry, last) down the line, one register per stage, and the
+next gate's decision never changes the fields that an earlier pulse is still carrying.
 
 Spectrum buffer
 ~~~~~~~~~~~~~~~
 
 Gates are numbered in the order they enter, padding included, from 0 after a core
-reset. Gate ``G`` uses buffer slot ``G mod 64``: bin slot ``(G >> 3) mod 8`` and gate
-``G mod 8``. Even bin slots are in the ping macro and odd ones in the pong macro, at
-word ``{slot[2:1], gate, w}``, where word ``w = 0`` holds channels 0 and 1 and
-``w = 1`` channels 2 and 3. A sample beat is taken from the input register only while
-fewer than 63 gates are buffered (entered and not yet started for apply), so a slot is
-never written before the apply of its previous gate has read it.
+reset or a block size change. Gate ``G`` uses buffer slot ``G mod 64``, in macro
+``G[3]`` (ping for 0, pong for 1) at word ``{G[5:4], G[2:0], w}``, where word ``w = 0``
+holds channels 0 and 1 and ``w = 1`` channels 2 and 3. The mapping is the same in both
+block sizes, so the buffer does not know the size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - block size
+     - gate within its bin
+     - bin slot
+     - where a bin lies
+   * - 8 gates
+     - ``G[2:0]``
+     - ``G[5:3]`` (8 bins)
+     - one macro, even bin slots in ping and odd ones in pong (revision 2.0's mapping)
+   * - 16 gates
+     - ``G[3:0]``
+     - ``G[5:4]`` (4 bins)
+     - gates 0 to 7 in ping and 8 to 15 in pong, 16 words in each
+
+A lane thus buffers up to 64 gates in either size, 8 bins of 8 or 4 bins of 16. Gate
+numbering restarts at a size change only after every buffered gate has been started, so
+a 16-gate block always starts at a multiple of 16 and the gate within the bin is
+``G[3:0]``. A sample beat is taken from the input FIFO only while fewer than 63 gates
+are buffered (entered and not yet started for apply), so a slot is never written before
+the apply of its previous gate has read it.
 
 Within a lane, a buffer read has priority over a write, and a write that meets a read
-waits in the lane's input register. A lane gets at most one sample beat every 4
-cycles, and both of its words are written within 4 cycles.
+waits in the lane's input register. A lane gets at most one sample beat every 8 cycles
+in a 16-gate block (every 16 in an 8-gate block), and both of its words are written
+within 4 cycles. At full rate a lane writes two words and reads two words every 8 cycles,
+at most one access a cycle across both macros. A header goes straight from the lane's
+ports into the steering's registers, so it never overwrites a sample that waits for the
+buffer.
 
 Coefficient entries
 ~~~~~~~~~~~~~~~~~~~
@@ -276,15 +340,26 @@ the next group when all of these hold:
 - the solver is idle (121 cycles since the last solve start);
 - the block's step phasors have been broadcast.
 
-An entry is released when gate 7 of its group has been started for apply.
+An entry is released when the last gate of its group (gate 7, or 15 in a 16-gate block)
+has been started for apply.
 
 Gate starts
 ~~~~~~~~~~~
 
 The sequencer starts the apply of the next gate when all four of its beats have been
-written to the lanes, its group's solve started at least 121 cycles before, the output
-merge has room for four more beats (credits), and at least 16 cycles have passed since
-the previous gate start.
+written to the lanes, its group's solve started at least 127 cycles before, the output
+merge has room for four more beats (credits), and at least 8 cycles have passed since
+the previous gate start, in both block sizes.
+
+The 127 cycles keep the copy bound in every lane. A solve start reaches lane ``l`` ``4l``
+cycles after lane 0 and a gate start ``2l`` cycles after, so lane 3 sees its first gate
+6 cycles sooner after its own solve start than lane 0 does. The decision 127 cycles after
+the solve's gives lane 3 its first gate start in its solve cycle 121, after ``P`` is
+complete at cycle 120 at the latest (the solver's assertion allows the copy up to cycle
+119), and lane 0 in its cycle 127. In steady flow the solve of a group starts when the
+last gate of the group two before it starts, so its first gate is decided about 136
+cycles after the solve in a 16-gate block (144 in an 8-gate block), and ``P``, copied in
+cycle 91, is ready about 40 cycles before lane 3 needs it.
 
 Lane timing
 ~~~~~~~~~~~
@@ -324,12 +399,22 @@ cycle earlier; an output is given by the cycle in which it is on the port.
        ``gate_last``
    * - 0 and 1
      - the two spectrum buffer reads of the gate
-   * - by 20
+   * - 3 and 4
+     - the two words of the gate in the apply's sample registers
+   * - 4 to 11
+     - each MAC reads one coefficient a cycle, MAC 0 segments 0 and 1, MAC 1 segments 2
+       and 3
+   * - by 12
      - the last read of the coefficient entry, its bin and shift included
-   * - 23 (15 with ``APPLY_MACS = 2``)
+   * - 15
      - ``out_valid`` with the gate's output beat, ``out_gate``, ``out_bin`` (from the
        entry) and ``out_last``; the cycle is the same in every lane, so the merge sees the
-       lanes' beats in order
+       lanes' beats in order, 2 cycles apart
+
+The next gate start may come in lane cycle 8. Its words reach the sample registers in
+its cycles 3 and 4 (cycles 11 and 12 of the gate before), after that gate's last
+products have read them, and its first finished segment reaches the output register
+after cycle 15 of the gate before.
 
 The top holds its own side of this contract: no header or step broadcast reaches a lane
 between lane cycles 0 and 40 of a solve, and a solve never starts into an entry whose
@@ -367,9 +452,9 @@ in flight. A write to ``CONTROL``, ``LAMBDA`` or ``STATUS`` starts a transfer, o
 one pending while another is in flight. A write to any other address, ``REVISION``
 included, is ignored.
 
-``REVISION`` reads the revision as major and minor numbers. Revision 2.0 reads 0x0103,
-as release 1.3 does, since it has 1.3's function and register interface. It is not a
-register. Each bit comes from a tie cell of ``arf_revision_ties`` (``u_ring.u_revision``),
+``REVISION`` reads the revision as major and minor numbers. Revision 3.0 reads 0x0300.
+Revision 2.0 read 0x0103, as release 1.3 does, since it had 1.3's function and register
+interface. It is not a register. Each bit comes from a tie cell of ``arf_revision_ties`` (``u_ring.u_revision``),
 which holds one ``sg13g2_tiehi`` and one ``sg13g2_tielo`` for every bit, placed side by
 side. Only the cell of the bit's value drives the bit's net ``u_ring.u_revision.value[i]``
 into the read multiplexer, and the other cell's output is left open. Synthesis keeps both
@@ -400,18 +485,22 @@ synchronizer in their own domain. ``scan_mode`` bypasses both synchronizers.
    * - reset
      - effect
    * - ``core_rst_n``
-     - Clears all core state: open block, loads, valid bits of both tables, buffers,
-       coefficient entries, merge FIFO, flags, counters and the control shadow. SRAM
-       contents are kept but unused until reloaded. ``s_axis_tready`` and
-       ``m_axis_tvalid`` are low. After release the core raises ``control_needed``;
-       the ring sees it through a synchronizer and resends all control.
-       ``s_axis_tready`` stays low until that transfer has landed.
+     - Clears all core state: open block and its size, loads, valid bits of both tables,
+       the input FIFO, buffers, gate numbering, coefficient entries, merge FIFO, flags,
+       counters and the control shadow. SRAM contents are kept but unused until
+       reloaded. ``s_axis_tready`` and ``m_axis_tvalid`` are low. After release the core
+       raises ``control_needed``; the ring sees it through a synchronizer and resends all
+       control. ``s_axis_tready`` stays low until that transfer has landed. In the middle
+       of a 16-gate block the rest of the block's samples are then orphans, and the
+       next header sets the size.
    * - ``ring_rst_n``
      - Returns the ring's registers to their reset values and drops any partial
        packet. Bytes that arrive before the internal reset is released (two
        ``ring_clk`` edges after ``ring_rst_n`` rises) are neither forwarded nor read.
        After release the ring sends its control to the core once. The core goes on
-       working throughout, and the new control takes effect at the next header.
+       working throughout, and the new control takes effect at the next header. The
+       framing of a 16-gate stream is untouched, since the block size comes with each
+       header and no ring register holds it.
 
 A four-phase transfer in flight when either side resets completes or restarts cleanly:
 the sender raises a request only while the acknowledge is low, and the receiver drops
