@@ -942,13 +942,13 @@ and find no banned instance in any netlist.
 Power
 -----
 
-The power goals are 24.0 mW for a lane and 118.0 mW for the block (the top with its four
-lanes) in the sustained workload run at the typical corner and 130 MHz (revision 2.0:
-the 115 MHz part's 21.0 and 102.0 mW goals scaled with the clock, see *Revision 2.0: the
-130 MHz grade*). In that run the solver is busy
-about 121 of every 128 cycles and the apply MAC never idles, so the savings come from
-registers that load on the free-running clock although they hold between uses. Revision
-1.1 puts them behind clock gates:
+The power goals are 34.5 mW for a lane and 166.0 mW for the block (the top with its four
+lanes) in the sustained 16-gate workload run at the typical corner and 130 MHz (revision
+2.0 had 24.0 and 118.0 mW on its 8-gate workload; the budget is derived in *Revision 3.0:
+the 16-gate derivative*). In that run the solver is busy about 121 of every 128 cycles and
+both apply MACs never idle, so the savings come from registers that load on the
+free-running clock although they hold between uses. Revision 1.1 puts them behind clock
+gates:
 
 .. list-table::
    :header-rows: 1
