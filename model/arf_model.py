@@ -12,8 +12,8 @@ REVISION = 0x05
 CONTROL_RESET = 0x0001
 LAMBDA_RESET = 0x0000
 
-# major 1, minor 3
-REVISION_NUMBER = 0x0103
+# major 3, minor 0
+REVISION_NUMBER = 0x0300
 
 PIVOT_UNDERFLOW = 1 << 0
 SOLVE_SATURATION = 1 << 1
@@ -32,9 +32,11 @@ HEADER = 1
 CAL_LOAD = 2
 SINE_LOAD = 3
 
+# s_axis_tuser[2] of a header: the block has 16 gates
+WIDE = 4
+HEADER_16 = HEADER | WIDE
+
 GROUPS = 128
-GROUP_BEATS = 32
-BLOCK_SAMPLES = GROUPS * GROUP_BEATS
 LOAD_BEATS = {CAL_LOAD: 2048, SINE_LOAD: 64}
 
 # control_landed is left unchecked, and the reserved bits are checked as 0
@@ -46,7 +48,10 @@ class ModelError(Exception):
 
 
 class Block:
-    def __init__(self, data, sine, ld, shift):
+    def __init__(self, data, gates, sine, ld, shift):
+        self.gates = gates
+        self.group_beats = 4 * gates
+        self.samples = GROUPS * self.group_beats
         self.slopes = [(data >> (32 * c)) & 0xFFFF for c in range(4)]
         self.offsets = [(data >> (32 * c + 16)) & 0xFFFF for c in range(4)]
         self.steps = numerics.step_phasors(self.slopes, sine)
@@ -80,6 +85,7 @@ class StreamModel:
         self.expected = []
         self.outputs = []
         self.before_reset = {}
+        self.size_changes = []
         self.clear_core()
 
     def clear_core(self):
@@ -92,6 +98,7 @@ class StreamModel:
         self.load_kind = None
         self.load_index = 0
         self.block = None
+        self.gates_in_flight = None
         self.settled = True
 
     # Flags and counters
@@ -112,16 +119,18 @@ class StreamModel:
         if block is None:
             return 0
         flags = 0
-        first = block.count // GROUP_BEATS
+        first = block.count // block.group_beats
         for m in range(first, min(first + 2, GROUPS)):
             flags |= block.group_solve_flags(m, self.cal, self.sine)
         return flags
 
     # Groups and blocks
 
-    def emit_group(self, last, gates=GROUP_BEATS // 4):
+    def emit_group(self, last, gates=None):
         block = self.block
-        m = (block.count - 1) // GROUP_BEATS
+        if gates is None:
+            gates = block.gates
+        m = (block.count - 1) // block.group_beats
         for q, x in enumerate(block.group[:4 * gates]):
             lane = q % 4
             gate = q // 4
@@ -131,10 +140,10 @@ class StreamModel:
             self.flags |= SOLVE_SATURATION if saturated else 0
             values, out_saturated = numerics.apply(p, x, block.shift)
             self.flags |= OUTPUT_SATURATION if out_saturated else 0
-            tlast = 1 if last and q == GROUP_BEATS - 1 else 0
+            tlast = 1 if last and q == block.group_beats - 1 else 0
             tuser = (gate << 9) | f
             data = numerics.pack_beat(values)
-            self.expected.append("O %d %03x %032x" % (tlast, tuser, data))
+            self.expected.append("O %d %04x %032x" % (tlast, tuser, data))
             self.outputs.append((tlast, tuser, data))
             if tlast:
                 self.blocks = (self.blocks + 1) & 0xFFFF
@@ -143,8 +152,8 @@ class StreamModel:
     def close_early(self):
         block = self.block
         self.flags |= EARLY_CLOSE
-        if block.count % GROUP_BEATS:
-            while block.count % GROUP_BEATS:
+        if block.count % block.group_beats:
+            while block.count % block.group_beats:
                 block.group.append([(0, 0)] * 4)
                 block.count += 1
             self.emit_group(True)
@@ -153,7 +162,7 @@ class StreamModel:
     def close_block(self):
         # Solves started beyond the last group are discarded, but their flags may have fired.
         block = self.block
-        last_group = (block.count - 1) // GROUP_BEATS if block.count else -1
+        last_group = (block.count - 1) // block.group_beats if block.count else -1
         for m in range(last_group + 1, min(last_group + 3, GROUPS)):
             self.uncertain |= block.group_solve_flags(m, self.cal, self.sine)
         self.block = None
@@ -176,24 +185,31 @@ class StreamModel:
             return
         block.group.append(numerics.unpack_beat(data))
         block.count += 1
-        if block.count == BLOCK_SAMPLES:
+        if block.count == block.samples:
             self.emit_group(True)
             if not last:
                 self.flags |= TLAST_MISSING
             self.close_block()
         elif last:
-            if block.count % GROUP_BEATS == 0:
+            if block.count % block.group_beats == 0:
                 self.emit_group(True)
             self.close_early()
-        elif block.count % GROUP_BEATS == 0:
+        elif block.count % block.group_beats == 0:
             self.emit_group(False)
 
-    def take_header(self, data):
+    def take_header(self, data, gates):
         if not (self.cal_valid and self.sine_valid):
             self.drop(HEADER_DROPPED)
             return
+
+        # A size change only makes the header wait for the lanes to drain, which an untimed
+        # model cannot see; we count the changes so that a run can show it has them.
+        if self.gates_in_flight is not None and gates != self.gates_in_flight:
+            self.size_changes.append((self.gates_in_flight, gates))
+        self.gates_in_flight = gates
+
         shift = (self.control >> 1) & 7
-        self.block = Block(data, self.sine, numerics.loading(self.lam), shift)
+        self.block = Block(data, gates, self.sine, numerics.loading(self.lam), shift)
 
     def take_load(self, kind, last, data):
         if self.load_kind is None:
@@ -222,16 +238,19 @@ class StreamModel:
 
     # Operations
 
-    def beat(self, kind, last, data):
-        self.stimulus.append("B %d %d %032x" % (kind, last, data))
-        self.take_beat(kind, last, data)
+    def beat(self, user, last, data):
+        self.stimulus.append("B %x %d %032x" % (user, last, data))
+        self.take_beat(user, last, data)
 
-    def beats(self, kind, last, data, count):
-        self.stimulus.append("N %x %d %d %032x" % (count, kind, last, data))
+    def beats(self, user, last, data, count):
+        self.stimulus.append("N %x %x %d %032x" % (count, user, last, data))
         for n in range(count):
-            self.take_beat(kind, last, data)
+            self.take_beat(user, last, data)
 
-    def take_beat(self, kind, last, data):
+    def take_beat(self, user, last, data):
+        if user not in range(8):
+            raise ModelError("s_axis_tuser has 3 bits")
+        kind = user & 3
         if not self.control & 1:
             raise ModelError("beat while CONTROL.enable is 0 would never be taken")
         self.settled = False
@@ -244,7 +263,7 @@ class StreamModel:
         if kind == SAMPLE:
             self.take_sample(last, data)
         elif kind == HEADER:
-            self.take_header(data)
+            self.take_header(data, 16 if user & WIDE else 8)
         else:
             self.take_load(kind, last, data)
 

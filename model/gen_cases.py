@@ -1,4 +1,25 @@
 # Writes the testbench runs into tests/cases/<run>/ (stimulus.txt, expected.txt)
+#
+# stimulus.txt holds one operation a line, all numbers in hex:
+#
+#   B user last data              one input beat: s_axis_tuser[2:0], s_axis_tlast, s_axis_tdata
+#   N count user last data        the same beat count times
+#   W address value               ring write
+#   R address value mask          ring read once the output has drained, compared under mask
+#   Q address value mask before   ring read at once after a core reset; value or before
+#   D                             wait until the output has drained
+#   C cycles                      core reset for that many core cycles, no beat offered
+#   X cycles                      ring reset for that many ring cycles
+#   I cycles                      no beat offered for that many core cycles
+#   S cycles                      m_axis_tready low for at least that many core cycles from here
+#   E                             end of the run
+#
+# The user field is the whole s_axis_tuser: 0 to 3 are the beat kinds, and 5 is the header of
+# a 16-gate block. Bit 2 of any other kind is ignored by the design, and some runs set it.
+#
+# expected.txt holds one line per output beat, "O last tuser data", with tuser in four digits
+# ({gate[3:0], bin[8:0]}), and a K at each core reset. Beats up to a K that have not left when
+# the reset comes are skipped.
 
 import argparse
 import math
@@ -82,11 +103,14 @@ def spectrum(rng, amplitude, gates=8):
 
 
 class BlockData:
-    def __init__(self, rng, responses, slopes, offsets, amplitude=0.1, noise=2e-4):
+    def __init__(self, rng, responses, slopes, offsets, amplitude=0.1, noise=2e-4, gates=8):
+        self.gates = gates
+        self.group_beats = 4 * gates
+        self.length = 128 * self.group_beats
         self.slopes = slopes
         self.offsets = offsets
         self.h = channel_matrix(responses, slopes, offsets)
-        self.u = spectrum(rng, amplitude)
+        self.u = spectrum(rng, amplitude, gates)
         segments = np.stack([self.u[512 * s:512 * (s + 1)] for s in range(4)], axis=1)
         x = np.einsum("fcs,fsg->fgc", self.h, segments)
         self.noise_db = 20 * np.log10(noise / np.sqrt(np.mean(np.abs(x) ** 2)))
@@ -96,8 +120,11 @@ class BlockData:
     def header(self):
         return header_data(self.slopes, self.offsets)
 
+    def header_user(self):
+        return arf_model.HEADER_16 if self.gates == 16 else arf_model.HEADER
+
     def sample(self, p):
-        m, q = divmod(p, 32)
+        m, q = divmod(p, self.group_beats)
         gate, lane = divmod(q, 4)
         f = 4 * m + lane
         return numerics.pack_beat([(int(self.re[f, gate, c]), int(self.im[f, gate, c])) for c in range(4)])
@@ -118,20 +145,30 @@ def cal_load(model, words, beats=2048, last_at=2047):
         model.beat(arf_model.CAL_LOAD, 1 if n == last_at else 0, numerics.pack_beat(values))
 
 
-def samples(model, block, start, stop, last_at=4095):
+NO_TLAST = -1
+
+
+def samples(model, block, start, stop, last_at=None, user=arf_model.SAMPLE):
+    """Samples start to stop - 1 of the block, TLAST at last_at or else on the block's last sample."""
+    if last_at is None:
+        last_at = block.length - 1
     for p in range(start, stop):
-        model.beat(arf_model.SAMPLE, 1 if p == last_at else 0, block.sample(p))
+        model.beat(user, 1 if p == last_at else 0, block.sample(p))
+
+
+def open_block(model, block):
+    model.beat(block.header_user(), 0, block.header())
 
 
 def full_block(model, block):
-    model.beat(arf_model.HEADER, 0, block.header())
-    samples(model, block, 0, 4096)
+    open_block(model, block)
+    samples(model, block, 0, block.length)
 
 
 def short_block(model, block, groups):
     """A block closed by TLAST on the last beat of a group: no padding, early_close set."""
-    model.beat(arf_model.HEADER, 0, block.header())
-    samples(model, block, 0, 32 * groups, last_at=32 * groups - 1)
+    open_block(model, block)
+    samples(model, block, 0, block.group_beats * groups, last_at=block.group_beats * groups - 1)
 
 
 def expect(model, address, value, mask=None):
@@ -149,9 +186,9 @@ VALID = arf_model.CAL_VALID | arf_model.SINE_VALID
 
 # Runs
 
-def workload(keep=None):
+def sustained(model, gates, keep=None):
+    """Both tables, then three full blocks back to back."""
     rng = np.random.default_rng(1001)
-    model = arf_model.StreamModel()
     responses = calibration(rng)
     words = cal_words(responses)
     sine_load(model)
@@ -159,11 +196,23 @@ def workload(keep=None):
     blocks = []
     for spacing in (1.0, 0.93, 1.06):
         slopes, offsets = header_fields(rng, spacing)
-        block = BlockData(rng, responses, slopes, offsets)
+        block = BlockData(rng, responses, slopes, offsets, gates=gates)
         full_block(model, block)
         blocks.append(block)
     if keep is not None:
         keep.update(responses=responses, words=words, blocks=blocks)
+
+
+def workload(keep=None):
+    model = arf_model.StreamModel()
+    sustained(model, 16, keep)
+    return model
+
+
+def workload8(keep=None):
+    model = arf_model.StreamModel()
+    sustained(model, 8, keep)
+    singular(model)
     return model
 
 
@@ -175,7 +224,7 @@ def stalls():
     cal_load(model, cal_words(responses))
 
     first = BlockData(rng, responses, *header_fields(rng, 0.97))
-    model.beat(arf_model.HEADER, 0, first.header())
+    open_block(model, first)
     samples(model, first, 0, 32 * 10 + 29)
     model.idle(300)
     samples(model, first, 32 * 10 + 29, 32 * 70 + 1)
@@ -207,8 +256,8 @@ def malformed():
 
     # 4,096th sample without TLAST, then three extra samples
     block = BlockData(rng, responses, *header_fields(rng))
-    model.beat(arf_model.HEADER, 0, block.header())
-    samples(model, block, 0, 4096, last_at=None)
+    open_block(model, block)
+    samples(model, block, 0, 4096, last_at=NO_TLAST)
     for p in range(3):
         model.beat(arf_model.SAMPLE, 1 if p == 2 else 0, block.sample(p))
     expect(model, STATUS, VALID | arf_model.TLAST_MISSING | arf_model.ORPHAN_SAMPLE)
@@ -219,7 +268,7 @@ def malformed():
 
     # early TLAST mid-group
     block = BlockData(rng, responses, *header_fields(rng, 1.04))
-    model.beat(arf_model.HEADER, 0, block.header())
+    open_block(model, block)
     samples(model, block, 0, 100, last_at=99)
     expect(model, STATUS, VALID | arf_model.EARLY_CLOSE)
     expect(model, BLOCKS, 2)
@@ -230,14 +279,14 @@ def malformed():
 
     # a load beat in mid-block starts a full sine load
     block = BlockData(rng, responses, *header_fields(rng, 0.95))
-    model.beat(arf_model.HEADER, 0, block.header())
+    open_block(model, block)
     samples(model, block, 0, 45)
     sine_load(model)
 
     # a header in mid-block opens the next, correct block; the padding ends while every solve of
     # the block has long started, so the header follows the last padded beat as soon as it may
     block = BlockData(rng, responses, *header_fields(rng, 1.02))
-    model.beat(arf_model.HEADER, 0, block.header())
+    open_block(model, block)
     samples(model, block, 0, 32 * 5 + 29)
     block = BlockData(rng, responses, *header_fields(rng, 0.98))
     full_block(model, block)
@@ -264,7 +313,7 @@ def loads():
 
     # header and its samples dropped while the calibration is invalid
     block = BlockData(rng, responses, *header_fields(rng))
-    model.beat(arf_model.HEADER, 0, block.header())
+    open_block(model, block)
     samples(model, block, 0, 8)
     expect(model, STATUS, arf_model.SINE_VALID | arf_model.LOAD_ERROR | arf_model.HEADER_DROPPED | arf_model.ORPHAN_SAMPLE)
     expect(model, DROPPED, 9)
@@ -284,7 +333,7 @@ def loads():
 
     # reload right after a block's samples while its groups are still pending
     block = BlockData(rng, responses, *header_fields(rng, 1.05))
-    model.beat(arf_model.HEADER, 0, block.header())
+    open_block(model, block)
     samples(model, block, 0, 512 - 200, last_at=511)
     model.stall(3000)
     samples(model, block, 512 - 200, 512, last_at=511)
@@ -333,14 +382,14 @@ def core_reset():
 
     # mid-block
     block = BlockData(rng, responses, *header_fields(rng, 0.97))
-    model.beat(arf_model.HEADER, 0, block.header())
+    open_block(model, block)
     samples(model, block, 0, 300)
     model.core_reset(0x20)
     reload()
 
     # one cycle, mid-block
     block = BlockData(rng, responses, *header_fields(rng, 1.02))
-    model.beat(arf_model.HEADER, 0, block.header())
+    open_block(model, block)
     samples(model, block, 0, 200)
     model.core_reset(1)
     reload()
@@ -391,7 +440,7 @@ def ring_reset():
     model.write(CONTROL, 0x0003)
 
     block = BlockData(rng, responses, *header_fields(rng))
-    model.beat(arf_model.HEADER, 0, block.header())
+    open_block(model, block)
     samples(model, block, 0, 200, last_at=511)
     model.ring_reset(4)
     samples(model, block, 200, 512, last_at=511)
@@ -413,7 +462,7 @@ def control():
 
     # weak block B at gain 8, changed while A is in flight
     first = BlockData(rng, responses, *header_fields(rng))
-    model.beat(arf_model.HEADER, 0, first.header())
+    open_block(model, first)
     samples(model, first, 0, 1000)
     model.write(LAMBDA, 0x0400)
     samples(model, first, 1000, 2000)
@@ -425,7 +474,7 @@ def control():
     samples(model, first, 4096 - 120, 4096)
 
     second = BlockData(rng, responses, *header_fields(rng, 0.94), amplitude=0.1 / 8)
-    model.beat(arf_model.HEADER, 0, second.header())
+    open_block(model, second)
     samples(model, second, 0, 200, last_at=511)
     model.write(CONTROL, 0x0003)
     model.write(LAMBDA, 0x0100)
@@ -444,7 +493,7 @@ def control():
         model.stall(stall)
         short_block(model, BlockData(rng, responses, *header_fields(rng, 0.97)), 3)
         waiting = BlockData(rng, responses, *header_fields(rng, 1.02))
-        model.beat(arf_model.HEADER, 0, waiting.header())
+        open_block(model, waiting)
         model.write(LAMBDA, 0x0100)
         samples(model, waiting, 0, 64, last_at=63)
 
@@ -483,9 +532,9 @@ def control():
     return model
 
 
-def singular():
+def singular(model):
+    """Nearly dependent channels, a zero pivot and lambda 0, then the same blocks with loading."""
     rng = np.random.default_rng(1008)
-    model = arf_model.StreamModel()
     responses = calibration(rng)
     fa = np.arange(2048)
     responses[1] = responses[0] * (1 + 0.004 * np.exp(2j * np.pi * fa / 700))
@@ -526,7 +575,6 @@ def singular():
     dependent_block(0)
     dependent_block(0x1000)
     expect(model, STATUS, VALID | arf_model.EARLY_CLOSE, VALID | arf_model.PIVOT_UNDERFLOW | arf_model.EARLY_CLOSE)
-    return model
 
 
 def scaled_table(amplitude):
@@ -587,7 +635,7 @@ def header_pairs():
     header_header()
     model.drain()
     block = BlockData(rng, responses, *header_fields(rng, 1.01))
-    model.beat(arf_model.HEADER, 0, block.header())
+    open_block(model, block)
     samples(model, block, 0, 256 - 120, last_at=255)
     model.stall(1500)
     samples(model, block, 256 - 120, 256, last_at=255)
@@ -616,7 +664,7 @@ def header_pairs():
     model.beat(arf_model.HEADER, 0, header_data(*header_fields(rng)))
     cal_load(model, new_words)
     block = BlockData(rng, recalibrated, *header_fields(rng, 0.98))
-    model.beat(arf_model.HEADER, 0, block.header())
+    open_block(model, block)
     samples(model, block, 0, 512 - 120, last_at=511)
     model.stall(1500)
     samples(model, block, 512 - 120, 512, last_at=511)
@@ -645,7 +693,7 @@ RUNS = {
     "core_reset": core_reset,
     "ring_reset": ring_reset,
     "control": control,
-    "singular": singular,
+    "workload8": workload8,
     "header_pairs": header_pairs,
 }
 
