@@ -41,6 +41,7 @@ cases:
 
 cases-check:
 	python3 model/gen_cases.py --check
+	python3 model/reference.py --check
 
 # Function: lock, design and bench at both levels, then mutants
 # The configurations name the new kit release's cell views, which the build writes first.
