@@ -233,8 +233,8 @@ def stalls():
     model.stall(3000)
     samples(model, first, 4096 - 120, 4096)
 
-    # The merge FIFO has 11 entries and 4 beats leave per gate. After 1,064 gates (8 mod 11) and a
-    # drain, a long stall fills it with both pointers at entry 0.
+    # Release 2.0's merge FIFO has 11 entries and 4 beats leave per gate. After 1,064 gates (8 mod
+    # 11) and a drain, a long stall fills it with both pointers at entry 0.
     fill = BlockData(rng, responses, *header_fields(rng, 1.01))
     short_block(model, fill, 5)
     model.drain()
@@ -243,6 +243,25 @@ def stalls():
     second = BlockData(rng, responses, *header_fields(rng, 1.03))
     short_block(model, second, 8)
     expect(model, BLOCKS, 3)
+    expect(model, STATUS, VALID | arf_model.EARLY_CLOSE)
+
+    # 16-gate block with gaps inside its groups, then an output stall while samples keep coming
+    # at twice the 8-gate rate, long enough to fill the lane buffers and stop the input
+    wide = BlockData(rng, responses, *header_fields(rng, 0.99), gates=16)
+    end = 64 * 48
+    open_block(model, wide)
+    samples(model, wide, 0, 64 * 9 + 37, last_at=end - 1)
+    model.idle(300)
+    samples(model, wide, 64 * 9 + 37, 64 * 30 + 2, last_at=end - 1)
+    model.idle(77)
+    samples(model, wide, 64 * 30 + 2, end - 240, last_at=end - 1)
+    model.stall(3000)
+    samples(model, wide, end - 240, end, last_at=end - 1)
+
+    # output stalled across the next block's header and first groups
+    model.stall(1500)
+    short_block(model, BlockData(rng, responses, *header_fields(rng, 1.02), gates=16), 6)
+    expect(model, BLOCKS, 5)
     expect(model, STATUS, VALID | arf_model.EARLY_CLOSE)
     return model
 
@@ -296,6 +315,45 @@ def malformed():
     expect(model, DROPPED, 8)
     model.write(STATUS, arf_model.EARLY_CLOSE | arf_model.ORPHAN_SAMPLE)
     expect(model, STATUS, VALID)
+
+    # 8,192nd sample of a 16-gate block without TLAST, then three extra samples, two of them
+    # with s_axis_tuser[2] set, which only a header reads
+    block = BlockData(rng, responses, *header_fields(rng, 1.01), gates=16)
+    open_block(model, block)
+    samples(model, block, 0, 8192, last_at=NO_TLAST)
+    for p in range(3):
+        user = arf_model.SAMPLE if p == 2 else arf_model.SAMPLE | arf_model.WIDE
+        model.beat(user, 1 if p == 2 else 0, block.sample(p))
+    expect(model, STATUS, VALID | arf_model.TLAST_MISSING | arf_model.ORPHAN_SAMPLE)
+    expect(model, DROPPED, 11)
+    expect(model, BLOCKS, 6)
+    model.write(STATUS, 0x00FF)
+    expect(model, STATUS, VALID)
+
+    # early TLAST in a 16-gate group, padded to the group's 64th beat
+    block = BlockData(rng, responses, *header_fields(rng, 0.97), gates=16)
+    open_block(model, block)
+    samples(model, block, 0, 64 * 3 + 37, last_at=64 * 3 + 36)
+    expect(model, STATUS, VALID | arf_model.EARLY_CLOSE)
+    expect(model, BLOCKS, 7)
+
+    # samples after it, outside any block
+    for p in range(5):
+        model.beat(arf_model.SAMPLE, 0, block.sample(64 * 3 + 37 + p))
+
+    # a load beat and a header closing 16-gate blocks in mid-group
+    block = BlockData(rng, responses, *header_fields(rng, 1.03), gates=16)
+    open_block(model, block)
+    samples(model, block, 0, 64 + 45)
+    sine_load(model)
+    block = BlockData(rng, responses, *header_fields(rng, 0.96), gates=16)
+    open_block(model, block)
+    samples(model, block, 0, 64 * 5 + 29)
+    short_block(model, BlockData(rng, responses, *header_fields(rng, 1.05), gates=16), 4)
+
+    expect(model, STATUS, VALID | arf_model.EARLY_CLOSE | arf_model.ORPHAN_SAMPLE, VALID | FLAGS)
+    expect(model, BLOCKS, 10)
+    expect(model, DROPPED, 16)
     return model
 
 
@@ -427,6 +485,35 @@ def core_reset():
     expect(model, DROPPED, 3)
     expect(model, BLOCKS, 0)
     expect(model, STATUS, arf_model.ORPHAN_SAMPLE)
+
+    # In the middle of a 16-gate block, with a load beat offered in the first cycle after the
+    # reset. The reset clears the size of the gates in flight, so the 8-gate header after the
+    # reload sets its own size with no wait.
+    reload()
+    block = BlockData(rng, responses, *header_fields(rng, 0.98), gates=16)
+    open_block(model, block)
+    samples(model, block, 0, 64 * 6 + 23)
+    model.core_reset(0x20)
+    reload()
+    short_block(model, BlockData(rng, responses, *header_fields(rng, 1.01)), 4)
+    expect(model, STATUS, VALID | arf_model.EARLY_CLOSE)
+    expect(model, BLOCKS, 1)
+    expect(model, DROPPED, 0)
+
+    # one cycle in a 16-gate block that followed an 8-gate one, with ring reads at once
+    block = BlockData(rng, responses, *header_fields(rng, 0.95), gates=16)
+    open_block(model, block)
+    samples(model, block, 0, 64 * 2 + 41)
+    model.core_reset(1)
+    model.read_at_once(BLOCKS)
+    model.read_at_once(DROPPED)
+    reload()
+    short_block(model, BlockData(rng, responses, *header_fields(rng, 1.03), gates=16), 4)
+    expect(model, STATUS, VALID | arf_model.EARLY_CLOSE)
+    expect(model, BLOCKS, 1)
+    expect(model, DROPPED, 0)
+    expect(model, CONTROL, 0x0003)
+    expect(model, LAMBDA, 0x0100)
     return model
 
 
@@ -449,6 +536,25 @@ def ring_reset():
 
     short_block(model, BlockData(rng, responses, *header_fields(rng, 0.95)), 8)
     expect(model, BLOCKS, 2)
+    expect(model, STATUS, VALID | arf_model.EARLY_CLOSE)
+
+    # In the middle of a 16-gate block, with a ring write right after it. The block size comes
+    # with each header, so the next block keeps its 16 gates while CONTROL returns to its reset
+    # value and LAMBDA takes the new write.
+    model.write(LAMBDA, 0x0200)
+    model.write(CONTROL, 0x0003)
+    end = 64 * 8
+    block = BlockData(rng, responses, *header_fields(rng, 1.02), gates=16)
+    open_block(model, block)
+    samples(model, block, 0, 64 * 3 + 17, last_at=end - 1)
+    model.ring_reset(4)
+    model.write(LAMBDA, 0x0100)
+    samples(model, block, 64 * 3 + 17, end, last_at=end - 1)
+    expect(model, CONTROL, 0x0001)
+    expect(model, LAMBDA, 0x0100)
+
+    short_block(model, BlockData(rng, responses, *header_fields(rng, 0.97), gates=16), 8)
+    expect(model, BLOCKS, 4)
     expect(model, STATUS, VALID | arf_model.EARLY_CLOSE)
     return model
 
@@ -682,6 +788,46 @@ def header_pairs():
     expect(model, STATUS, VALID | arf_model.EARLY_CLOSE)
     expect(model, BLOCKS, 8 + 32)
     expect(model, DROPPED, 0)
+
+    # Block-size changes in mid-traffic. A header of the other size waits until the lanes have
+    # drained and restarts the gate numbering, which shows here only in the output.
+    # 8 to 16 after a block that TLAST closed on a group's last beat
+    short_block(model, BlockData(rng, responses, *header_fields(rng, 0.97)), 5)
+    short_block(model, BlockData(rng, responses, *header_fields(rng, 1.03), gates=16), 3)
+
+    # 16 to 8 in the header that closes a 16-gate block in mid-group, then 8 to 16 the same way
+    wide = BlockData(rng, responses, *header_fields(rng, 0.99), gates=16)
+    open_block(model, wide)
+    samples(model, wide, 0, 64 * 2 + 21)
+    narrow = BlockData(rng, responses, *header_fields(rng, 1.01))
+    open_block(model, narrow)
+    samples(model, narrow, 0, 32 * 6 + 13)
+    wide = BlockData(rng, responses, *header_fields(rng, 0.98), gates=16)
+    open_block(model, wide)
+    samples(model, wide, 0, 64 * 4 + 50, last_at=64 * 4 + 49)
+
+    # 16 to 8 right after that block's early TLAST; the samples carry s_axis_tuser[2], which
+    # only a header reads
+    narrow = BlockData(rng, responses, *header_fields(rng, 1.02))
+    open_block(model, narrow)
+    samples(model, narrow, 0, 32 * 7, last_at=32 * 7 - 1, user=arf_model.SAMPLE | arf_model.WIDE)
+
+    # an empty 16-gate block between two 8-gate ones
+    model.beat(arf_model.HEADER_16, 0, header_data(*header_fields(rng)))
+    short_block(model, BlockData(rng, responses, *header_fields(rng, 1.04)), 3)
+
+    # A 16-gate header dropped while the sine table is invalid changes no size, so the 8-gate
+    # block after the reload is no size change.
+    sine_load(model, nominal, beats=40, last_at=39)
+    model.beat(arf_model.HEADER_16, 0, header_data(*header_fields(rng)))
+    sine_load(model, nominal)
+    short_block(model, BlockData(rng, responses, *header_fields(rng, 0.96)), 4)
+
+    if model.size_changes != [(8, 16), (16, 8)] * 3:
+        raise arf_model.ModelError("run does not show the size changes it is meant to: %s" % model.size_changes)
+    expect(model, STATUS, VALID | arf_model.EARLY_CLOSE | arf_model.LOAD_ERROR | arf_model.HEADER_DROPPED)
+    expect(model, BLOCKS, 8 + 32 + 8)
+    expect(model, DROPPED, 1)
     return model
 
 
@@ -746,7 +892,7 @@ def main():
             handle.write(stimulus)
         with open(os.path.join(folder, "expected.txt"), "w") as handle:
             handle.write(expected)
-        print("%-10s %6d input beats %6d output beats" % (name, model.input_beats(), len(model.outputs)))
+        print("%-12s %6d input beats %6d output beats" % (name, model.input_beats(), len(model.outputs)))
 
     if args.check:
         print("FAIL" if failures else "PASS", "%d runs checked" % len(args.runs))
