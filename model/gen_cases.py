@@ -212,6 +212,9 @@ def workload(keep=None):
 def workload8(keep=None):
     model = arf_model.StreamModel()
     sustained(model, 8, keep)
+
+    # The drain ends the stretch of sustained blocks over which the throughput is measured.
+    model.drain()
     singular(model)
     return model
 
