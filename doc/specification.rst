@@ -989,32 +989,43 @@ without a writable register starts no control transfer.
 Accuracy
 ~~~~~~~~
 
-The reference model (``model/reference.py``, model of the first landing) rebuilds the workload run
-in double precision: it inverts the same ``H``, built from the loaded calibration and the
-exact phases without loading, and applies it to the same quantized samples. The run has
-three full range blocks (49,152 output values at output shift 0, ``LAMBDA`` 0) with an RMS
-signal of 0.100 of full scale, and the condition number of ``H`` is 1.31 (median) and
-1.37 (largest) over its bins. Errors are RMS relative to the RMS signal, and the largest
-error of one part in output LSB (2\ :sup:`-15`). Saturated output parts: 0.
+The reference model (``model/reference.py``) rebuilds the two workload
+runs in double precision: it inverts the same ``H``, built from the loaded calibration and
+the exact phases without loading, and applies it to the same quantized samples. Each run
+has three full range blocks at output shift 0 and ``LAMBDA`` 0, of 8 gates (49,152 output
+values) and of 16 gates (98,304). The signal is 0.100 of full scale (RMS), and the condition
+number of ``H`` is 1.31 (median) and 1.37 (largest) over the bins of either run. Errors are
+RMS relative to the RMS signal, and the largest error of one part in output LSB
+(2\ :sup:`-15`). Saturated output parts: 0 and 0.
 
 .. list-table::
    :header-rows: 1
 
    * - comparison
-     - RMS error (dB)
-     - largest error (LSB)
+     - 8 gates, RMS (dB)
+     - 8 gates, largest (LSB)
+     - 16 gates, RMS (dB)
+     - 16 gates, largest (LSB)
    * - bit-exact output against the double-precision reconstruction
      - -54.7
      - 26.7
+     - -54.7
+     - 23.3
    * - bit-exact output against the double-precision reconstruction with the table's steering phasors
      - -67.9
      - 6.2
+     - -67.8
+     - 7.4
    * - bit-exact output against the true spectrum
      - -53.5
      - 29.4
+     - -53.5
+     - 27.7
    * - double-precision reconstruction against the true spectrum
      - -59.8
      - 11.1
+     - -59.8
+     - 11.8
 
 Most of the difference from the double-precision reconstruction comes from the steering
 phasors, whose table address resolves 2\ :sup:`-10` turn. With the table's phasors in
