@@ -17,7 +17,8 @@ CHECK_PLACED = FLOW_LEVEL=$(1) FLOW_BUILD=build/flow/$(1) CHECK_DEF=$(2) CHECK_M
 .PHONY: help check-tools ci cases cases-check function-lane function-top coverage-lane coverage-top \
 	mutants-lane mutants-top \
 	check-placed-lane equivalence-lane early-lane early-top check-floorplan-lane scan-check xcheck flat-timing signoff equivalence-routed \
-	antenna-strict handoff banned-cells release-match current-density drc-extra-lane drc-extra-top clock-skew
+	antenna-strict handoff banned-cells release-match current-density drc-extra-lane drc-extra-top clock-skew \
+	multiplier-proof
 
 help:
 	@echo "make ci                 checks of every landing"
@@ -28,6 +29,7 @@ help:
 	@echo "make place-lane         synthesis, floorplan and placement of the lane (flow/flow.mk has every stage)"
 	@echo "make scan-check         scan shift through all 11 chains of the lane and top netlists"
 	@echo "make xcheck             four-state run of the RTL: no control output unknown after reset"
+	@echo "make multiplier-proof   solver multiplier's sum stage proved equal to the one that it replaced"
 	@echo "make flat-timing        setup and hold of the routed top with its lanes, every mode and corner"
 
 check-tools:
@@ -88,6 +90,11 @@ XCHECK_RTL ?= $(FLOW_RTL)
 
 xcheck:
 	$(XCHECK_RUN) $(XCHECK_RTL) $(VERIFY_OUT)/xcheck
+
+# Solver multiplier's one-sum stage against the three-adder stage that it replaced, over every reachable
+# product. scripts/multiplier_sum_proof.sh --mutate shows that the proof rejects a rounding constant off by one.
+multiplier-proof:
+	scripts/multiplier_sum_proof.sh $(VERIFY_OUT)/multiplier_proof
 
 FLAT_LANE_NETLIST ?= $(LANE_OUT)/route.v
 FLAT_LANE_SPEF ?= $(LANE_OUT)/route_CORNER.spef
