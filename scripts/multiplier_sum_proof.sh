@@ -59,7 +59,7 @@ aigmap
 opt_clean
 write_aiger $out/miter.aig
 EOF
-if ! timeout "$time_limit" yosys -m slang -q -l "$out/miter.log" -s "$out/miter.ys" > /dev/null 2>&1; then
+if ! timeout "$time_limit" yosys -q -l "$out/miter.log" -s "$out/miter.ys" > /dev/null 2>&1; then
   grep -E -A 1 '(error|ERROR)' "$out/miter.log"
   echo "multiplier proof FAIL: miter not built"
   exit 1
