@@ -10,7 +10,7 @@ module arf_apply #(
   input  logic                         rst_n,
   input  logic                         scan_en,
 
-  input  logic [2:0]                   gate_index,
+  input  logic [3:0]                   gate_index,
   input  logic                         gate_entry,
   input  logic                         gate_last,
 
@@ -27,7 +27,7 @@ module arf_apply #(
 
   output logic                         out_valid,
   output logic [127:0]                 out_data,
-  output logic [2:0]                   out_gate,
+  output logic [3:0]                   out_gate,
   output logic [8:0]                   out_bin,
   output logic                         out_last,
   output logic                         out_saturated
@@ -42,7 +42,7 @@ module arf_apply #(
   logic              issuing;
   logic [3:0]        product_count;
   logic              issue_last;
-  logic [2:0]        gate_held;
+  logic [3:0]        gate_held;
   logic              last_held;
 
   logic [APPLY_MACS-1:0]       result_valid;

@@ -9,7 +9,7 @@ module arf_distributor (
   input  logic         scan_en,
 
   input  logic [127:0] s_axis_tdata,
-  input  logic [1:0]   s_axis_tuser,
+  input  logic [2:0]   s_axis_tuser,
   input  logic         s_axis_tlast,
   input  logic         s_axis_tvalid,
   output logic         s_axis_tready,
@@ -123,7 +123,7 @@ module arf_distributor (
 
   always_ff @(posedge input_clk) begin
     in_data <= s_axis_tdata;
-    in_kind <= s_axis_tuser;
+    in_kind <= s_axis_tuser[1:0];
     in_last <= s_axis_tlast;
   end
 

@@ -3,7 +3,7 @@
 // the fields of a start are captured only with their valid, so they hold still while the lane uses
 // them; the calibration, sine and step buses are captured every cycle and taken in their own cycles.
 module arf_lane #(
-  parameter int APPLY_MACS = 1
+  parameter int APPLY_MACS = 2
 ) (
   input  logic         core_clk,
   input  logic         rst_n,
@@ -30,7 +30,7 @@ module arf_lane #(
 
   input  logic         gate_start,
   input  logic [2:0]   gate_slot,
-  input  logic [2:0]   gate_index,
+  input  logic [3:0]   gate_index,
   input  logic         gate_entry,
   input  logic         gate_last,
 
@@ -41,7 +41,7 @@ module arf_lane #(
 
   output logic         out_valid,
   output logic [127:0] out_data,
-  output logic [2:0]   out_gate,
+  output logic [3:0]   out_gate,
   output logic [8:0]   out_bin,
   output logic         out_last
 );
@@ -63,7 +63,7 @@ module arf_lane #(
   logic [2:0]                   solve_shift_q;
   logic                         gate_start_q;
   logic [2:0]                   gate_slot_q;
-  logic [2:0]                   gate_index_q;
+  logic [3:0]                   gate_index_q;
   logic                         gate_entry_q;
   logic                         gate_last_q;
   logic                         input_enable;
@@ -215,7 +215,7 @@ module arf_lane #(
     .write_data  (in_data_q),
     .read_start  (gate_start_q),
     .read_slot   (gate_slot_q),
-    .read_gate   (gate_index_q),
+    .read_gate   (gate_index_q[2:0]),
     .read_valid  (sample_valid),
     .read_word   (sample_word),
     .read_data   (sample_data)

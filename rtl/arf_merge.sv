@@ -10,7 +10,7 @@ module arf_merge (
 
   input  logic [3:0]   lane_valid,
   input  logic [127:0] lane_data [4],
-  input  logic [2:0]   lane_gate [4],
+  input  logic [3:0]   lane_gate [4],
   input  logic [8:0]   lane_bin [4],
   input  logic         lane_last,
 
@@ -19,14 +19,14 @@ module arf_merge (
   output logic         block_sent,
 
   output logic [127:0] m_axis_tdata,
-  output logic [11:0]  m_axis_tuser,
+  output logic [12:0]  m_axis_tuser,
   output logic         m_axis_tlast,
   output logic         m_axis_tvalid,
   input  logic         m_axis_tready
 );
 
   localparam int DEPTH = 11;
-  localparam int WIDTH = 141;
+  localparam int WIDTH = 142;
 
   logic [3:0]       capture_clk;
   logic [WIDTH-1:0] capture [4];
@@ -162,8 +162,8 @@ module arf_merge (
 
   assign m_axis_tdata = out_beat[127:0];
   // The output register has no reset, so the sideband is qualified to keep it known from reset on.
-  assign m_axis_tuser = out_beat[139:128] & {12{m_axis_tvalid}};
-  assign m_axis_tlast = out_beat[140] && m_axis_tvalid;
+  assign m_axis_tuser = out_beat[140:128] & {13{m_axis_tvalid}};
+  assign m_axis_tlast = out_beat[141] && m_axis_tvalid;
   assign block_sent = beat_left && m_axis_tlast;
 
   // Credits

@@ -26,7 +26,7 @@ module arf_sequencer (
   output logic       solve_entry,
   output logic [3:0] gate_start,
   output logic [2:0] gate_slot,
-  output logic [2:0] gate_index,
+  output logic [3:0] gate_index,
   output logic       gate_entry,
   output logic       gate_last
 );
@@ -203,12 +203,12 @@ module arf_sequencer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gate_slot <= 3'd0;
-      gate_index <= 3'd0;
+      gate_index <= 4'd0;
       gate_entry <= 1'b0;
       gate_last <= 1'b0;
     end else if (gate_go) begin
       gate_slot <= gates_started[5:3];
-      gate_index <= gates_started[2:0];
+      gate_index <= {1'b0, gates_started[2:0]};
       gate_entry <= entry_head;
       gate_last <= gates_started[2:0] == 3'd7 && last_mark[gates_started[5:3]];
     end

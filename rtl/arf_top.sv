@@ -6,13 +6,13 @@ module arf_top (
   input  logic         ring_rst_n,
 
   input  logic [127:0] s_axis_tdata,
-  input  logic [1:0]   s_axis_tuser,
+  input  logic [2:0]   s_axis_tuser,
   input  logic         s_axis_tlast,
   input  logic         s_axis_tvalid,
   output logic         s_axis_tready,
 
   output logic [127:0] m_axis_tdata,
-  output logic [11:0]  m_axis_tuser,
+  output logic [12:0]  m_axis_tuser,
   output logic         m_axis_tlast,
   output logic         m_axis_tvalid,
   input  logic         m_axis_tready,
@@ -74,7 +74,7 @@ module arf_top (
   logic         solve_entry;
   logic [3:0]   gate_start;
   logic [2:0]   gate_slot;
-  logic [2:0]   gate_index;
+  logic [3:0]   gate_index;
   logic         gate_entry;
   logic         gate_last;
 
@@ -88,7 +88,7 @@ module arf_top (
   logic [2:0]   lane_flags [4];
   logic [3:0]   lane_out_valid;
   logic [127:0] lane_out_data [4];
-  logic [2:0]   lane_out_gate [4];
+  logic [3:0]   lane_out_gate [4];
   logic [8:0]   lane_out_bin [4];
   logic [3:0]   lane_out_last;
 
