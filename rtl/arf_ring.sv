@@ -29,7 +29,6 @@ module arf_ring (
   localparam logic [6:0] ADDRESS_BLOCKS = 7'h03;
   localparam logic [6:0] ADDRESS_DROPPED = 7'h04;
   localparam logic [6:0] ADDRESS_REVISION = 7'h05;
-  localparam logic [15:0] REVISION = 16'h0103;
 
   logic [1:0]  byte_count;
   logic [7:0]  command;
@@ -84,9 +83,7 @@ module arf_ring (
 
   // The value comes from tie cells that synthesis keeps, so each bit has its own multiplexer input
   // for a metal-only change.
-  arf_revision_ties #(
-    .VALUE (REVISION)
-  ) u_revision (
+  arf_revision_ties u_revision (
     .value (revision)
   );
 
