@@ -1,8 +1,8 @@
 // Apply of one lane: the gate's four channel samples times the 16 coefficients of its entry.
 // The two buffer words land in lane cycles 3 and 4 after gate_start, and from cycle 4 each MAC takes
-// one coefficient a cycle, segment by segment, so the last coefficient is read in cycle 3 + 16 / MACS.
-// Each finished segment goes straight into its field of the output register, and out_valid follows
-// the last one.
+// one coefficient a cycle, segment by segment, so the last coefficient is read in cycle 3 + 16 / MACS
+// (11 with two MACs). Each finished segment goes straight into its field of the output register, and
+// out_valid follows the last one (cycle 15 with two MACs). Gates may follow every 16 / MACS cycles.
 module arf_apply #(
   parameter int APPLY_MACS = 1
 ) (
@@ -52,6 +52,8 @@ module arf_apply #(
   logic [3:0]                  segment_enable;
   logic [3:0]                  segment_clk;
   logic [3:0][31:0]            segment_result;
+  logic [3:0]                  segment_written;
+  logic                        sideband_written;
 
   // Channel samples of the gate
   for (genvar w = 0; w < 2; w++) begin : g_sample
@@ -88,7 +90,7 @@ module arf_apply #(
 
   assign issue_last = issuing && product_count == LAST_PRODUCT;
 
-  // The gate's own fields are held from cycle 3, because the next gate_start may arrive in cycle 16.
+  // The gate's own fields are held from cycle 3, because the next gate_start may arrive in cycle 16 / MACS.
   always_ff @(posedge clk) begin
     if (sample_valid && !sample_word) begin
       coefficient_entry <= gate_entry;
@@ -177,5 +179,22 @@ module arf_apply #(
   end
 
   assign out_saturated = result_saturated != '0;
+
+  // Checks
+  // A field of the output register, or its sideband, is written once per beat, and the next gate's
+  // samples and held fields land only as the previous gate reads its last coefficient.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      segment_written <= '0;
+      sideband_written <= 1'b0;
+    end else begin
+      segment_written <= (out_valid ? 4'd0 : segment_written) | segment_enable;
+      sideband_written <= (sideband_written && !out_valid) || issue_last;
+    end
+  end
+
+  samples_used: assert property (@(posedge clk) disable iff (!rst_n) sample_valid && !sample_word |-> !issuing || issue_last);
+  output_fields_held: assert property (@(posedge clk) disable iff (!rst_n) (segment_enable & segment_written & ~{4{out_valid}}) == 4'd0);
+  output_sideband_held: assert property (@(posedge clk) disable iff (!rst_n) issue_last |-> !sideband_written || out_valid);
 
 endmodule

@@ -1,7 +1,8 @@
 // Lane partition: spectrum buffer, steering, solver, coefficient store and apply of the bins f = l mod 4.
-// Every input is captured by a flop at the edge and every output leaves a flop. The sample bus and
-// the fields of a start are captured only with their valid, so they hold still while the lane uses
-// them; the calibration, sine and step buses are captured every cycle and taken in their own cycles.
+// Every input is captured by a flop at the edge and every output leaves a flop. A sample and the fields
+// of a start are captured only with their valid, so they hold still while the lane uses them, and a
+// header goes straight into the steering's own register, so it never meets a sample waiting for the
+// buffer. The calibration and sine buses are captured only in the cycle before their use.
 module arf_lane #(
   parameter int APPLY_MACS = 2
 ) (
@@ -50,7 +51,6 @@ module arf_lane #(
   logic [2:0]                   smp_slot_q;
   logic [2:0]                   smp_gate_q;
   logic [127:0]                 in_data_q;
-  logic                         hdr_valid_q;
   logic                         step_valid_q;
   logic [3:0]                   step_index_q;
   logic [31:0]                  sine_data_q;
@@ -101,13 +101,11 @@ module arf_lane #(
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       smp_valid_q <= 1'b0;
-      hdr_valid_q <= 1'b0;
       step_valid_q <= 1'b0;
       solve_start_q <= 1'b0;
       gate_start_q <= 1'b0;
     end else begin
       smp_valid_q <= smp_valid;
-      hdr_valid_q <= hdr_valid;
       step_valid_q <= step_valid;
       solve_start_q <= solve_start;
       gate_start_q <= gate_start;
@@ -151,7 +149,7 @@ module arf_lane #(
 
   // The sample waits here for the buffer, so it is captured with its valid only.
   // The valids and starts come from reset registers in the top.
-  assign input_enable = smp_valid || hdr_valid;
+  assign input_enable = smp_valid;
 
   arf_clock_gate u_input_gate (
     .clk         (core_clk),
@@ -162,10 +160,8 @@ module arf_lane #(
 
   always_ff @(posedge input_clk) begin
     in_data_q <= in_data;
-    if (smp_valid) begin
-      smp_slot_q <= smp_slot;
-      smp_gate_q <= smp_gate;
-    end
+    smp_slot_q <= smp_slot;
+    smp_gate_q <= smp_gate;
   end
 
   input_held: assert property (@(posedge core_clk) disable iff (!rst_n) !input_enable |=> $stable({in_data_q, smp_slot_q, smp_gate_q}));
@@ -226,8 +222,8 @@ module arf_lane #(
     .clk          (core_clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
-    .header_valid (hdr_valid_q),
-    .header_data  (in_data_q),
+    .header_valid (hdr_valid),
+    .header_data  (in_data),
     .step_valid   (step_valid_q),
     .step_index   (step_index_q),
     .sine_data    (sine_data_q),
@@ -327,6 +323,11 @@ module arf_lane #(
   end
 
   apply_macs_range: assert property (@(posedge core_clk) APPLY_MACS >= 1 && APPLY_MACS <= 2);
+
+  // The apply takes a gate every 16 / APPLY_MACS cycles.
+  for (genvar distance = 1; distance < 16 / APPLY_MACS; distance++) begin : g_spacing_check
+    gate_starts_apart: assert property (@(posedge core_clk) disable iff (!rst_n) gate_start_q |-> !$past(gate_start_q, distance));
+  end
   coefficient_ready: assert property (@(posedge core_clk) disable iff (!rst_n) gate_start_q |-> entry_ready[gate_entry_q]);
   coefficient_stable: assert property (@(posedge core_clk) disable iff (!rst_n) matrix_write |-> !(coefficient_reading && coefficient_entry == solve_entry_q));
 

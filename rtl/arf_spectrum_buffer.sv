@@ -1,7 +1,7 @@
 // Spectrum buffer of one lane: even bin slots in the ping macro, odd ones in the pong macro.
 // A sample stays in the lane's input register until both of its words are written. A read has
-// priority and a write that meets it waits, which is safe because a lane gets one beat every 4
-// cycles and a gate read takes 2 cycles out of every 16.
+// priority and a write that meets it waits, which is safe because a lane gets at most one beat
+// every 8 cycles and gate reads take 2 cycles in every 8, so both words are written within 4 cycles.
 module arf_spectrum_buffer (
   input  logic         clk,
   input  logic         rst_n,
