@@ -1,8 +1,9 @@
 // Output merge of the four lanes.
 // Each lane's output beat is captured at the top's edge and pushed into the FIFO in lane order,
-// so a gate leaves as lanes 0 to 3. The FIFO holds 12 beats, 11 in the ring and one in the output
+// so a gate leaves as lanes 0 to 3. The FIFO holds 14 beats, 13 in the ring and one in the output
 // register, and the sequencer reserves four of them at every gate start; a reservation ends when
-// its beat leaves on m_axis.
+// its beat leaves on m_axis. Lane l's beat leaves 20 + 2l cycles after its gate decision, so with
+// gates 8 cycles apart 10 beats are still reserved at a decision and 14 keep the gate rate.
 module arf_merge (
   input  logic         clk,
   input  logic         rst_n,
@@ -25,7 +26,8 @@ module arf_merge (
   input  logic         m_axis_tready
 );
 
-  localparam int DEPTH = 11;
+  localparam int DEPTH = 13;
+  localparam logic [3:0] CREDITS = 4'd14;
   localparam int WIDTH = 142;
 
   logic [3:0]       capture_clk;
@@ -138,7 +140,7 @@ module arf_merge (
     .gated_clk   (out_clk)
   );
 
-  // The ring has 11 entries, so the head is chosen by comparison and a stray pointer reads zero.
+  // The ring has 13 entries, so the head is chosen by comparison and a stray pointer reads zero.
   always_comb begin
     head_beat = '0;
     for (int slot = 0; slot < DEPTH; slot++) begin
@@ -169,7 +171,7 @@ module arf_merge (
   // Credits
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      credits <= 4'd12;
+      credits <= CREDITS;
     end else begin
       credits <= credits - (reserve ? 4'd4 : 4'd0) + {3'd0, beat_left};
     end
@@ -189,9 +191,15 @@ module arf_merge (
   assert property (reserve_with_room);
 
   property credits_bounded;
-    @(posedge clk) disable iff (!rst_n) credits <= 4'd12;
+    @(posedge clk) disable iff (!rst_n) credits <= CREDITS;
   endproperty
   assert property (credits_bounded);
+
+  // Every beat held in the FIFO or the output register has its reservation.
+  property stored_reserved;
+    @(posedge clk) disable iff (!rst_n) 5'(count) + 5'(m_axis_tvalid) <= 5'(CREDITS - credits);
+  endproperty
+  assert property (stored_reserved);
 
   property capture_not_overwritten;
     @(posedge clk) disable iff (!rst_n) (lane_valid & capture_valid & ~(push ? 4'(1) << expected : 4'd0)) == 4'd0;
