@@ -1,8 +1,9 @@
 // Input distributor of the filter bank.
-// We take at most one beat every 4 cycles into the input register and handle it there by kind:
-// samples go to lane p mod 4 over the shared lane bus, a header opens a block and is broadcast,
-// and load beats become table writes in the crossbar. A beat that must wait stays in the register
-// with s_axis_tready low, and a block that closes early is first padded with zero samples.
+// Beats enter a two-entry FIFO at the port, and we handle the beat at its head by kind: samples go
+// to lane p mod 4 over the shared lane bus, a header opens a block of 8 or 16 gates and is broadcast,
+// and load beats become table writes in the crossbar. Samples and padding go out at most every 2
+// cycles in a 16-gate block and every 4 in an 8-gate block. A beat that must wait stays at the head,
+// and a block that closes early is first padded with zero samples to the end of its group.
 module arf_distributor (
   input  logic         clk,
   input  logic         rst_n,
@@ -21,8 +22,11 @@ module arf_distributor (
   input  logic         buffer_room,
   input  logic         header_clear,
   input  logic         load_clear,
+  input  logic         block_size,
+  input  logic         drained,
 
   output logic         header_open,
+  output logic         header_size,
   output logic         block_close,
   output logic [7:0]   close_groups,
   output logic         gate_entered,
@@ -56,26 +60,37 @@ module arf_distributor (
   localparam logic [1:0]  KIND_HEADER = 2'd1;
   localparam logic [1:0]  KIND_CAL = 2'd2;
   localparam logic [1:0]  KIND_SINE = 2'd3;
-  localparam logic [11:0] LAST_SAMPLE = 12'd4095;
+  localparam logic [12:0] LAST_SAMPLE_8 = 13'd4095;
+  localparam logic [12:0] LAST_SAMPLE_16 = 13'd8191;
   localparam logic [11:0] LAST_CAL_BEAT = 12'd2047;
   localparam logic [11:0] LAST_SINE_BEAT = 12'd63;
 
   logic         tready_q;
-  logic [1:0]   pace;
   logic         accept;
-  logic         in_valid;
-  logic         in_valid_next;
-  logic [127:0] in_data;
-  logic [1:0]   in_kind;
-  logic         in_last;
-  logic         input_clk;
+  logic         head_valid;
+  logic         head_valid_next;
+  logic         head_load;
+  logic         head_clk;
+  logic [127:0] head_data;
+  logic [1:0]   head_kind;
+  logic         head_size;
+  logic         head_last;
+  logic         spare_valid;
+  logic         spare_valid_next;
+  logic         spare_load;
+  logic         spare_clk;
+  logic [127:0] spare_data;
+  logic [1:0]   spare_kind;
+  logic         spare_size;
+  logic         spare_last;
 
   logic [1:0]   gap;
   logic         gap_free;
   logic         block_open;
   logic         padding;
-  logic [11:0]  position;
-  logic [2:0]   bin_slot;
+  logic [12:0]  position;
+  logic [5:0]   gate_number;
+  logic         size_fits;
 
   logic         cal_loading;
   logic         sine_loading;
@@ -91,10 +106,12 @@ module arf_distributor (
   logic         sample_last;
   logic         sample_close;
   logic         sample_early;
+  logic         group_start;
+  logic         group_end;
+  logic [7:0]   groups_begun;
   logic         orphan;
   logic         pad_send;
   logic         send;
-  logic         group_end;
   logic         header_beat;
   logic         header_drop;
   logic         header_take;
@@ -111,67 +128,115 @@ module arf_distributor (
   logic         bus_clk;
   logic         block_clk;
 
-  // Input register
+  // Input FIFO
+  // The head is refilled from the spare entry first, so beats keep their order.
   assign accept = tready_q && s_axis_tvalid;
+  assign head_load = (consume && spare_valid) || (accept && (!head_valid || consume));
+  assign spare_load = accept && head_valid && (spare_valid || !consume);
+  assign head_valid_next = head_load || (head_valid && !consume);
+  assign spare_valid_next = spare_load || (spare_valid && !consume);
 
-  arf_clock_gate u_input_gate (
+  arf_clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (accept),
+    .enable      (head_load),
     .test_enable (scan_en),
-    .gated_clk   (input_clk)
+    .gated_clk   (head_clk)
   );
 
-  always_ff @(posedge input_clk) begin
-    in_data <= s_axis_tdata;
-    in_kind <= s_axis_tuser[1:0];
-    in_last <= s_axis_tlast;
+  always_ff @(posedge head_clk) begin
+    if (spare_valid) begin
+      head_data <= spare_data;
+      head_kind <= spare_kind;
+      head_size <= spare_size;
+      head_last <= spare_last;
+    end else begin
+      head_data <= s_axis_tdata;
+      head_kind <= s_axis_tuser[1:0];
+      head_size <= s_axis_tuser[2];
+      head_last <= s_axis_tlast;
+    end
   end
 
-  assign beat_data = in_data;
+  arf_clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (spare_load),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare_data <= s_axis_tdata;
+    spare_kind <= s_axis_tuser[1:0];
+    spare_size <= s_axis_tuser[2];
+    spare_last <= s_axis_tlast;
+  end
+
+  // Ready is high when an entry will be free in the next cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tready_q <= 1'b0;
+      head_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else begin
+      tready_q <= stream_enable && !(head_valid_next && spare_valid_next);
+      head_valid <= head_valid_next;
+      spare_valid <= spare_valid_next;
+    end
+  end
+
+  assign s_axis_tready = tready_q;
+  assign beat_data = head_data;
+
+  // Block framing by size
+  assign sample_last = position == (block_size ? LAST_SAMPLE_16 : LAST_SAMPLE_8);
+  assign group_start = block_size ? position[5:0] == 6'd0 : position[4:0] == 5'd0;
+  assign group_end = block_size ? position[5:0] == 6'd63 : position[4:0] == 5'd31;
+  assign groups_begun = block_size ? {1'b0, position[12:6]} : {1'b0, position[11:5]};
 
   // Beat handling
   assign gap_free = gap == 2'd0;
   assign loading = cal_loading || sine_loading;
-  assign load_same_kind = (cal_loading && in_kind == KIND_CAL) || (sine_loading && in_kind == KIND_SINE);
-  assign group_end = position[4:0] == 5'd31;
+  assign load_same_kind = (cal_loading && head_kind == KIND_CAL) || (sine_loading && head_kind == KIND_SINE);
 
   assign pad_send = padding && gap_free && buffer_room;
-  assign handle = in_valid && !padding;
-  assign close_on_beat = handle && block_open && in_kind != KIND_SAMPLE;
+  assign handle = head_valid && !padding;
+  assign close_on_beat = handle && block_open && head_kind != KIND_SAMPLE;
   assign cut_load = handle && loading && !load_same_kind;
   assign step = handle && !close_on_beat && !cut_load;
 
-  assign sample_beat = step && in_kind == KIND_SAMPLE;
+  assign sample_beat = step && head_kind == KIND_SAMPLE;
   assign sample_send = sample_beat && block_open && gap_free && buffer_room;
   assign orphan = sample_beat && !block_open;
-  assign sample_last = position == LAST_SAMPLE;
-  assign sample_close = sample_send && (sample_last || in_last);
-  assign sample_early = sample_send && in_last && !sample_last;
+  assign sample_close = sample_send && (sample_last || head_last);
+  assign sample_early = sample_send && head_last && !sample_last;
 
-  assign header_beat = step && in_kind == KIND_HEADER;
+  // A header of the other size waits until every gate of the earlier blocks has left the lanes.
+  assign size_fits = head_size == block_size || drained;
+  assign header_beat = step && head_kind == KIND_HEADER;
   assign header_drop = header_beat && !(cal_valid && sine_valid);
-  assign header_take = header_beat && cal_valid && sine_valid && header_clear && gap_free;
+  assign header_take = header_beat && cal_valid && sine_valid && header_clear && gap_free && size_fits;
 
-  assign load_beat = step && in_kind[1];
-  assign load_overrun = in_kind == KIND_SINE ? load_count[11:6] != 6'd0 : load_count[11];
+  assign load_beat = step && head_kind[1];
+  assign load_overrun = head_kind == KIND_SINE ? load_count[11:6] != 6'd0 : load_count[11];
   assign load_continue = load_beat && load_same_kind && !load_overrun && gap_free;
   assign load_drop = load_beat && load_same_kind && load_overrun;
   assign load_start = load_beat && !loading && load_clear && gap_free;
-  assign load_end = (load_continue || load_drop || load_start) && in_last;
-  assign load_at_last = load_continue && load_count == (in_kind == KIND_SINE ? LAST_SINE_BEAT : LAST_CAL_BEAT);
+  assign load_end = (load_continue || load_drop || load_start) && head_last;
+  assign load_at_last = load_continue && load_count == (head_kind == KIND_SINE ? LAST_SINE_BEAT : LAST_CAL_BEAT);
 
   assign send = sample_send || pad_send;
   assign consume = sample_send || orphan || header_drop || header_take || load_continue || load_drop || load_start;
 
   // Sequencer and crossbar requests
   assign header_open = header_take;
+  assign header_size = head_size;
   assign block_close = close_on_beat || sample_close;
 
   always_comb begin
     if (close_on_beat) begin
-      close_groups = {1'b0, position[11:5]} + {7'd0, position[4:0] != 5'd0};
+      close_groups = groups_begun + {7'd0, !group_start};
     end else begin
-      close_groups = {1'b0, position[11:5]} + 8'd1;
+      close_groups = groups_begun + 8'd1;
     end
   end
 
@@ -180,49 +245,30 @@ module arf_distributor (
   assign gate_written_last = (sample_close || pad_send) && group_end;
 
   assign load_write = load_continue || load_start;
-  assign load_sine = in_kind == KIND_SINE;
+  assign load_sine = head_kind == KIND_SINE;
   assign load_index = load_start ? 11'd0 : load_count[10:0];
 
   // Status events
   assign event_early_close = close_on_beat || sample_early;
   assign event_orphan = orphan;
-  assign event_tlast_missing = sample_send && sample_last && !in_last;
+  assign event_tlast_missing = sample_send && sample_last && !head_last;
   assign event_load_error = cut_load || load_drop || (load_end && !load_at_last);
   assign event_header_dropped = header_drop;
   assign event_dropped = orphan || header_drop || load_drop;
 
-  // Ready pacing
-  // Ready is raised one cycle in four at most, and only when the input register will be empty.
-  assign in_valid_next = accept || (in_valid && !consume);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      tready_q <= 1'b0;
-      pace <= 2'd0;
-      in_valid <= 1'b0;
-    end else begin
-      tready_q <= stream_enable && pace == 2'd0 && !tready_q && !in_valid_next;
-      if (tready_q) begin
-        pace <= 2'd2;
-      end else if (pace != 2'd0) begin
-        pace <= pace - 2'd1;
-      end
-      in_valid <= in_valid_next;
-    end
-  end
-
-  assign s_axis_tready = tready_q;
-
-  // Block position and padding
+  // Block position, gate number and padding
+  // A header leaves the lane bus free for a sample in the next cycle; loads keep 4 cycles a beat.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gap <= 2'd0;
       block_open <= 1'b0;
       padding <= 1'b0;
-      position <= 12'd0;
-      bin_slot <= 3'd0;
+      position <= 13'd0;
+      gate_number <= 6'd0;
     end else begin
-      if (send || header_take || load_write) begin
+      if (send) begin
+        gap <= block_size ? 2'd1 : 2'd3;
+      end else if (load_write) begin
         gap <= 2'd3;
       end else if (!gap_free) begin
         gap <= gap - 2'd1;
@@ -235,7 +281,7 @@ module arf_distributor (
       end
 
       if (close_on_beat) begin
-        padding <= position[4:0] != 5'd0;
+        padding <= !group_start;
       end else if (sample_early) begin
         padding <= !group_end;
       end else if (pad_send && group_end) begin
@@ -243,13 +289,15 @@ module arf_distributor (
       end
 
       if (header_take) begin
-        position <= 12'd0;
+        position <= 13'd0;
       end else if (send) begin
-        position <= position + 12'd1;
+        position <= position + 13'd1;
       end
 
-      if (send && group_end) begin
-        bin_slot <= bin_slot + 3'd1;
+      if (header_take && head_size != block_size) begin
+        gate_number <= 6'd0;
+      end else if (send && position[1:0] == 2'd3) begin
+        gate_number <= gate_number + 6'd1;
       end
     end
   end
@@ -305,10 +353,10 @@ module arf_distributor (
     if (pad_send) begin
       lane_data <= 128'd0;
     end else begin
-      lane_data <= in_data;
+      lane_data <= head_data;
     end
-    smp_slot <= bin_slot;
-    smp_gate <= position[4:2];
+    smp_slot <= gate_number[5:3];
+    smp_gate <= gate_number[2:0];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -337,10 +385,15 @@ module arf_distributor (
   end
 
   // Checks
-  property ready_paced;
-    @(posedge clk) disable iff (!rst_n) tready_q |-> !$past(tready_q, 1) && !$past(tready_q, 2) && !$past(tready_q, 3);
+  property ready_with_room;
+    @(posedge clk) disable iff (!rst_n) tready_q |-> !(head_valid && spare_valid);
   endproperty
-  assert property (ready_paced);
+  assert property (ready_with_room);
+
+  property sends_paced;
+    @(posedge clk) disable iff (!rst_n) send |-> !$past(send) && (block_size || (!$past(send, 2) && !$past(send, 3)));
+  endproperty
+  assert property (sends_paced);
 
   property one_action;
     @(posedge clk) disable iff (!rst_n) (32'(send) + 32'(header_take) + 32'(load_write)) <= 1;
@@ -351,5 +404,11 @@ module arf_distributor (
     @(posedge clk) disable iff (!rst_n) !(block_open && loading);
   endproperty
   assert property (open_exclusive);
+
+  // Every block starts on a whole group, so a gate's four beats go to lanes 0 to 3 in order.
+  property group_aligned;
+    @(posedge clk) disable iff (!rst_n) header_take |-> (block_size ? gate_number[3:0] == 4'd0 : gate_number[2:0] == 3'd0) && position[1:0] == 2'd0;
+  endproperty
+  assert property (group_aligned);
 
 endmodule

@@ -1,13 +1,16 @@
 // Group sequencer: decides every solve start and gate start of the four lanes.
 // A solve takes one of the two coefficient entries, which are kept in start order and released
-// at the start of their group's gate 7; solves started past the last group of an early-closed block
-// are dropped from the tail. Start pulses leave through a 13-stage line so lane l sees them 4l cycles
-// after lane 0, while the fields are held in one register until the next start.
+// at the start of their group's last gate (7 or 15); solves started past the last group of an
+// early-closed block are dropped from the tail. Solve starts reach lane l 4l cycles after lane 0 with
+// fields held until the next solve, while gate starts reach it 2l cycles after lane 0 through a
+// line in which every stage keeps the fields of its own pulse. We also hold the block size of the
+// gates in flight and tell the distributor when they have drained, so that the size can change.
 module arf_sequencer (
   input  logic       clk,
   input  logic       rst_n,
 
   input  logic       header_open,
+  input  logic       header_size,
   input  logic       block_close,
   input  logic [7:0] close_groups,
   input  logic       gate_entered,
@@ -20,25 +23,34 @@ module arf_sequencer (
   output logic       header_clear,
   output logic       load_clear,
   output logic       merge_reserve,
+  output logic       block_size,
+  output logic       drained,
 
   output logic [3:0] solve_start,
   output logic [6:0] solve_group,
   output logic       solve_entry,
   output logic [3:0] gate_start,
-  output logic [2:0] gate_slot,
-  output logic [3:0] gate_index,
-  output logic       gate_entry,
+  output logic [2:0] gate_slot [4],
+  output logic [3:0] gate_index [4],
+  output logic [3:0] gate_entry,
   output logic       gate_last
 );
 
   // A solve reads the steering registers up to lane cycle 40, and lane 3 sees its start 13 cycles
-  // after the decision; a header decided 53 cycles after the last solve reaches lane 3 at its cycle 41.
-  localparam logic [7:0] HEADER_AGE = 8'd53;
+  // after the decision. A header decided 54 cycles after the last solve reaches lane 3's steering
+  // register two cycles later, at its cycle 41.
+  localparam logic [7:0] HEADER_AGE = 8'd54;
   // Lane 3 has P complete at its cycle 120, 134 cycles after the decision.
   localparam logic [7:0] LOAD_AGE = 8'd134;
   localparam logic [7:0] SOLVE_INTERVAL = 8'd121;
-  localparam logic [6:0] SOLVE_READY = 7'd121;
+  // Gate starts reach lane 3 6 cycles sooner after its solve start than lane 0, so a group's
+  // first gate waits 127 cycles for its solve and lane 3 still starts it at solve cycle 121.
+  localparam logic [6:0] SOLVE_READY = 7'd127;
   localparam logic [6:0] BUFFER_GATES = 7'd63;
+  localparam logic [2:0] GATE_SPACING = 3'd7;
+  // Lane 3's output beat is on its port 23 cycles after the gate decision.
+  localparam logic [4:0] OUTPUT_AGE = 5'd24;
+  localparam int LINE = 7;
 
   logic [7:0]  solve_next;
   logic [7:0]  block_groups;
@@ -55,16 +67,29 @@ module arf_sequencer (
   logic [1:0]  discard;
   logic        release_entry;
 
+  logic        size_change;
   logic [6:0]  gates_entered;
   logic [6:0]  gates_written;
   logic [6:0]  gates_started;
   logic [6:0]  gates_buffered;
-  logic [3:0]  gate_gap;
+  logic [2:0]  gate_gap;
+  logic [4:0]  output_age;
+  logic        group_last_written;
+  logic        group_last_started;
   logic        gate_go;
   logic [7:0]  last_mark;
 
-  logic [12:0] solve_line;
-  logic [12:0] gate_line;
+  logic [2:0]  decided_slot;
+  logic [3:0]  decided_index;
+  logic        decided_entry;
+  logic        decided_last;
+
+  logic [12:0]     solve_line;
+  logic [LINE-1:0] gate_line;
+  logic [2:0]      line_slot [LINE];
+  logic [3:0]      line_index [LINE];
+  logic            line_entry [LINE];
+  logic            line_last [LINE];
 
   // Solve decision
   assign solves_started = solve_next >= block_groups;
@@ -75,16 +100,32 @@ module arf_sequencer (
   assign load_clear = solves_started && !steps_pending && solve_age >= LOAD_AGE;
 
   // Gate decision
-  // The buffer room is registered: sends are 4 cycles apart, so the count cannot rise between the
-  // flop and its use, and a gate started meanwhile only delays the next sample by a cycle.
+  // The buffer room is registered: a gate enters at most every 8 cycles, so the count cannot rise
+  // between the flop and its use, and a gate started meanwhile only delays the next sample by a cycle.
   assign gates_buffered = gates_entered - gates_started;
   assign entry_ready = entry_age[entry_head] >= SOLVE_READY;
-  assign gate_go = gates_written != gates_started && entry_count != 2'd0 && entry_ready && merge_room && gate_gap == 4'd0;
-  assign release_entry = gate_go && gates_started[2:0] == 3'd7;
+  assign gate_go = gates_written != gates_started && entry_count != 2'd0 && entry_ready && merge_room && gate_gap == 3'd0;
   assign merge_reserve = gate_go;
+
+  assign group_last_written = block_size ? gates_written[3:0] == 4'd15 : gates_written[2:0] == 3'd7;
+  assign group_last_started = block_size ? gates_started[3:0] == 4'd15 : gates_started[2:0] == 3'd7;
+  assign release_entry = gate_go && group_last_started;
 
   // Solves of groups past the block's last are dropped; they are the newest entries.
   assign discard = block_close && solve_next > close_groups ? 2'(solve_next - close_groups) : 2'd0;
+
+  // Block size and drain
+  // A header of the other size is taken only once drained, and the gate numbering restarts at 0.
+  assign size_change = header_open && header_size != block_size;
+  assign drained = gates_started == gates_entered && output_age >= OUTPUT_AGE;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      block_size <= 1'b0;
+    end else if (header_open) begin
+      block_size <= header_size;
+    end
+  end
 
   // Block and solve state
   always_ff @(posedge clk or negedge rst_n) begin
@@ -149,24 +190,37 @@ module arf_sequencer (
       buffer_room <= 1'b1;
       gates_written <= 7'd0;
       gates_started <= 7'd0;
-      gate_gap <= 4'd0;
+      gate_gap <= 3'd0;
+      output_age <= 5'd31;
       last_mark <= 8'd0;
     end else begin
-      if (gate_entered) begin
+      if (size_change) begin
+        gates_entered <= 7'd0;
+      end else if (gate_entered) begin
         gates_entered <= gates_entered + 7'd1;
       end
       buffer_room <= gates_buffered < BUFFER_GATES;
-      if (gate_written) begin
+      if (size_change) begin
+        gates_written <= 7'd0;
+      end else if (gate_written) begin
         gates_written <= gates_written + 7'd1;
       end
-      if (gate_go) begin
+      if (size_change) begin
+        gates_started <= 7'd0;
+      end else if (gate_go) begin
         gates_started <= gates_started + 7'd1;
       end
 
       if (gate_go) begin
-        gate_gap <= 4'd15;
-      end else if (gate_gap != 4'd0) begin
-        gate_gap <= gate_gap - 4'd1;
+        gate_gap <= GATE_SPACING;
+      end else if (gate_gap != 3'd0) begin
+        gate_gap <= gate_gap - 3'd1;
+      end
+
+      if (gate_go) begin
+        output_age <= 5'd1;
+      end else if (output_age != 5'd31) begin
+        output_age <= output_age + 5'd1;
       end
 
       for (int slot = 0; slot < 8; slot++) begin
@@ -179,14 +233,18 @@ module arf_sequencer (
     end
   end
 
-  // Start lines and held fields
+  // Fields of the gate decided now
+  assign decided_slot = gates_started[5:3];
+  assign decided_index = block_size ? gates_started[3:0] : {1'b0, gates_started[2:0]};
+  assign decided_entry = entry_head;
+  assign decided_last = group_last_started && last_mark[gates_started[5:3]];
+
+  // Solve line and held solve fields
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       solve_line <= 13'd0;
-      gate_line <= 13'd0;
     end else begin
       solve_line <= {solve_line[11:0], solve_go};
-      gate_line <= {gate_line[11:0], gate_go};
     end
   end
 
@@ -200,22 +258,46 @@ module arf_sequencer (
     end
   end
 
+  assign solve_start = {solve_line[12], solve_line[8], solve_line[4], solve_line[0]};
+
+  // Gate line
+  // Each stage takes the fields together with the pulse, so a pulse never meets a later gate's fields.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      gate_slot <= 3'd0;
-      gate_index <= 4'd0;
-      gate_entry <= 1'b0;
-      gate_last <= 1'b0;
-    end else if (gate_go) begin
-      gate_slot <= gates_started[5:3];
-      gate_index <= {1'b0, gates_started[2:0]};
-      gate_entry <= entry_head;
-      gate_last <= gates_started[2:0] == 3'd7 && last_mark[gates_started[5:3]];
+      gate_line <= '0;
+      for (int stage = 0; stage < LINE; stage++) begin
+        line_slot[stage] <= 3'd0;
+        line_index[stage] <= 4'd0;
+        line_entry[stage] <= 1'b0;
+        line_last[stage] <= 1'b0;
+      end
+    end else begin
+      gate_line <= {gate_line[LINE-2:0], gate_go};
+      if (gate_go) begin
+        line_slot[0] <= decided_slot;
+        line_index[0] <= decided_index;
+        line_entry[0] <= decided_entry;
+        line_last[0] <= decided_last;
+      end
+      for (int stage = 1; stage < LINE; stage++) begin
+        if (gate_line[stage - 1]) begin
+          line_slot[stage] <= line_slot[stage - 1];
+          line_index[stage] <= line_index[stage - 1];
+          line_entry[stage] <= line_entry[stage - 1];
+          line_last[stage] <= line_last[stage - 1];
+        end
+      end
     end
   end
 
-  assign solve_start = {solve_line[12], solve_line[8], solve_line[4], solve_line[0]};
-  assign gate_start = {gate_line[12], gate_line[8], gate_line[4], gate_line[0]};
+  for (genvar lane = 0; lane < 4; lane++) begin : g_gate_tap
+    assign gate_start[lane] = gate_line[2 * lane];
+    assign gate_slot[lane] = line_slot[2 * lane];
+    assign gate_index[lane] = line_index[2 * lane];
+    assign gate_entry[lane] = line_entry[2 * lane];
+  end
+
+  assign gate_last = line_last[6];
 
   // Checks
   property entries_bounded;
@@ -239,9 +321,33 @@ module arf_sequencer (
   endproperty
   assert property (gate_after_entry);
 
-  property last_on_gate_seven;
-    @(posedge clk) disable iff (!rst_n) gate_written && gate_written_last |-> gates_written[2:0] == 3'd7;
+  property last_on_group_end;
+    @(posedge clk) disable iff (!rst_n) gate_written && gate_written_last |-> group_last_written;
   endproperty
-  assert property (last_on_gate_seven);
+  assert property (last_on_group_end);
+
+  // Nothing of the earlier size is left when the size changes.
+  property size_change_drained;
+    @(posedge clk) disable iff (!rst_n) size_change |-> drained && gates_written == gates_started && entry_count == 2'd0 && last_mark == 8'd0;
+  endproperty
+  assert property (size_change_drained);
+
+  for (genvar distance = 1; distance <= 7; distance++) begin : g_spacing_check
+    property gate_starts_apart;
+      @(posedge clk) disable iff (!rst_n) gate_go |-> !$past(gate_go, distance);
+    endproperty
+    assert property (gate_starts_apart);
+  end
+
+  // Each lane's tap presents, with its pulse, the fields decided for that gate 2l+1 cycles before.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_tap_check
+    property tap_fields_decided;
+      @(posedge clk) disable iff (!rst_n) gate_start[lane] |->
+        $past(gate_go, 2 * lane + 1) &&
+        {gate_slot[lane], gate_index[lane], gate_entry[lane], line_last[2 * lane]} ==
+          $past({decided_slot, decided_index, decided_entry, decided_last}, 2 * lane + 1);
+    endproperty
+    assert property (tap_fields_decided);
+  end
 
 endmodule

@@ -43,6 +43,9 @@ module arf_top (
   logic         gate_entered;
   logic         gate_written;
   logic         gate_written_last;
+  logic         header_size;
+  logic         block_size;
+  logic         drained;
 
   logic [127:0] lane_data;
   logic [3:0]   smp_valid;
@@ -73,9 +76,9 @@ module arf_top (
   logic [6:0]   solve_group;
   logic         solve_entry;
   logic [3:0]   gate_start;
-  logic [2:0]   gate_slot;
-  logic [3:0]   gate_index;
-  logic         gate_entry;
+  logic [2:0]   gate_slot [4];
+  logic [3:0]   gate_index [4];
+  logic [3:0]   gate_entry;
   logic         gate_last;
 
   logic [31:0]  sine_data;
@@ -131,7 +134,10 @@ module arf_top (
     .buffer_room          (buffer_room),
     .header_clear         (header_clear),
     .load_clear           (load_clear),
+    .block_size           (block_size),
+    .drained              (drained),
     .header_open          (header_open),
+    .header_size          (header_size),
     .block_close          (block_close),
     .close_groups         (close_groups),
     .gate_entered         (gate_entered),
@@ -162,6 +168,7 @@ module arf_top (
     .clk               (core_clk),
     .rst_n             (core_reset_n),
     .header_open       (header_open),
+    .header_size       (header_size),
     .block_close       (block_close),
     .close_groups      (close_groups),
     .gate_entered      (gate_entered),
@@ -173,6 +180,8 @@ module arf_top (
     .header_clear      (header_clear),
     .load_clear        (load_clear),
     .merge_reserve     (merge_reserve),
+    .block_size        (block_size),
+    .drained           (drained),
     .solve_start       (solve_start),
     .solve_group       (solve_group),
     .solve_entry       (solve_entry),
@@ -227,9 +236,9 @@ module arf_top (
     .solve_loading  (block_loading),
     .solve_shift    (block_shift),
     .gate_start     (gate_start[0]),
-    .gate_slot      (gate_slot),
-    .gate_index     (gate_index),
-    .gate_entry     (gate_entry),
+    .gate_slot      (gate_slot[0]),
+    .gate_index     (gate_index[0]),
+    .gate_entry     (gate_entry[0]),
     .gate_last      (1'b0),
     .sine_addr      (lane_sine_addr[0]),
     .flag_underflow (lane_flags[0][0]),
@@ -264,9 +273,9 @@ module arf_top (
     .solve_loading  (block_loading),
     .solve_shift    (block_shift),
     .gate_start     (gate_start[1]),
-    .gate_slot      (gate_slot),
-    .gate_index     (gate_index),
-    .gate_entry     (gate_entry),
+    .gate_slot      (gate_slot[1]),
+    .gate_index     (gate_index[1]),
+    .gate_entry     (gate_entry[1]),
     .gate_last      (1'b0),
     .sine_addr      (lane_sine_addr[1]),
     .flag_underflow (lane_flags[1][0]),
@@ -301,9 +310,9 @@ module arf_top (
     .solve_loading  (block_loading),
     .solve_shift    (block_shift),
     .gate_start     (gate_start[2]),
-    .gate_slot      (gate_slot),
-    .gate_index     (gate_index),
-    .gate_entry     (gate_entry),
+    .gate_slot      (gate_slot[2]),
+    .gate_index     (gate_index[2]),
+    .gate_entry     (gate_entry[2]),
     .gate_last      (1'b0),
     .sine_addr      (lane_sine_addr[2]),
     .flag_underflow (lane_flags[2][0]),
@@ -338,9 +347,9 @@ module arf_top (
     .solve_loading  (block_loading),
     .solve_shift    (block_shift),
     .gate_start     (gate_start[3]),
-    .gate_slot      (gate_slot),
-    .gate_index     (gate_index),
-    .gate_entry     (gate_entry),
+    .gate_slot      (gate_slot[3]),
+    .gate_index     (gate_index[3]),
+    .gate_entry     (gate_entry[3]),
     .gate_last      (gate_last),
     .sine_addr      (lane_sine_addr[3]),
     .flag_underflow (lane_flags[3][0]),
