@@ -440,8 +440,10 @@ four valid bytes, counted from the ring reset: a command byte (bit 7 set for a w
 bits 6:0 the register address), a hop count, and the register's low and high bytes.
 The node answers a packet whose hop count is 0 and forwards every packet with the hop
 count decremented by one (0 becomes 255). For a read it replaces the two data bytes by
-the register's value; for a write it forwards the bytes unchanged and writes the
-register after the fourth byte. Registers are listed in the interface specification.
+the register's value, taken whole as the low byte passes, so a status snapshot that
+lands between the two bytes cannot tear it (up to revision 2.0 the high byte was taken a
+ring cycle later); for a write it forwards the bytes unchanged and writes the register
+after the fourth byte. Registers are listed in the interface specification.
 
 Control crosses to ``core_clk`` by a four-phase request and acknowledge with the
 payload held by the ring (enable, output shift, lambda and a status clear mask). The

@@ -37,6 +37,7 @@ module arf_ring (
   logic        register_write;
   logic [15:0] write_value;
   logic [15:0] read_value;
+  logic [7:0]  read_high;
   logic [15:0] revision;
   logic [7:0]  out_byte;
 
@@ -107,7 +108,17 @@ module arf_ring (
     end else if (byte_count == 2'd2 && answer && !command[7]) begin
       out_byte = read_value[7:0];
     end else if (byte_count == 2'd3 && answer && !command[7]) begin
-      out_byte = read_value[15:8];
+      out_byte = read_high;
+    end
+  end
+
+  // The high byte is taken with the low one, so a status snapshot that lands between the two data
+  // bytes can never tear a read.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_high <= 8'd0;
+    end else if (ring_in_valid && byte_count == 2'd2) begin
+      read_high <= read_value[15:8];
     end
   end
 
