@@ -11,6 +11,7 @@ module arf_ring_master (
 );
 
   localparam int  ANSWER_TIMEOUT = 32;
+  localparam logic [15:0] REVISION_NUMBER = 16'h0300;
   localparam real DRIVE_DELAY_NS = 0.1;
 
   // Initialised where declared, so the testbench's settings at time 0 are not overwritten
@@ -246,11 +247,11 @@ module arf_ring_master (
     received.delete();
   endtask
 
-  // Ring registers at their reset values, and the revision number (1.3)
+  // Ring registers at their reset values, and the revision number
   task automatic check_reset_values(input string context_name);
     check_register(7'h00, 16'h0001, 16'hFFFF, context_name);
     check_register(7'h01, 16'h0000, 16'hFFFF, context_name);
-    check_register(7'h05, 16'h0103, 16'hFFFF, context_name);
+    check_register(7'h05, REVISION_NUMBER, 16'hFFFF, context_name);
   endtask
 
   // Status registers hold their reset values while the core has sent no snapshot

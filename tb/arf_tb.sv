@@ -18,18 +18,30 @@ module arf_tb;
   localparam int  BURST_WRITES    = 32;
   localparam int  PAIRS_MINIMUM   = 2;
 
+  // Samples of a block leave the 2-entry input FIFO at most one every 2 cycles (16 gates) or
+  // 4 cycles (8 gates), so any 8 samples of one block span at least 5 of those intervals; the
+  // other 3 allow for the FIFO and its output register.
+  localparam int  RATE_WINDOW     = 8;
+  localparam int  RATE_SLACK      = 3;
+
+  // A header that changes the block size waits until the lanes have drained. With the output
+  // flowing, the old blocks' last beat leaves the merge a few cycles after the lanes, so only
+  // the FIFO's entries and a few samples may be taken before it.
+  localparam int  CHANGE_BEATS    = 8;
+  localparam int  CHANGE_CALM     = 64;
+
   // clocks, resets and ports
   logic         core_clk;
   logic         core_rst_n;
   logic         ring_clk;
   logic         ring_rst_n;
   logic [127:0] s_axis_tdata;
-  logic [1:0]   s_axis_tuser;
+  logic [2:0]   s_axis_tuser;
   logic         s_axis_tlast;
   logic         s_axis_tvalid;
   logic         s_axis_tready;
   logic [127:0] m_axis_tdata;
-  logic [11:0]  m_axis_tuser;
+  logic [12:0]  m_axis_tuser;
   logic         m_axis_tlast;
   logic         m_axis_tvalid;
   logic         m_axis_tready;
@@ -95,7 +107,7 @@ module arf_tb;
 
   // expected output, cut into segments at each core reset
   bit              expected_last[$];
-  logic [11:0]     expected_user[$];
+  logic [12:0]     expected_user[$];
   logic [127:0]    expected_data[$];
   int unsigned     expected_line[$];
   int unsigned     segment_start[$];
@@ -134,18 +146,18 @@ module arf_tb;
   logic            held_valid;
   int unsigned     held_epoch;
   logic [127:0]    held_data;
-  logic [11:0]     held_user;
+  logic [12:0]     held_user;
   logic            held_last;
-  int unsigned     last_tready_cycle;
-  bit              tready_seen;
+  int unsigned     last_stall_cycle;
 
   // source state
   int unsigned     source_random;
   int unsigned     beats_accepted;
   int unsigned     last_accept_cycle;
-  int unsigned     first_accept_cycle;
-  int unsigned     contiguous_cycles;
-  int unsigned     contiguous_pairs;
+  int unsigned     block_cycles;
+  int unsigned     block_pairs;
+  int unsigned     block_first_cycle;
+  int unsigned     block_last_cycle;
   bit              previous_was_beat;
   int unsigned     previous_kind;
   int unsigned     header_header_pairs;
@@ -157,6 +169,29 @@ module arf_tb;
   int unsigned     ring_resets_done;
   int unsigned     ring_packets;
   bit              concluded;
+
+  // framing of the accepted beats, from the stream rules
+  bit              cal_valid;
+  bit              sine_valid;
+  int unsigned     load_kind;
+  int unsigned     load_index;
+  bit              block_open;
+  bit              block_large;
+  int unsigned     block_samples;
+  int unsigned     size_taken;
+  int unsigned     framed_outputs;
+  int unsigned     blocks_of_8;
+  int unsigned     blocks_of_16;
+  int unsigned     sample_cycle[RATE_WINDOW];
+
+  // block-size change under watch
+  bit              change_watch;
+  int unsigned     change_cycle;
+  int unsigned     change_end;
+  int unsigned     change_beats;
+  int unsigned     size_changes_up;
+  int unsigned     size_changes_down;
+  int unsigned     size_changes_checked;
 
   // driver's view of the last clock edge
   bit              accepted_now;
@@ -233,13 +268,13 @@ module arf_tb;
       case (code)
         "B": begin
           fields = $sscanf(line, "B %h %h %h", first, second, data);
-          if (fields != 3 || first > 3 || second > 1 || line.len() != 38)
+          if (fields != 3 || first > 7 || second > 1 || line.len() != 38)
             fail($sformatf("%s line %0d: bad beat '%s'", path, line_number, line));
           beats_in_stimulus++;
         end
         "N": begin
           fields = $sscanf(line, "N %h %h %h %h", third, first, second, data);
-          if (fields != 4 || third == 0 || first > 3 || second > 1 || line.len() < 40 ||
+          if (fields != 4 || third == 0 || first > 7 || second > 1 || line.len() < 40 ||
               line.getc(line.len() - 33) != " ")
             fail($sformatf("%s line %0d: bad repeated beat '%s'", path, line_number, line));
           beats_in_stimulus += third;
@@ -318,12 +353,12 @@ module arf_tb;
         continue;
       end
       fields = $sscanf(line, "O %h %h %h", last, user, data);
-      if (line.getc(0) != "O" || fields != 3 || last > 1 || user > 12'hFFF || line.len() != 40) begin
+      if (line.getc(0) != "O" || fields != 3 || last > 1 || user > 13'h1FFF || line.len() != 41) begin
         fail($sformatf("%s line %0d: bad output line '%s'", path, line_number, line));
         continue;
       end
       expected_last.push_back(last[0]);
-      expected_user.push_back(user[11:0]);
+      expected_user.push_back(user[12:0]);
       expected_data.push_back(data);
       expected_line.push_back(line_number);
     end
@@ -380,7 +415,7 @@ module arf_tb;
 
     position = expected_index - segment_start[segment];
     if (expected_index >= segment_end[segment]) begin
-      fail($sformatf("run %s: extra output beat %0d of segment %0d: last %0d tuser %03x data %032x",
+      fail($sformatf("run %s: extra output beat %0d of segment %0d: last %0d tuser %04x data %032x",
                      test_name, position, segment, m_axis_tlast, m_axis_tuser, m_axis_tdata));
     end else if (m_axis_tlast !== expected_last[expected_index] ||
                  m_axis_tuser !== expected_user[expected_index] ||
@@ -389,15 +424,25 @@ module arf_tb;
         order_mismatches++;
       else
         data_mismatches++;
-      fail($sformatf("run %s: output beat %0d of segment %0d (expected.txt line %0d): expected last %0d tuser %03x (gate %0d bin %0d) data %032x, got last %0d tuser %03x data %032x, lanes differing:%s",
+      fail($sformatf("run %s: output beat %0d of segment %0d (expected.txt line %0d): expected last %0d tuser %04x (gate %0d bin %0d) data %032x, got last %0d tuser %04x data %032x, lanes differing:%s",
                      test_name, position, segment, expected_line[expected_index],
                      expected_last[expected_index], expected_user[expected_index],
-                     expected_user[expected_index][11:9], expected_user[expected_index][8:0],
+                     expected_user[expected_index][12:9], expected_user[expected_index][8:0],
                      expected_data[expected_index], m_axis_tlast, m_axis_tuser, m_axis_tdata,
                      lane_difference(expected_data[expected_index], m_axis_tdata)));
     end
     expected_index++;
     beats_received++;
+
+    if (change_watch && expected_index == change_end) begin
+      change_watch = 1'b0;
+      if (core_cycle - last_stall_cycle > core_cycle - change_cycle + CHANGE_CALM) begin
+        size_changes_checked++;
+        if (change_beats > CHANGE_BEATS)
+          fail($sformatf("run %s: %0d beats were taken after a header that changes the block size and before the last output beat of the earlier blocks",
+                         test_name, change_beats));
+      end
+    end
   endtask
 
   function automatic bit random_stall();
@@ -439,23 +484,22 @@ module arf_tb;
                          core_cycle - release_cycle));
         if (disabled_expected)
           fail("s_axis_tready high while CONTROL.enable is 0");
-        if (tready_seen && core_cycle - last_tready_cycle < 4)
-          fail($sformatf("s_axis_tready high again %0d cycles after the last time", core_cycle - last_tready_cycle));
-        tready_seen = 1'b1;
-        last_tready_cycle = core_cycle;
       end
 
       if (core_rst_n && held_valid && held_epoch == reset_epoch) begin
         if (!m_axis_tvalid)
           fail("m_axis_tvalid dropped before m_axis_tready");
         else if (m_axis_tdata !== held_data || m_axis_tuser !== held_user || m_axis_tlast !== held_last)
-          fail($sformatf("output beat changed while stalled: tuser %03x data %032x became tuser %03x data %032x",
+          fail($sformatf("output beat changed while stalled: tuser %04x data %032x became tuser %04x data %032x",
                          held_user, held_data, m_axis_tuser, m_axis_tdata));
       end
 
       if (core_rst_n && m_axis_tvalid && m_axis_tready)
         compare_beat();
     end
+
+    if (!m_axis_tready)
+      last_stall_cycle = core_cycle;
 
     held_valid <= core_rst_n && m_axis_tvalid && !m_axis_tready;
     held_epoch <= reset_epoch;
@@ -527,11 +571,128 @@ module arf_tb;
     timed_wait = 1'b0;
   endtask
 
-  task automatic send_beat(input int unsigned kind, input int unsigned last, input logic [127:0] data);
+  // Framing of the accepted beats
+
+  function automatic int unsigned group_beats();
+    return block_large ? 64 : 32;
+  endfunction
+
+  function automatic void close_block();
+    int unsigned group;
+
+    group = group_beats();
+    framed_outputs += (block_samples + group - 1) / group * group;
+    block_open = 1'b0;
+  endfunction
+
+  function automatic void end_load(input bit valid);
+    if (load_kind == 2)
+      cal_valid = valid;
+    else
+      sine_valid = valid;
+    load_kind = 0;
+  endfunction
+
+  // Every sample of an open block is held to its block's lane rate, and a header that changes
+  // the block size is watched until the earlier blocks' output is out.
+  task automatic frame_beat(input int unsigned user, input int unsigned last);
+    int unsigned kind;
+    int unsigned interval;
+    int unsigned span;
+    bit          sixteen_gates;
+
+    kind = user % 4;
+    if (load_kind != 0 && kind != load_kind)
+      end_load(1'b0);
+    if (block_open && kind != 0)
+      close_block();
+
+    case (kind)
+      0: begin
+        if (block_open) begin
+          interval = block_large ? 2 : 4;
+          if (block_samples >= RATE_WINDOW) begin
+            span = cycle_now - sample_cycle[block_samples % RATE_WINDOW];
+            if (span < (RATE_WINDOW - RATE_SLACK) * interval)
+              fail($sformatf("run %s: %0d samples of a %0d-gate block taken in %0d cycles",
+                             test_name, RATE_WINDOW + 1, block_large ? 16 : 8, span));
+          end
+          sample_cycle[block_samples % RATE_WINDOW] = cycle_now;
+          block_samples++;
+          if (last[0] || block_samples == 128 * group_beats())
+            close_block();
+        end
+      end
+      1: begin
+        if (cal_valid && sine_valid) begin
+          sixteen_gates = user[2];
+          if (size_taken != 0 && size_taken != (sixteen_gates ? 16 : 8)) begin
+            if (sixteen_gates)
+              size_changes_up++;
+            else
+              size_changes_down++;
+            if (framed_outputs > expected_index) begin
+              change_watch = 1'b1;
+              change_cycle = cycle_now;
+              change_end = framed_outputs;
+              change_beats = 0;
+            end
+          end
+          size_taken = sixteen_gates ? 16 : 8;
+          if (sixteen_gates)
+            blocks_of_16++;
+          else
+            blocks_of_8++;
+          block_open = 1'b1;
+          block_large = sixteen_gates;
+          block_samples = 0;
+        end
+      end
+      default: begin
+        if (load_kind == 0) begin
+          load_kind = kind;
+          load_index = 0;
+          if (kind == 2)
+            cal_valid = 1'b0;
+          else
+            sine_valid = 1'b0;
+        end
+        if (last[0])
+          end_load(load_index == (kind == 2 ? 2047 : 63));
+        else
+          load_index++;
+      end
+    endcase
+  endtask
+
+  // A core reset keeps the open group's whole gates that were in before it.
+  task automatic frame_core_reset();
+    if (block_open) begin
+      framed_outputs += block_samples / group_beats() * group_beats() + block_samples % group_beats() / 4 * 4;
+      block_open = 1'b0;
+    end
+    check_framing(core_resets_done);
+    framed_outputs = segment_start[core_resets_done + 1];
+    cal_valid = 1'b0;
+    sine_valid = 1'b0;
+    load_kind = 0;
+    size_taken = 0;
+    change_watch = 1'b0;
+  endtask
+
+  task automatic check_framing(input int unsigned segment_number);
+    if (framed_outputs != segment_end[segment_number])
+      fail($sformatf("run %s: the stream rules give %0d output beats in segment %0d, expected.txt has %0d",
+                     test_name, framed_outputs - segment_start[segment_number], segment_number,
+                     segment_end[segment_number] - segment_start[segment_number]));
+  endtask
+
+  task automatic send_beat(input int unsigned user, input int unsigned last, input logic [127:0] data);
     int unsigned gap;
     bit          contiguous;
+    bit          in_block;
 
-    if (kind == 1)
+    if (user % 4 == 1)
       wait_ring_idle();
     contiguous = previous_was_beat;
     gap = 0;
@@ -551,37 +712,44 @@ module arf_tb;
 
     s_axis_tvalid = 1'b1;
     s_axis_tdata = data;
-    s_axis_tuser = 2'(kind);
+    s_axis_tuser = 3'(user);
     s_axis_tlast = last[0];
     do
       core_sync();
     while (!accepted_now);
 
-    if (beats_accepted == 0)
-      first_accept_cycle = cycle_now;
-    else if (contiguous) begin
-      contiguous_cycles += cycle_now - last_accept_cycle;
-      contiguous_pairs++;
+    // throughput over back-to-back beats of range blocks
+    in_block = user % 4 < 2;
+    if (contiguous && in_block && previous_kind < 2) begin
+      if (block_pairs == 0)
+        block_first_cycle = last_accept_cycle;
+      block_cycles += cycle_now - last_accept_cycle;
+      block_pairs++;
+      block_last_cycle = cycle_now;
     end
 
-    // header followed by a beat in the next slot
-    if (contiguous && previous_kind == 1 && cycle_now - last_accept_cycle == 4) begin
-      if (kind == 1)
+    // header followed by a beat in the next cycle
+    if (contiguous && previous_kind == 1 && cycle_now - last_accept_cycle == 1) begin
+      if (user % 4 == 1)
         header_header_pairs++;
-      else if (kind != 0)
+      else if (user % 4 != 0)
         header_load_pairs++;
     end
+
+    if (change_watch)
+      change_beats++;
+    frame_beat(user, last);
 
     last_accept_cycle = cycle_now;
     beats_accepted++;
     previous_was_beat = 1'b1;
-    previous_kind = kind;
+    previous_kind = user % 4;
   endtask
 
   task automatic stop_beats();
     s_axis_tvalid = 1'b0;
     s_axis_tdata = {4{xorshift(source_random)}};
-    s_axis_tuser = 2'(xorshift(source_random));
+    s_axis_tuser = 3'(xorshift(source_random));
     s_axis_tlast = 1'b0;
     previous_was_beat = 1'b0;
   endtask
@@ -607,9 +775,12 @@ module arf_tb;
     epoch_at_last_drain = reset_epoch;
   endtask
 
-  task automatic reset_core(input int unsigned cycles);
+  // With a beat to follow, a ring packet starts in the first ring cycle after the release
+  // while the beat is offered in the first core cycle, so both ports are reached at once.
+  task automatic reset_core(input int unsigned cycles, input bit ring_access);
     stop_beats();
     wait_ring_idle();
+    frame_core_reset();
     #(period_ns * 0.37);
     core_rst_n = 1'b0;
     reset_epoch++;
@@ -620,9 +791,19 @@ module arf_tb;
     timed_wait = 1'b0;
     core_rst_n = 1'b1;
     release_cycle = cycle_now;
-    tready_seen = 1'b0;
     first_after_reset = 1'b1;
     core_resets_done++;
+    if (ring_access) begin
+      ring_busy = 1'b1;
+      fork
+        begin
+          u_ring.check_register(7'h05, u_ring.REVISION_NUMBER, 16'hFFFF,
+                                $sformatf("run %s in the first ring cycle after core reset %0d", test_name, reset_epoch));
+          ring_packets++;
+          ring_busy = 1'b0;
+        end
+      join_none
+    end
   endtask
 
   task automatic write_register(input int unsigned address, input int unsigned value);
@@ -696,7 +877,7 @@ module arf_tb;
         "R": read_register(op_first[op], op_second[op], op_third[op], op_line[op]);
         "Q": read_at_once(op_first[op], op_second[op], op_third[op], op_data[op][15:0], op_line[op]);
         "D": drain();
-        "C": reset_core(op_first[op]);
+        "C": reset_core(op_first[op], op + 1 < op_code.size() && (op_code[op + 1] == "B" || op_code[op + 1] == "N"));
         "X": reset_ring(op_first[op]);
         "I": begin
           stop_beats();
@@ -748,22 +929,35 @@ module arf_tb;
                test_name, data_mismatches, order_mismatches);
     $display("FIGURE cycles %0d", core_cycle);
 
-    measured = test_name == "workload" && gaps == 0 && stalls == 0 && contiguous_pairs > 0;
-    if (measured) begin
-      beat_cycles = real'(contiguous_cycles) / real'(contiguous_pairs);
-      $display("run %s: %0d back-to-back beat pairs, first beat at cycle %0d, last at cycle %0d",
-               test_name, contiguous_pairs, first_accept_cycle, last_accept_cycle);
-      $display("FIGURE beat_cycles %0.4f", beat_cycles);
-      if (beat_cycles > 4.0)
-        fail($sformatf("beat_cycles %0.4f is above 4.0", beat_cycles));
+    // Sustained runs: the goal is judged by sign-off, the bench only makes sure there was a
+    // stream of the right block size to measure.
+    if ((test_name == "workload" || test_name == "workload8") && gaps == 0 && stalls == 0) begin
+      $display("run %s: %0d blocks of 16 gates, %0d of 8 gates, %0d back-to-back block beat pairs from cycle %0d to %0d",
+               test_name, blocks_of_16, blocks_of_8, block_pairs, block_first_cycle, block_last_cycle);
+      if (block_pairs == 0)
+        fail($sformatf("run %s: no back-to-back beats of range blocks to measure", test_name));
+      else if (test_name == "workload" && (blocks_of_16 == 0 || blocks_of_8 != 0))
+        fail($sformatf("run %s: the sustained run must hold 16-gate blocks only", test_name));
+      else if (test_name == "workload8" && (blocks_of_8 == 0 || blocks_of_16 != 0))
+        fail($sformatf("run %s: the sustained run must hold 8-gate blocks only", test_name));
+      else begin
+        beat_cycles = real'(block_cycles) / real'(block_pairs);
+        $display("FIGURE %s %0.4f", test_name == "workload" ? "beat_cycles" : "beat_cycles_8", beat_cycles);
+      end
     end
 
+    if (size_changes_up + size_changes_down > 0)
+      $display("run %s: %0d block size changes from 8 to 16 gates and %0d from 16 to 8, %0d of them timed with the output flowing",
+               test_name, size_changes_up, size_changes_down, size_changes_checked);
+
     if (test_name == "header_pairs" && gaps == 0) begin
-      $display("run %s: %0d headers followed 4 cycles later by a header, %0d by a load beat",
+      $display("run %s: %0d headers followed in the next cycle by a header, %0d by a load beat",
                test_name, header_header_pairs, header_load_pairs);
       if (header_header_pairs < PAIRS_MINIMUM || header_load_pairs < PAIRS_MINIMUM)
-        fail($sformatf("run %s: fewer than %0d headers were followed in the next beat slot by a header and by a load beat",
+        fail($sformatf("run %s: fewer than %0d headers were followed in the next cycle by a header and by a load beat",
                        test_name, PAIRS_MINIMUM));
+      if (size_changes_up == 0 || size_changes_down == 0 || size_changes_checked == 0)
+        fail($sformatf("run %s: the block size must change each way, at least once with the output flowing", test_name));
     end
 
     if (errors == 0) begin
@@ -776,12 +970,13 @@ module arf_tb;
   endtask
 
   task automatic finish_checks();
+    check_framing(core_resets_done);
     if (reset_epoch != core_resets_in_stimulus)
       fail("core reset count differs from the stimulus");
     if (segment != segment_start.size() - 1)
       fail($sformatf("run %s: ended in output segment %0d of %0d", test_name, segment, segment_start.size()));
     else if (expected_index != segment_end[segment])
-      fail($sformatf("run %s: only %0d of %0d output beats of the last segment arrived, first missing: tuser %03x (expected.txt line %0d)",
+      fail($sformatf("run %s: only %0d of %0d output beats of the last segment arrived, first missing: tuser %04x (expected.txt line %0d)",
                      test_name, expected_index - segment_start[segment],
                      segment_end[segment] - segment_start[segment],
                      expected_user[expected_index], expected_line[expected_index]));
@@ -830,13 +1025,31 @@ module arf_tb;
     held_data = '0;
     held_user = '0;
     held_last = 0;
-    last_tready_cycle = 0;
-    tready_seen = 0;
+    last_stall_cycle = 0;
     beats_accepted = 0;
     last_accept_cycle = 0;
-    first_accept_cycle = 0;
-    contiguous_cycles = 0;
-    contiguous_pairs = 0;
+    block_cycles = 0;
+    block_pairs = 0;
+    block_first_cycle = 0;
+    block_last_cycle = 0;
+    cal_valid = 0;
+    sine_valid = 0;
+    load_kind = 0;
+    load_index = 0;
+    block_open = 0;
+    block_large = 0;
+    block_samples = 0;
+    size_taken = 0;
+    framed_outputs = 0;
+    blocks_of_8 = 0;
+    blocks_of_16 = 0;
+    change_watch = 0;
+    change_cycle = 0;
+    change_end = 0;
+    change_beats = 0;
+    size_changes_up = 0;
+    size_changes_down = 0;
+    size_changes_checked = 0;
     previous_was_beat = 0;
     previous_kind = 0;
     header_header_pairs = 0;
