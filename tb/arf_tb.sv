@@ -975,7 +975,10 @@ module arf_tb;
       fail("core reset count differs from the stimulus");
     if (segment != segment_start.size() - 1)
       fail($sformatf("run %s: ended in output segment %0d of %0d", test_name, segment, segment_start.size()));
-    else if (expected_index != segment_end[segment])
+    else if (expected_index > segment_end[segment])
+      fail($sformatf("run %s: %0d output beats arrived in the last segment, %0d expected",
+                     test_name, expected_index - segment_start[segment], segment_end[segment] - segment_start[segment]));
+    else if (expected_index < segment_end[segment])
       fail($sformatf("run %s: only %0d of %0d output beats of the last segment arrived, first missing: tuser %04x (expected.txt line %0d)",
                      test_name, expected_index - segment_start[segment],
                      segment_end[segment] - segment_start[segment],
