@@ -158,6 +158,7 @@ module arf_tb;
   int unsigned     block_pairs;
   int unsigned     block_first_cycle;
   int unsigned     block_last_cycle;
+  bit              stretch_ended;
   bit              previous_was_beat;
   int unsigned     previous_kind;
   int unsigned     header_header_pairs;
@@ -718,14 +719,16 @@ module arf_tb;
       core_sync();
     while (!accepted_now);
 
-    // throughput over back-to-back beats of range blocks
+    // throughput over the first stretch of back-to-back beats of range blocks
     in_block = user % 4 < 2;
-    if (contiguous && in_block && previous_kind < 2) begin
+    if (contiguous && in_block && previous_kind < 2 && !stretch_ended) begin
       if (block_pairs == 0)
         block_first_cycle = last_accept_cycle;
       block_cycles += cycle_now - last_accept_cycle;
       block_pairs++;
       block_last_cycle = cycle_now;
+    end else if (block_pairs > 0) begin
+      stretch_ended = 1'b1;
     end
 
     // header followed by a beat in the next cycle
@@ -932,8 +935,8 @@ module arf_tb;
     // Sustained runs: the goal is judged by sign-off, the bench only makes sure there was a
     // stream of the right block size to measure.
     if ((test_name == "workload" || test_name == "workload8") && gaps == 0 && stalls == 0) begin
-      $display("run %s: %0d blocks of 16 gates, %0d of 8 gates, %0d back-to-back block beat pairs from cycle %0d to %0d",
-               test_name, blocks_of_16, blocks_of_8, block_pairs, block_first_cycle, block_last_cycle);
+      $display("run %s: %0d blocks of 16 gates, %0d of 8 gates; the first stretch of back-to-back block beats has %0d beats from cycle %0d to %0d",
+               test_name, blocks_of_16, blocks_of_8, block_pairs + 1, block_first_cycle, block_last_cycle);
       if (block_pairs == 0)
         fail($sformatf("run %s: no back-to-back beats of range blocks to measure", test_name));
       else if (test_name == "workload" && (blocks_of_16 == 0 || blocks_of_8 != 0))
@@ -1035,6 +1038,7 @@ module arf_tb;
     block_pairs = 0;
     block_first_cycle = 0;
     block_last_cycle = 0;
+    stretch_ended = 0;
     cal_valid = 0;
     sine_valid = 0;
     load_kind = 0;
