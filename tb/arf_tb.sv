@@ -26,8 +26,8 @@ module arf_tb;
 
   // A header that changes the block size waits until the lanes have drained. With the output
   // flowing, the old blocks' last beat leaves the merge a few cycles after the lanes, so only
-  // the FIFO's entries and a few samples may be taken before it.
-  localparam int  CHANGE_BEATS    = 8;
+  // the beat behind the header in the FIFO and a few samples may be taken before it.
+  localparam int  CHANGE_BEATS    = 4;
   localparam int  CHANGE_CALM     = 64;
 
   // clocks, resets and ports
@@ -913,8 +913,8 @@ module arf_tb;
   // Result
 
   task automatic conclude();
-    real beat_cycles;
-    bit  measured;
+    real   beat_cycles;
+    string figure;
 
     if (concluded)
       return;
@@ -945,7 +945,9 @@ module arf_tb;
         fail($sformatf("run %s: the sustained run must hold 8-gate blocks only", test_name));
       else begin
         beat_cycles = real'(block_cycles) / real'(block_pairs);
-        $display("FIGURE %s %0.4f", test_name == "workload" ? "beat_cycles" : "beat_cycles_8", beat_cycles);
+        figure = test_name == "workload" ? "beat_cycles" : "beat_cycles_8";
+        $display("run %s: %0d cycles for %0d beat intervals", test_name, block_cycles, block_pairs);
+        $display("FIGURE %s %0.4f", figure, beat_cycles);
       end
     end
 
