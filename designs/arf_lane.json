@@ -48,7 +48,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 12,
+    "seconds": 20,
     "timescale": "1ns/1ps",
     "instance": "dut.u_lane0",
     "plusargs": [

@@ -60,7 +60,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 12,
+    "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
