@@ -48,7 +48,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 12,
+    "seconds": 20,
     "timescale": "1ns/1ps",
     "instance": "dut.u_lane0",
     "plusargs": [
@@ -62,7 +62,7 @@
       "+test=ring_reset",
       "+test=ring_reset +seed=7 +gaps=1 +stalls=1",
       "+test=control",
-      "+test=singular",
+      "+test=workload8",
       "+test=header_pairs"
     ]
   },
