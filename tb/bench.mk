@@ -31,7 +31,7 @@ bench-build: $(BENCH_SIM)
 $(BENCH_SIM): $(addprefix $(BENCH_ROOT)/,$(BENCH_RTL) $(BENCH_TB) $(BENCH_CELLS)) $(BENCH_KIT)
 	@test -n "$(PDK_ROOT)" || { echo "PDK_ROOT is not set"; exit 1; }
 	mkdir -p $(BENCH_OUT)
-	cd $(BENCH_ROOT) && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_JOBS) \
+	cd $(BENCH_ROOT) && verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_JOBS) \
 	  --top-module arf_tb --timescale 1ns/1ps +define+FUNCTIONAL \
 	  --Mdir $(BENCH_OUT)/obj -o arf_tb \
 	  $(BENCH_KIT) $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_TB) > $(BENCH_OUT)/build.log 2>&1 \
