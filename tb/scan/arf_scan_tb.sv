@@ -13,7 +13,7 @@ module arf_scan_tb;
   logic [10:0]  scan_in;
   logic [10:0]  scan_out;
   logic [127:0] m_axis_tdata;
-  logic [11:0]  m_axis_tuser;
+  logic [12:0]  m_axis_tuser;
   logic         m_axis_tlast;
   logic         m_axis_tvalid;
   logic         s_axis_tready;
@@ -27,7 +27,7 @@ module arf_scan_tb;
     .ring_clk       (ring_clk),
     .ring_rst_n     (1'b1),
     .s_axis_tdata   (128'd0),
-    .s_axis_tuser   (2'd0),
+    .s_axis_tuser   (3'd0),
     .s_axis_tlast   (1'b0),
     .s_axis_tvalid  (1'b0),
     .s_axis_tready  (s_axis_tready),

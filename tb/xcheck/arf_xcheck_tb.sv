@@ -16,12 +16,12 @@ module arf_xcheck_tb;
   logic         ring_clk;
   logic         ring_rst_n;
   logic [127:0] s_axis_tdata;
-  logic [1:0]   s_axis_tuser;
+  logic [2:0]   s_axis_tuser;
   logic         s_axis_tlast;
   logic         s_axis_tvalid;
   logic         s_axis_tready;
   logic [127:0] m_axis_tdata;
-  logic [11:0]  m_axis_tuser;
+  logic [12:0]  m_axis_tuser;
   logic         m_axis_tlast;
   logic         m_axis_tvalid;
   logic         m_axis_tready;
@@ -145,7 +145,7 @@ module arf_xcheck_tb;
   end
 
   // Stimulus beats: the B lines of a case, in order
-  logic [1:0]   beat_kind [MAXIMUM_BEATS];
+  logic [2:0]   beat_kind [MAXIMUM_BEATS];
   logic         beat_last [MAXIMUM_BEATS];
   logic [127:0] beat_data [MAXIMUM_BEATS];
   int           beat_count;
@@ -173,7 +173,7 @@ module arf_xcheck_tb;
           $error("bad stimulus");
           $finish;
         end
-        beat_kind[beat_count] = kind[1:0];
+        beat_kind[beat_count] = kind[2:0];
         beat_last[beat_count] = last[0];
         beat_data[beat_count] = data;
         beat_count++;
