@@ -26,25 +26,30 @@ if {$level eq "arf_lane"} {
 }
 
 # Floorplan
-# The lane outline is re-derived from the first synthesis of the full RTL: 32,230 cells, 478,000 um2 of
-# cells and 101,000 um2 of macros, 567,000 um2 of cells once placed with scan flops and repair buffers.
-# With 15% more from the clock tree and repair, 52% of cells and macros needs a core of 1.44 mm2, so a
-# lane is 1,530 x 960 um and the strip, with 30 um channels and 300 um bands, 6,240 x 1,560 um (4:1).
-# The routed lane came to 600,000 um2 of cells, 52% with its macros on a core of 1.32 mm2, so the lane is
-# now 1,530 x 880 um. The 80 um go to the strip between the lanes and the north banks: a routed lane blocks
-# Metal1 to Metal5, so the top's buses to the lanes run east and west in that strip and over the banks,
-# and at 95 um global routing found 1,147 nets to cross 937 tracks beside the west banks.
+# The lane's outline comes from the first synthesis of revision 3.0, with two apply MACs: 38,466 cells of
+# 559,414 um2 besides the two buffer macros' 100,978 um2. Release 2.0's lane grew from 485,682 um2 after
+# synthesis to 615,446 um2 routed, spares included (scan flops, clock tree and repair), a factor of 1.267,
+# so we expect about 708,900 um2 of cells here, and 809,900 um2 with the macros. At 52% that needs a
+# core of 1.557 mm2. The bands take 680 um of the top's height, and the lanes' channels and ends 120 um
+# of its width, so a 4:1 top needs a lane 650 um wider than it is high. A lane of 1,628 x 978 um has a
+# core of 1,617.12 x 963.90 um (1.559 mm2, 255 rows), which holds the estimate at 52.0%, and the strip is
+# 6,632 x 1,658 um.
 set site CoreSite
 set halo 15.0
+set lane_width 1628.0
+set channel_width 30.0
+set lane_step [expr {$lane_width + $channel_width}]
 if {$level eq "arf_lane"} {
-  set die_area {0 0 1530 880}
-  set core_area {5.28 7.56 1524.48 873.18}
+  set die_area [list 0 0 $lane_width 978]
+  set core_area {5.28 7.56 1622.40 971.46}
 } else {
-  set die_area {0 0 6240 1560}
-  set core_area {5.28 7.56 6234.72 1553.58}
+  set die_area {0 0 6632 1658}
+  set core_area {5.28 7.56 6626.40 1651.86}
   set lane_origin_x 15.0
   set lane_origin_y 300.0
-  set lane_step 1560.0
+  # A routed lane blocks Metal1 to Metal5, so the top's buses to the lanes run east and west in the
+  # strip between the lanes and the north banks and over the banks. At 95 um global routing found 1,147
+  # nets to cross 937 tracks beside the west banks, and 175 um route.
   set band_strip_north 175.0
   set band_strip_south 95.0
   set centre_width 1000.0
@@ -66,7 +71,7 @@ set macro_strap_pitch 20.0
 set strap_layer_v TopMetal1
 set strap_width_v 3.6
 # TopMetal1 straps repeat every tenth of the lane step, so a lane's straps line up with the top's at every slot.
-set strap_pitch_v 156.0
+set strap_pitch_v [expr {$lane_step / 10.0}]
 if {$level eq "arf_lane"} {
   set strap_offset_v 20.0
 } else {
@@ -114,10 +119,11 @@ set spare_cells {
 set spare_tie_fanout 8
 set spare_island_width 40.0
 set spare_island_radius 25.0
-# Every register must lie within 250 um (Manhattan) of an island. The lane's 6 x 4 grid has pitches of
-# 253 x 216 um, so no point of its core is more than 235 um from a centre. The top's rows run along the
-# middle of its bands, each at most 175 um high, and a pitch of 300 um leaves at most 150 + 88 um.
-set spare_grid {6 4}
+# Every register must lie within 250 um (Manhattan) of an island. The lane's 7 x 4 grid has pitches of
+# 231 x 241 um, so no point of its core is more than 236 um from a centre. The top's rows run along the
+# middle of its bands, each at most 175 um high, in the odd number of columns nearest a 300 um pitch
+# (23 of 288 um), which leaves at most 144 + 88 um.
+set spare_grid {7 4}
 set spare_pitch_x 300.0
 set spare_reach 250.0
 set spare_area_min_pct 1.0

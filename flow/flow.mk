@@ -16,7 +16,7 @@ TOP_SDC := constraints/arf_top.func.sdc
 LANE_SDC_ALL := constraints/arf_lane.sdc $(LANE_SDC) constraints/arf_lane.shift.sdc
 TOP_SDC_ALL := constraints/arf_top.sdc $(TOP_SDC) constraints/arf_top.shift.sdc
 FLOOR_SCRIPTS = flow/floorplan.tcl flow/config.tcl flow/libraries.tcl flow/scan_swap.tcl \
-	flow/macros_$(1).tcl flow/pins.tcl tests/fixtures/release_1.0/$(1)_pin_order.tsv flow/pdn.tcl flow/pdn_lane_straps.tcl
+	flow/macros_$(1).tcl flow/pins.tcl flow/pin_order/$(1).tsv flow/pdn.tcl flow/pdn_lane_straps.tcl
 PLACE_SCRIPTS := flow/place.tcl flow/config.tcl flow/libraries.tcl flow/scan_stitch.tcl flow/clock_source.tcl \
 	flow/remove_unloaded.tcl flow/spares.tcl flow/revision_ties.tcl
 CTS_SCRIPTS := flow/cts.tcl flow/config.tcl flow/libraries.tcl flow/slacks.tcl flow/remove_unloaded.tcl $(PNR_TREE_OPTIONS)

@@ -42,11 +42,13 @@ if {$level eq "arf_lane"} {
     [expr {$lane_origin_y - $band_strip_south / 2.0}] \
     [expr {$lane_top + $band_strip_north / 2.0}] \
     [expr {($lane_top + $band_strip_north + $core_ury) / 2.0}]]
-  set columns [expr {int(($core_urx - $core_llx) / $spare_pitch_x)}]
-  set margin [expr {$spare_pitch_x / 2.0}]
+  # An odd number of columns splits the core evenly, so that the middle one stands in the north strip
+  # under the sine table, whose own point in the north band is dropped, and serves the registers around it.
+  set columns [expr {2 * int(round(($core_urx - $core_llx) / $spare_pitch_x / 2.0 - 0.5)) + 1}]
+  set pitch_x [expr {($core_urx - $core_llx) / $columns}]
   foreach y $rows {
     for {set column 0} {$column < $columns} {incr column} {
-      lappend island_points [list [expr {$core_llx + $margin + $column * $spare_pitch_x}] $y]
+      lappend island_points [list [expr {$core_llx + ($column + 0.5) * $pitch_x}] $y]
     }
   }
 }

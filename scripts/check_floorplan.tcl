@@ -2,6 +2,7 @@
 # Run as: FLOW_LEVEL=arf_lane FLOW_BUILD=build/flow/arf_lane CHECK_DEF=placed.def openroad -exit scripts/check_floorplan.tcl
 
 source flow/config.tcl
+set core_setting $core_area
 read_lef $tech_lef
 read_lef $cell_lef
 foreach macro $macros {
@@ -158,6 +159,151 @@ foreach bterm [$block getBTerms] {
   }
 }
 report [expr {$misplaced == 0 && $checked > 0}] "pin sides of $checked ports ($misplaced misplaced)"
+
+# Outline and core as the flow's settings give them
+proc box_matches {box expected} {
+  lassign $expected x1 y1 x2 y2
+  return [expr {[near [um [$box xMin]] $x1] && [near [um [$box yMin]] $y1] && [near [um [$box xMax]] $x2] && [near [um [$box yMax]] $y2]}]
+}
+proc box_text {box} {
+  return [format "(%.2f %.2f %.2f %.2f)" [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+report [box_matches $die $die_area] "outline [box_text $die], expected ($die_area)"
+report [box_matches $core $core_setting] "core [box_text $core], expected ($core_setting)"
+
+# Pin places: each signal pin at the centre and on the layer that the pin order file gives
+set handle [open flow/pin_order/$level.tsv]
+set expected_pins [dict create]
+while {[gets $handle line] >= 0} {
+  if {[string match "#*" $line] || [string match "pin\t*" $line]} {
+    continue
+  }
+  lassign [split $line \t] pin direction edge order layer x y
+  dict set expected_pins $pin [list $layer $x $y]
+}
+close $handle
+set moved 0
+set found 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+    continue
+  }
+  incr found
+  set ok 0
+  if {[dict exists $expected_pins $name]} {
+    lassign [dict get $expected_pins $name] layer x y
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set pin_x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2.0}]
+        set pin_y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2.0}]
+        if {[[$box getTechLayer] getName] eq $layer && [near $pin_x $x] && [near $pin_y $y]} {
+          set ok 1
+        }
+      }
+    }
+  }
+  if {!$ok} {
+    incr moved
+    if {$moved <= 5} {
+      puts "  $name is not where flow/pin_order/$level.tsv puts it"
+    }
+  }
+}
+report [expr {$moved == 0 && $found == [dict size $expected_pins]}] \
+  "pin places of $found ports against [dict size $expected_pins] in flow/pin_order/$level.tsv ($moved elsewhere)"
+
+# Supply straps
+# TopMetal1 straps alternate VSS and VDD every half pitch from the core's west edge plus the offset, and
+# those over the top's lanes come from the lanes' own pins, so one lattice at the top also shows that
+# each lane's straps line up with the top's. Metal5 carries straps only across the memories.
+set half_pitch [expr {$strap_pitch_v / 2.0}]
+set strap_origin [expr {[um [$core xMin]] + $strap_offset_v}]
+set memories {}
+foreach inst $blocks {
+  if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    lappend memories [$inst getBBox]
+  }
+}
+# The power grid generator adds straps of its own in a narrow channel between two memories.
+proc in_memory_channel {box memories} {
+  foreach west $memories {
+    foreach east $memories {
+      set gap [expr {[$east xMin] - [$west xMax]}]
+      if {$gap > 0 && $gap <= [ord::microns_to_dbu 50.0] && [$box xMin] >= [$west xMax] && [$box xMax] <= [$east xMin] &&
+          [$box yMin] >= min([$west yMin], [$east yMin]) - [ord::microns_to_dbu 20.0] &&
+          [$box yMax] <= max([$west yMax], [$east yMax]) + [ord::microns_to_dbu 20.0]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+set top_straps 0
+set off_lattice 0
+set channel_straps 0
+set slots [dict create]
+set loose_straps 0
+set memory_straps 0
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    report 0 "supply net $net_name exists"
+    continue
+  }
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      set layer [$box getTechLayer]
+      if {$layer eq "NULL" || [$box isVia]} {
+        continue
+      }
+      if {[$layer getName] eq $strap_layer_v && [$box getDY] > [$box getDX]} {
+        set strap_x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2.0}]
+        set step [expr {($strap_x - $strap_origin) / $half_pitch}]
+        set slot [expr {round($step)}]
+        set parity [expr {$net_name eq "VSS" ? 0 : 1}]
+        if {abs($step - $slot) <= 0.001 && ($slot % 2 + 2) % 2 == $parity} {
+          incr top_straps
+          dict set slots $slot 1
+        } elseif {[in_memory_channel $box $memories]} {
+          incr channel_straps
+        } else {
+          incr off_lattice
+          if {$off_lattice <= 5} {
+            puts "  $net_name strap at x [format %.3f $strap_x] is off the lattice"
+          }
+        }
+      } elseif {[$layer getName] eq $strap_layer_h && [$box getDX] > 10 * [$box getDY]} {
+        set over 0
+        foreach memory $memories {
+          if {[$box yMin] >= [$memory yMin] && [$box yMax] <= [$memory yMax] &&
+              [$box xMin] < [$memory xMax] && [$box xMax] > [$memory xMin]} {
+            set over 1
+          }
+        }
+        if {$over} {
+          incr memory_straps
+        } else {
+          incr loose_straps
+        }
+      }
+    }
+  }
+}
+set first_slot [expr {int(ceil(([um [$core xMin]] - $strap_origin) / $half_pitch))}]
+set last_slot [expr {int(floor(([um [$core xMax]] - $strap_width_v / 2.0 - $strap_origin) / $half_pitch))}]
+set missing 0
+for {set slot $first_slot} {$slot <= $last_slot} {incr slot} {
+  if {![dict exists $slots $slot]} {
+    incr missing
+  }
+}
+report [expr {$top_straps > 0 && $off_lattice == 0}] \
+  [format "%d %s straps every %.2f um from x %.2f, VSS first (%d off that lattice, %d more in channels between memories)" \
+    $top_straps $strap_layer_v $half_pitch $strap_origin $off_lattice $channel_straps]
+report [expr {$missing == 0}] "every $strap_layer_v strap position across the core used ($missing empty)"
+report [expr {$memory_straps > 0 && $loose_straps == 0}] \
+  "$strap_layer_h straps only across the memories ($memory_straps there, $loose_straps elsewhere)"
 
 # Macro orientations and places
 proc check_macro {inst orient x y what} {
@@ -342,7 +488,7 @@ set expected_chains [expr {[llength $own_chains] + [llength $lane_chains]}]
 report [expr {$complete == $expected_chains}] "scan chains: $complete of $expected_chains"
 
 # Routing layers against the locked limits
-set limits [read [open signoff/$level.limits.toml]]
+set limits [read [open signoff/${level}_16gate.limits.toml]]
 regexp {top_layer\s*=\s*"([^"]+)"} $limits -> limit_layer
 regexp {top_supply_layer\s*=\s*"([^"]+)"} $limits -> limit_supply_layer
 report [expr {$max_layer eq $limit_layer}] "signal layers up to $max_layer (limit $limit_layer)"
