@@ -18,10 +18,11 @@ set_timing_derate -late 1.05 -net_delay
 
 # Test control
 if {$sdc_mode eq "func"} {
-  # Functional mode holds scan_en low.
+  # The top ties the lanes' scan_en to its own port, which the tester holds low in functional
+  # operation, so the scan flops' shift inputs carry no functional path.
   set_case_analysis 0 [get_ports scan_en]
 } else {
-  # Shift mode holds scan_en high.
+  # Shift mode holds scan_en high, so only the chains are timed, at the 25 MHz shift clock.
   set_case_analysis 1 [get_ports scan_en]
 }
 
@@ -32,9 +33,11 @@ if {![info exists ::sdc_ideal_drivers]} {
 }
 
 # Port budgets
-# Every lane port has a flop in the top and a flop at the lane's edge. The outside part is the top
-# flop's clock-to-output (about 0.4 ns slow), up to 2.7 mm of repeated wire to the far lane (about
-# 1.5 ns) and the skew between the top's and the lane's trees, so we give it 60% of the period
+# Every lane port has a flop in the top and a flop at the lane's edge. A header goes from the pins
+# straight into the steering's header register, and samples into the input register, which loads
+# only with smp_valid, so both are edge flops. The outside part is the top flop's clock-to-output
+# (about 0.4 ns slow), up to 3.2 mm of repeated wire from the strip's centre to the far lane's pins
+# (about 1.8 ns) and the skew between the top's and the lane's trees, so we give it 60% of the period
 # (4.615 ns in func, 24 ns in shift). That leaves the lane 3.08 ns, less uncertainty, from its pin
 # to its edge flop, where it needs only a buffer and a short wire. The reset input gets the same
 # share, and it reaches every register's reset pin, the spare flops' too.

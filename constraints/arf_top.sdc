@@ -21,11 +21,13 @@ set_timing_derate -late 1.05 -net_delay
 
 # Test controls
 if {$sdc_mode eq "func"} {
-  # Functional mode holds both test controls low.
+  # The tester holds both test controls low in functional operation: scan_mode low keeps the reset
+  # synchronizers in the reset paths, and scan_en low leaves the shift inputs without a path.
   set_case_analysis 0 [get_ports scan_mode]
   set_case_analysis 0 [get_ports scan_en]
 } else {
-  # Shift mode holds scan_mode and scan_en high; scan_mode also bypasses the reset synchronizers.
+  # Shift mode holds scan_mode and scan_en high, so only the chains are timed, and scan_mode also
+  # bypasses the reset synchronizers, so the tester drives the resets.
   set_case_analysis 1 [get_ports scan_mode]
   set_case_analysis 1 [get_ports scan_en]
 }
@@ -96,12 +98,15 @@ if {$sdc_mode eq "shift"} {
 }
 
 # Clock crossings
-# One functional core period in both modes, as the crossing and reset bound of the grade
+# The only signals between the clocks are the control and status handshakes: their request and
+# acknowledge toggles through two-flop synchronizers and the payloads that each side holds until the
+# other has taken them. The block size travels in the stream's headers, so the 16-gate blocks add no
+# crossing. Each bound is one functional core period in both modes, 7.692 ns.
 set crossing_bound 7.692
-# Ring-to-core signals pass through two-flop synchronizers or are held data behind a toggle handshake,
-# so we bound their skew by one core period instead of timing them against an unrelated edge.
+# Ring-to-core toggles and held control must arrive within one core period, so that the payload is
+# stable before the synchronized toggle can sample it; the unrelated edges give no other relation.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
-# Core-to-ring signals cross the same way, with the same bound.
+# Core-to-ring toggles and held status cross the same way, with the same bound.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # The two clocks are asynchronous, so no hold relation exists from ring_clk to core_clk.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
@@ -110,7 +115,8 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
 # Reset inputs
 # core_rst_n asserts asynchronously and is released through its synchronizer (or straight in shift
-# mode), so we bound its wire to every reset pin by one core period and check no hold on it.
+# mode), so we bound its wire to every reset pin by one core period and check no hold on it. It also
+# clears the block size of the gates in flight, which is an ordinary register behind the same reset.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports core_rst_n]
 # Assertion is asynchronous, so hold on core_rst_n has no meaning.
 set_false_path -hold -from [get_ports core_rst_n]
