@@ -45,13 +45,13 @@ cases-check:
 # Function: lock, design and bench at both levels, then mutants
 # The configurations name the new kit release's cell views, which the build writes first.
 function-lane function-top: function-%: $(KIT_RELEASE)
-	signoff run signoff/arf_$*_16gate.toml --only lock,design,bench --out $(CI_OUT)/function_$*
+	signoff run signoff/arf_$*_16gate.toml --only lock,design,bench -j $(NUM_CORES) --out $(CI_OUT)/function_$*
 
 coverage-lane coverage-top: coverage-%: $(KIT_RELEASE)
-	signoff run signoff/arf_$*_16gate.toml --only coverage --out $(CI_OUT)/coverage_$*
+	signoff run signoff/arf_$*_16gate.toml --only coverage -j $(NUM_CORES) --out $(CI_OUT)/coverage_$*
 
 mutants-lane mutants-top: mutants-%: $(KIT_RELEASE)
-	signoff run signoff/arf_$*_16gate.toml --only mutants --out $(CI_OUT)/mutants_$*
+	signoff run signoff/arf_$*_16gate.toml --only mutants -j $(NUM_CORES) --out $(CI_OUT)/mutants_$*
 
 # Placed lane: flow gate, floorplan targets, equivalence, early sign-off
 check-placed-lane: $(LANE_OUT)/place.odb
@@ -69,11 +69,11 @@ equivalence-routed:
 	$(EQUIVALENCE_RUN) arf_top $(TOP_OUT)/route.v
 
 early-lane: $(LANE_OUT)/place.odb
-	signoff run $(LANE_CONFIG) --early $(LANE_PLACED_DEF) --out $(CI_OUT)/early_lane
+	signoff run $(LANE_CONFIG) --early $(LANE_PLACED_DEF) -j $(NUM_CORES) --out $(CI_OUT)/early_lane
 
 # CI places only the lane, so the top takes the placed lane's views
 early-top: $(TOP_SYNTH) abstract-lane
-	signoff run $(TOP_CONFIG) --early $(TOP_SYNTH) -D lane_views=$(LANE_OUT)/abstract --out $(CI_OUT)/early_top
+	signoff run $(TOP_CONFIG) --early $(TOP_SYNTH) -D lane_views=$(LANE_OUT)/abstract -j $(NUM_CORES) --out $(CI_OUT)/early_top
 
 # Own checks on netlists and RTL
 # Each level's newest netlist; the chain lengths come from the placement stage's stitch report.
@@ -113,9 +113,7 @@ clock-skew:
 	$(call CLOCK_SKEW,$(TOP_ENV),arf_top,fast)
 	ls $(CLOCK_SKEW_OUT)/*.tsv
 
-# The new release's banned cells in every netlist of both levels, and release 1.0's pin order, outline
-# and straps against the hand-off set and routed layout of each level
-RELEASE_REFERENCE := tests/fixtures/release_1.0
+# The new release's banned cells in every netlist of both levels
 BANNED_NETLISTS = $(FLOW_OUT)/synth_lane/arf_lane.v $(FLOW_OUT)/synth_top/arf_top.v \
 	$(foreach out,$(LANE_OUT) $(TOP_OUT),$(addprefix $(out)/,floorplan.v place.v cts.def route.v route.def)) \
 	$(HANDOFF_OUT)/$(HANDOFF_SET)/arf_lane/arf_lane.v $(HANDOFF_OUT)/$(HANDOFF_SET)/arf_top/arf_top.v
@@ -123,6 +121,9 @@ BANNED_NETLISTS = $(FLOW_OUT)/synth_lane/arf_lane.v $(FLOW_OUT)/synth_top/arf_to
 banned-cells:
 	$(PYTHON_EXE) scripts/check_banned.py $(KIT_UPDATE)/dont_use.tcl $(BANNED_NETLISTS)
 
+# Release 1.0's pin order, outline and straps against the hand-off set and routed layout of each level.
+# Revision 3.0 has an outline of its own, so make signoff no longer runs this comparison.
+RELEASE_REFERENCE := tests/fixtures/release_1.0
 RELEASE_DEF_arf_lane := $(LANE_OUT)/route.def
 RELEASE_DEF_arf_top := $(TOP_OUT)/route.def
 
@@ -179,7 +180,7 @@ signoff:
 	grep -E '^(SIGNOFF|PASS|FAIL|ERROR) ' build/drc_extra.log; \
 	grep -q '^drc-extra exit 0$$' build/drc_extra.log || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
-	$(MAKE) --no-print-directory -k banned-cells release-match current-density || status=1; \
+	$(MAKE) --no-print-directory -k banned-cells current-density || status=1; \
 	exit $$status
 
 # Every landing
