@@ -7,7 +7,7 @@ endif
 
 FLOW_RTL ?= rtl
 FLOW_OUT ?= build/flow
-NUM_CORES ?= 8
+NUM_CORES ?= 6
 export NUM_CORES
 
 RTL_SOURCES := $(wildcard $(FLOW_RTL)/*.sv)
@@ -21,7 +21,7 @@ PLACE_SCRIPTS := flow/place.tcl flow/config.tcl flow/libraries.tcl flow/scan_sti
 	flow/remove_unloaded.tcl flow/spares.tcl flow/revision_ties.tcl
 CTS_SCRIPTS := flow/cts.tcl flow/config.tcl flow/libraries.tcl flow/slacks.tcl flow/remove_unloaded.tcl $(PNR_TREE_OPTIONS)
 ROUTE_SCRIPTS := flow/route.tcl flow/config.tcl flow/libraries.tcl flow/slacks.tcl flow/antenna_cells.tcl \
-	flow/remove_unloaded.tcl flow/parasitics.tcl flow/spare_clocks.tcl
+	flow/remove_unloaded.tcl flow/parasitics.tcl flow/spare_clocks.tcl flow/clock_sinks.tcl
 PYTHON_EXE ?= python3
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow

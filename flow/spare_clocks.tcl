@@ -7,126 +7,39 @@ file delete $build_dir/reports/route_drc_spares.rpt
 source flow/parasitics.tcl
 restore_cut_resistances $tech_lef
 
-proc spare_arrival {pin_name} {
-  global spare_scene
-  with_output_to_variable text {report_arrival -scene $spare_scene -digits 6 [get_pins $pin_name]}
-  if {[regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    return [expr {($early + $late) / 2.0}]
-  }
-  error "spare clocks: no core_clk arrival at $pin_name"
-}
-
-proc spare_is_sequential {master} {
-  global spare_sequential
-  if {![info exists spare_sequential($master)]} {
-    set cell [lindex [get_lib_cells -quiet */$master] 0]
-    set spare_sequential($master) [expr {$cell ne "" && [get_property $cell is_sequential]}]
-  }
-  return $spare_sequential($master)
-}
-
-proc clock_pin_point {iterm} {
-  lassign [$iterm getAvgXY] found x y
-  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-}
+source flow/clock_sinks.tcl
+set spare_shifted [shifted_clock_groups $block $level]
 
 proc input_loads {net} {
   return [llength [lsearch -all -inline [lmap sink [$net getITerms] {$sink isInputSignal}] 1]]
 }
 
-# Shifted gates and lane pins keep their own aim, so their registers are not functional here.
-set spare_shifted {}
-foreach {name shift} $clock_gate_shifts($level) {
-  regexp {^(.*)/([^/]+)$} $name -> name pin_name
-  lappend spare_shifted $name
-}
-
-# Clock sinks from the port
-# Returns the functional registers as {iterm net x y} and the spare flops' clock pins. A register counts
-# as functional where no shifted gate, lane pin or purposeful clock buffer (memory taps, gate delays,
-# island buffers) stands between it and the port.
-proc clock_sinks {} {
-  global block spare_shifted
-  set functional {}
-  set spares {}
-  set pending [list [list [$block findNet core_clk] ""]]
-  set seen [dict create]
-  while {[llength $pending] > 0} {
-    lassign [lindex $pending 0] net group
-    set pending [lrange $pending 1 end]
-    if {[dict exists $seen [$net getName]]} {
-      continue
-    }
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set name [$inst getName]
-      set master [[$inst getMaster] getName]
-      if {[string match sg13g2_antenna* $master]} {
-        continue
-      }
-      set sink_group $group
-      if {$name in $spare_shifted} {
-        set sink_group $name
-      } elseif {$group eq ""} {
-        foreach prefix {memory_clock gate_delay spare_clock} {
-          if {[string match $prefix* $name]} {
-            set sink_group $prefix
-          }
-        }
-      }
-
-      if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] ||
-          [string match sg13g2_*lgcp_* $master]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend pending [list [$output getNet] $sink_group]
-          }
-        }
-      } elseif {[string match spare_* $name] && [spare_is_sequential $master]} {
-        lappend spares $iterm
-      } elseif {$sink_group eq "" && ![$inst isBlock] && ![string match RM_IHPSG13_* $master] &&
-                [spare_is_sequential $master]} {
-        lappend functional [concat [list $iterm $net] [clock_pin_point $iterm]]
-      }
-    }
-  }
-  return [list $functional $spares]
-}
-
 # Arrivals of every functional register and spare flop, and each spare's range
-# These follow scripts/clock_skew.tcl: func mode at the fast corner on extracted parasitics, each rising
-# arrival midway between early and late, and the range of the functional registers whose clock pins lie
-# within $spare_reach um (Manhattan) of the spare's.
+# As in the clock table: func mode at the fast corner on extracted parasitics, and the range of the
+# functional registers whose clock pins lie within $spare_reach um of the spare's.
 # One row a spare: {iterm net arrival near_count near_min near_max}. The functional registers come back as
 # {iterm net x y arrival}.
 proc spare_rows {} {
-  global spare_reach
-  lassign [clock_sinks] sinks spares
+  global block spare_shifted spare_scene spare_reach
   set functional {}
-  foreach sink $sinks {
-    lassign $sink iterm net x y
-    lappend functional [list $iterm $net $x $y [spare_arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+  set points {}
+  set spares {}
+  foreach sink [core_clock_sinks $block $spare_shifted] {
+    lassign $sink iterm kind group
+    if {[is_spare_sink $sink]} {
+      lappend spares $iterm
+    } elseif {$kind eq "register" && $group eq ""} {
+      lassign [clock_pin_point $iterm] x y
+      set arrival [rise_arrival [sink_pin_name $iterm] $spare_scene]
+      lappend functional [list $iterm [$iterm getNet] $x $y $arrival]
+      lappend points [list $x $y $arrival]
+    }
   }
   set rows {}
   foreach iterm $spares {
     lassign [clock_pin_point $iterm] x y
-    set arrival [spare_arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    set near_count 0
-    set near_min ""
-    set near_max ""
-    foreach register $functional {
-      lassign $register register_iterm register_net register_x register_y register_arrival
-      if {abs($register_x - $x) + abs($register_y - $y) <= $spare_reach} {
-        incr near_count
-        set near_min [expr {$near_min eq "" ? $register_arrival : min($near_min, $register_arrival)}]
-        set near_max [expr {$near_max eq "" ? $register_arrival : max($near_max, $register_arrival)}]
-      }
-    }
-    lappend rows [list $iterm [$iterm getNet] $arrival $near_count $near_min $near_max]
+    set arrival [rise_arrival [sink_pin_name $iterm] $spare_scene]
+    lappend rows [concat [list $iterm [$iterm getNet] $arrival] [neighbour_range $x $y $points $spare_reach]]
   }
   return [list $functional $rows]
 }

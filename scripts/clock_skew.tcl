@@ -33,99 +33,14 @@ foreach line [split $annotation \n] {
   }
 }
 
-proc rise_arrival {pin_name} {
-  with_output_to_variable text {report_arrival -digits 6 [get_pins $pin_name]}
-  if {[regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    return [expr {($early + $late) / 2.0}]
-  }
-  error "clock skew: no core_clk arrival at $pin_name"
-}
+source flow/clock_sinks.tcl
+set shifted [shifted_clock_groups $block $level]
 
-# Shifted groups of flow/config.tcl: clock gates, and at the top the lanes' clock pins
-set shifted [dict create]
-foreach {name shift} $clock_gate_shifts($level) {
-  set pin_name ""
-  regexp {^(.*)/([^/]+)$} $name -> name pin_name
-  if {[$block findInst $name] eq "NULL"} {
-    error "clock skew: shifted clock gate or block $name not found"
-  }
-  dict set shifted $name [list $pin_name $shift]
-}
-
-# Kinds of masters
-set sequential [dict create]
-proc is_sequential {master} {
-  global sequential
-  if {![dict exists $sequential $master]} {
-    set cell [lindex [get_lib_cells -quiet */$master] 0]
-    dict set sequential $master [expr {$cell ne "" && [get_property $cell is_sequential]}]
-  }
-  return [dict get $sequential $master]
-}
-proc is_clock_gate {master} {
-  return [string match sg13g2_*lgcp_* $master]
-}
-
-# Clock network from the port
-# Each sink takes the group of the last shifted gate or lane pin on its way from the port, else that of the
-# last clock buffer that the clock tree stage added on purpose (memory taps, gate delays, island buffers).
+# Clock network from the port, one sink a clock pin: {pin kind group net}
 set sinks {}
-set port_net [$block findNet core_clk]
-if {$port_net eq "NULL"} {
-  error "clock skew: no net core_clk"
-}
-set pending [list [list $port_net ""]]
-set seen [dict create]
-while {[llength $pending] > 0} {
-  lassign [lindex $pending 0] net group
-  set pending [lrange $pending 1 end]
-  if {[dict exists $seen [$net getName]]} {
-    continue
-  }
-  dict set seen [$net getName] 1
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set name [$inst getName]
-    set master [[$inst getMaster] getName]
-    set pin [[$iterm getMTerm] getName]
-    if {[string match sg13g2_antenna* $master]} {
-      continue
-    }
-    set sink_group $group
-    if {[dict exists $shifted $name]} {
-      set sink_group $name
-    } else {
-      foreach prefix {memory_clock gate_delay spare_clock} {
-        if {$group eq "" && [string match $prefix* $name]} {
-          set sink_group "$prefix buffers"
-        }
-      }
-    }
-
-    if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] || [is_clock_gate $master]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend pending [list [$output getNet] $sink_group]
-        }
-      }
-    } elseif {[string match RM_IHPSG13_* $master]} {
-      lappend sinks [list $name/$pin memory "memory clock pins" [$net getName]]
-    } elseif {[$inst isBlock] || [dict exists $shifted $name]} {
-      lappend sinks [list $name/$pin block $sink_group [$net getName]]
-    } elseif {[is_sequential $master]} {
-      if {[string match spare_* $name] && $group eq "spare_clock buffers"} {
-        set sink_group "spare flops on island buffers"
-      } elseif {[string match spare_* $name]} {
-        set sink_group "spare flops on leaves"
-      }
-      lappend sinks [list $name/$pin register $sink_group [$net getName]]
-    } else {
-      error "clock skew: core_clk reaches $name/$pin ($master), which is no buffer, gate, register or memory"
-    }
-  }
+foreach sink [core_clock_sinks $block $shifted] {
+  lassign $sink iterm kind group
+  lappend sinks [list [sink_pin_name $iterm] $kind $group [[$iterm getNet] getName]]
 }
 
 # Every rising-edge register of core_clk must have been reached from the port.
@@ -138,7 +53,7 @@ set missed {}
 foreach pin [all_registers -clock_pins -rise_clock [get_clocks core_clk]] {
   set inst [get_cells -of_objects $pin]
   set master [get_name [get_lib_cells -of_objects $inst]]
-  if {[is_clock_gate $master] || [string match RM_IHPSG13_* $master]} {
+  if {[is_clock_gate_master $master] || [string match RM_IHPSG13_* $master]} {
     continue
   }
   set name [string map {\\ ""} [get_full_name $pin]]
@@ -206,9 +121,7 @@ set functional_mean [mean_of [dict get $arrivals functional]]
 proc pin_point {pin_name} {
   global block
   regexp {^(.*)/([^/]+)$} $pin_name -> inst_name pin
-  set inst [$block findInst $inst_name]
-  lassign [[$inst findITerm $pin] getAvgXY] found x y
-  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  return [clock_pin_point [[$block findInst $inst_name] findITerm $pin]]
 }
 set functional_points {}
 foreach entry [dict get $arrivals functional] {
@@ -218,7 +131,7 @@ foreach entry [dict get $arrivals functional] {
 set leaf_functional [dict create]
 foreach sink $sinks {
   lassign $sink pin_name kind group net_name
-  if {$group eq "" && $kind eq "register" && ![string match spare_* $pin_name]} {
+  if {$group eq "" && $kind eq "register"} {
     dict incr leaf_functional $net_name
   }
 }
@@ -226,22 +139,12 @@ set spare_columns {level corner spare_pin group leaf_net leaf_functional arrival
 set spare_lines [list [join $spare_columns \t]]
 foreach sink $sinks {
   lassign $sink pin_name kind group net_name
-  if {$kind ne "register" || ![string match spare_* $pin_name]} {
+  if {$kind ne "register" || ![string match "spare flops *" $group]} {
     continue
   }
   lassign [pin_point $pin_name] x y
   set arrival [rise_arrival $pin_name]
-  set near_min ""
-  set near_max ""
-  set near_count 0
-  foreach point $functional_points {
-    lassign $point register_x register_y register_arrival
-    if {abs($register_x - $x) + abs($register_y - $y) <= $spare_reach} {
-      incr near_count
-      set near_min [expr {$near_min eq "" ? $register_arrival : min($near_min, $register_arrival)}]
-      set near_max [expr {$near_max eq "" ? $register_arrival : max($near_max, $register_arrival)}]
-    }
-  }
+  lassign [neighbour_range $x $y $functional_points $spare_reach] near_count near_min near_max
   set leaf_count [expr {[dict exists $leaf_functional $net_name] ? [dict get $leaf_functional $net_name] : 0}]
   lappend spare_lines [join [list $level $corner [string map {\\ ""} $pin_name] [string map {" " _} $group] $net_name $leaf_count \
     [format %.4f $arrival] $near_count [expr {$near_count ? [format %.4f $near_min] : "-"}] \
