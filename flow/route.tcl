@@ -77,7 +77,12 @@ detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer -o
 
 # Spare flops' clock arrivals, checked and moved on the routed wires
 source flow/spare_clocks.tcl
-check_antennas -report_file $build_dir/reports/antenna.rpt
+
+# Antennas that the repair left stop the stage, since sign-off fails them.
+set antenna_violations [check_antennas -report_file $build_dir/reports/antenna.rpt]
+if {$antenna_violations > 0} {
+  error "routing: $antenna_violations antenna violations left after repair, see reports/antenna.rpt"
+}
 
 # Fill
 filler_placement $fill_cells
