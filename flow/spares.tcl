@@ -84,11 +84,46 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Points over a macro, a lane or their halo are dropped, and so are points with no register within
-# $spare_reach um, where no fix could use them.
+# A point over a macro, a lane or their halo slides along its row to the nearer side of that block, so
+# that the logic packed against a bank's edge keeps an island close by. It is dropped where it still lies
+# over a block, within half a pitch of a point already kept, or with no register within $spare_reach um,
+# where no fix could use it.
+set keep_out {}
+set reach [expr {$halo + $spare_island_radius}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend keep_out [list [expr {[ord::dbu_to_microns [$box xMin]] - $reach}] [expr {[ord::dbu_to_microns [$box yMin]] - $reach}] \
+      [expr {[ord::dbu_to_microns [$box xMax]] + $reach}] [expr {[ord::dbu_to_microns [$box yMax]] + $reach}]]
+  }
+}
+proc blocking_box {x y keep_out} {
+  foreach box $keep_out {
+    lassign $box x1 y1 x2 y2
+    if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+      return $box
+    }
+  }
+  return ""
+}
 set kept {}
+set spacing [expr {$pitch_x / 2.0}]
 foreach point $island_points {
   lassign $point x y
+  set box [blocking_box $x $y $keep_out]
+  if {$box ne ""} {
+    lassign $box x1 y1 x2 y2
+    set x [expr {$x - $x1 < $x2 - $x ? $x1 - 0.01 : $x2 + 0.01}]
+    if {$x < $core_llx || $x > $core_urx || [blocking_box $x $y $keep_out] ne ""} {
+      continue
+    }
+  }
+  set crowded 0
+  foreach other $kept {
+    if {abs([lindex $other 0] - $x) < $spacing && abs([lindex $other 1] - $y) < 1.0} {
+      set crowded 1
+    }
+  }
   set near 0
   foreach register $registers {
     lassign $register register_x register_y
@@ -97,24 +132,8 @@ foreach point $island_points {
       break
     }
   }
-  if {!$near} {
-    continue
-  }
-  set free 1
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    set box [$inst getBBox]
-    set reach [expr {$halo + $spare_island_radius}]
-    if {$x > [ord::dbu_to_microns [$box xMin]] - $reach && $x < [ord::dbu_to_microns [$box xMax]] + $reach &&
-        $y > [ord::dbu_to_microns [$box yMin]] - $reach && $y < [ord::dbu_to_microns [$box yMax]] + $reach} {
-      set free 0
-      break
-    }
-  }
-  if {$free} {
-    lappend kept $point
+  if {$near && !$crowded} {
+    lappend kept [list $x $y]
   }
 }
 set island_points $kept
