@@ -31,20 +31,26 @@ if {$level eq "arf_lane"} {
 # synthesis to 615,446 um2 routed, spares included (scan flops, clock tree and repair), a factor of 1.267,
 # so we expect about 708,900 um2 of cells here, and 809,900 um2 with the macros. At 52% that needs a
 # core of 1.557 mm2. The bands take 680 um of the top's height, and the lanes' channels and ends 120 um
-# of its width, so a 4:1 top needs a lane 650 um wider than it is high. A lane of 1,628 x 978 um has a
-# core of 1,617.12 x 963.90 um (1.559 mm2, 255 rows), which holds the estimate at 52.0%, and the strip is
-# 6,632 x 1,658 um.
+# of its width, so a 4:1 top needs a lane 650 um wider than it is high: about 1,628 x 978 um.
+# Two roundings follow. The heights are the rows plus release 2.0's margins to the edge (6.82 um in the
+# lane, 6.42 um in the top), so that the highest horizontal track lies 0.1 um below the north edge as
+# before: at 978 um it lay 0.24 um below, the lane's router jogged its pin wires along it, and the
+# abstract closed three north pins to the top's router. The lane's width makes the lane step, with its
+# 30 um channel, a whole number of 0.48 um tracks (3,455), so that the pins of every lane lie alike on
+# the top's tracks; at a step of 1,658 um the top's router left spacing faults at three lanes' corner pins.
+# The lane is 1,628.4 x 978.28 um with a core of 1,617.60 x 963.90 um (1.559 mm2, 255 rows), which holds
+# the estimate at 51.9%, and the strip is 6,633.6 x 1,658.28 um.
 set site CoreSite
 set halo 15.0
-set lane_width 1628.0
+set lane_width 1628.4
 set channel_width 30.0
 set lane_step [expr {$lane_width + $channel_width}]
 if {$level eq "arf_lane"} {
-  set die_area [list 0 0 $lane_width 978]
-  set core_area {5.28 7.56 1622.40 971.46}
+  set die_area [list 0 0 $lane_width 978.28]
+  set core_area {5.28 7.56 1622.88 971.46}
 } else {
-  set die_area {0 0 6632 1658}
-  set core_area {5.28 7.56 6626.40 1651.86}
+  set die_area {0 0 6633.6 1658.28}
+  set core_area {5.28 7.56 6628.32 1651.86}
   set lane_origin_x 15.0
   set lane_origin_y 300.0
   # A routed lane blocks Metal1 to Metal5, so the top's buses to the lanes run east and west in the
@@ -168,16 +174,20 @@ set memory_clock_stub $memory_clock_stub_of($level)
 # top's output launches behind its output gate see theirs before it (run records, hold classes). The
 # top's tree hangs each lane by its latest register, and in flat timing the lanes' registers ran 0.155 ns
 # ahead of the top's at the fast corner, which moved the ports' reference and cost the top's input
-# captures as much hold.
+# captures as much hold. Revision 3.0 takes the header from the lane's pins straight into the steering's
+# header register, and the top's input into a two-entry FIFO, whose head and spare entries both capture
+# from the pins, so those gates are shifted too (the header's took 371 hold buffers unshifted).
 set clock_gate_shifts(arf_lane) {
   u_input_gate.u_cell -0.25
+  u_steering.u_header_gate.u_cell -0.25
   u_calibration_gate.u_cell -0.25
   u_sine_gate.u_cell -0.25
   u_solve_field_gate.u_cell -0.25
   u_gate_field_gate.u_cell -0.25
 }
 set clock_gate_shifts(arf_top) {
-  u_distributor.u_input_gate.u_cell -0.20
+  u_distributor.u_head_gate.u_cell -0.20
+  u_distributor.u_spare_gate.u_cell -0.20
   {u_merge.g_capture\[1\].u_capture_gate.u_cell} -0.15
   {u_merge.g_capture\[2\].u_capture_gate.u_cell} -0.15
   u_merge.u_out_gate.u_cell 0.25
