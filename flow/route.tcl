@@ -58,15 +58,15 @@ close $file
 
 # Antennas
 # The nets from the inputs to their port buffers are dont_touch against the repairs (placement stage), and
-# antenna repair passes over such nets too, which left ten of the top's stream inputs over the ratio. They
-# are released for it alone.
+# antenna repair passes over such nets too, which left ten of the top's stream inputs over the ratio. The
+# detailed router's own antenna pass does the same (s_axis_tdata[77] at 832, limit 200), so they are
+# released for antenna repair and detailed routing, after the last timing repair.
 set port_nets {}
 foreach port [all_inputs -no_clocks] {
   lappend port_nets [get_nets -of_objects $port]
 }
 unset_dont_touch $port_nets
 repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
-set_dont_touch $port_nets
 check_placement
 
 # Detailed route
@@ -74,6 +74,7 @@ check_placement
 # since wires there beside the rails left spacing faults that no later round opened.
 detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer -or_seed $route_seed \
   -output_drc $build_dir/reports/route_drc.rpt -verbose 1
+set_dont_touch $port_nets
 
 # Spare flops' clock arrivals, checked and moved on the routed wires
 source flow/spare_clocks.tcl
