@@ -6,6 +6,7 @@ mkdir -p build/ci/logs
 
 steps=(
   cases-check
+  multiplier-proof
   function-lane
   function-top
   bench-counters
