@@ -600,8 +600,11 @@ cells and adds the same margin to the read path.
 Floorplan
 ---------
 
-The block is a 4:1 strip of 6,240 x 1,560 um between the corner-turn memory (north)
-and the azimuth compressor (south), with data flowing north to south. The plan's first
+The block is a 4:1 strip between the corner-turn memory (north) and the azimuth
+compressor (south), with data flowing north to south. Revision 3.0's strip is 6,633.6 x
+1,658.28 um with lanes of 1,628.4 x 978.28 um (Revision 3.0: the 16-gate derivative,
+Floorplan); this section gives the derivation of revisions 1.0 to 2.0, whose strip is
+6,240 x 1,560 um, and its band structure, which revision 3.0 keeps. The plan's first
 outline of 5,420 x 1,355 um assumed 18,000 cells a lane; the first synthesis of the
 full RTL gave 32,300 (about 478,000 um2 of cells and 101,000 um2 of macros). The routed
 lane holds about 600,000 um2 of cells, so 52% utilization of cells and macros needs a
@@ -916,6 +919,174 @@ outside that range moves to another leaf within reach that has room under the fa
 limit and is expected to put it inside, and the changed nets are routed again. A spare
 whose every leaf in reach is full stays where it is, and the target check fails on it.
 
+Revision 3.0: the 16-gate derivative
+------------------------------------
+
+Revision 3.0 serves instruments that form 16-gate range blocks. It keeps every function
+of revision 2.0 at the same 130 MHz core clock, so 8-gate blocks behave as before, and
+adds 16-gate blocks at one beat every 2 cycles. A 16-gate bin has 256 products, which one
+MAC would take 256 cycles over, so each lane gets its second apply MAC. The solve does
+not change: a group of four bins still lasts 128 cycles (64 beats at 2 cycles), so each
+lane still solves one bin every 128 cycles, and the calibration and sine slots, the solve
+budget and the crossbar stay as they are. The lanes and the top grow, so the derivative
+has its own outline, pin order and supply straps. Releases 2.0 and earlier rebuild from
+their commits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - revision 2.0
+     - revision 3.0
+   * - range block
+     - 8 gates, a header and 4,096 samples
+     - 8 or 16 gates, from ``s_axis_tuser[2]`` of the header; 16 gates is a header and
+       8,192 samples
+   * - throughput
+     - 4.0 cycles a beat
+     - 8-gate blocks 4.0, 16-gate blocks 2.0 cycles a beat, headers included
+   * - ``s_axis_tuser``, ``m_axis_tuser``
+     - 2 and 12 bits
+     - 3 and 13 bits (``{gate[3:0], bin[8:0]}``)
+   * - input port
+     - one beat every 4 cycles at most, into one register
+     - a beat in any cycle, into a two-entry FIFO
+   * - apply MACs a lane (``APPLY_MACS``)
+     - 1
+     - 2, output in lane cycle 15
+   * - gate starts
+     - at least 16 cycles apart, to lane ``l`` ``4l`` cycles after lane 0, fields held
+       in one register
+     - at least 8 cycles apart, to lane ``l`` ``2l`` cycles after lane 0, fields carried
+       with each pulse
+   * - first gate of a group
+     - 121 cycles after its solve's start
+     - 127 cycles after its solve's start
+   * - ``REVISION``
+     - 0x0103
+     - 0x0300, on the kept tie pairs
+   * - core clock, ring and shift clocks, port budgets, crossing bound, uncertainty,
+       on-chip variation, hold reserve
+     - 7.692 ns, 40 ns, as in the tables above
+     - unchanged
+   * - sign-off configurations
+     - ``arf_lane_130``, ``arf_top_130``
+     - ``arf_lane_16gate``, ``arf_top_16gate``
+
+Rate and backlog
+~~~~~~~~~~~~~~~~
+
+In a 16-gate block the gate rate is the limit: 2,048 gates at 8 cycles each take 16,384
+cycles, against 16,385 for the block's input. The input therefore never waits for the
+apply in steady flow, and the apply runs about 150 cycles behind the input (the first
+group's solve starts after the header's step phasors and its first gate 127 cycles
+later), so about 19 gates stand in the buffers, well under the 63 at which the input
+stops. The header of the next block needs the previous block's last solve to have
+started at least 54 cycles before it (lane cycle 40 of lane 3 and the header's path).
+That solve starts when the last gate of group 125 starts, about 264 cycles less the lag
+before the header arrives, so the header has about 60 cycles to spare. An 8-gate block
+keeps revision 2.0's input rate, and its first group's backlog then drains at gate
+starts 8 cycles apart, each pulse with its own fields.
+
+Area and cells
+~~~~~~~~~~~~~~
+
+The first synthesis of the derivative's interface (both MACs, the rest as revision 2.0)
+gave 38,468 lane cells and 8,990 top cells, and the RTL of the first landing 38,470 and
+10,164, with 4,589 and 4,629 registers (revision 2.0: 32,118 and 8,962 cells, 4,281 lane
+registers). Counts include the macros, and at the top the four lanes. The plan expected about 38,000 lane cells. The requirements
+estimate 18,000 cells for a one-MAC lane; scaled by the second MAC's share (1.17) that is
+21,000, and the lane's ceiling is twice that, 42,000. The top's ceiling stays twice its
+11,000-cell estimate, 22,000. The top grows by the two-entry input FIFO (262 flops), the
+gate line's field registers (seven stages of ten bits) and two more merge FIFO entries.
+
+Power budget
+~~~~~~~~~~~~
+
+The goals are set on revision 2.0's own breakdown by unit (clean run of its record
+commit, typical corner, 8-gate workload) and scaled to the 16-gate workload, in which the
+lane's data rate doubles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - revision 2.0 (mW)
+     - revision 3.0 estimate (mW)
+   * - lane: all of revision 2.0's lane
+     - 22.91
+     - 22.91
+   * - lane: the second apply MAC, as busy as the first (the apply took 6.87 mW)
+     -
+     - +6.9
+   * - lane: buffer macros (1.24), buffer logic (0.47) and the lane's input and output
+       registers (0.39) at twice the data rate
+     -
+     - +2.1
+   * - lane: clock tree of about 600 more registers at 0.83 uW each
+     -
+     - +0.5
+   * - lane, estimate and goal
+     - 22.91, goal 24.0
+     - 32.4, goal 34.5
+   * - top's own logic: merge (4.16), distributor (2.36), sequencer (0.70) and repair
+       buffers (4.48, about half on the stream buses) at twice the beat rate
+     - 19.18
+     - 27.2
+   * - block: four lanes at their goal, the top's own, about 3% more
+     - 110.80, goal 118.0
+     - goal 166.0
+
+The first synthesis has 308 more lane registers than revision 2.0, not the 600 that the
+budget allows. The sign-off figures come with the first routed pass of the derivative.
+
+Floorplan
+~~~~~~~~~
+
+The strip keeps revision 2.0's structure: lanes west to east between the north and south
+calibration bands, 30 um channels, input pins on the north edge, output pins on the south
+edge, ring and scan on the west. The lane's outline comes from its first synthesis:
+38,466 cells of 559,414 um2 besides the two buffer macros' 100,978 um2. Revision 2.0's
+lane grew from 485,682 um2 after synthesis to 615,446 um2 routed, spares included, a
+factor of 1.267, so we expect about 708,900 um2 of cells and 809,900 um2 with the macros.
+At 52% that needs a core of 1.557 mm2. The bands take 680 um of the top's height and the
+lanes' channels and ends 120 um of its width, so a 4:1 top needs a lane 650 um wider than
+it is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - revision 2.0
+     - revision 3.0
+   * - lane outline
+     - 1,530 x 880 um
+     - 1,628.4 x 978.28 um (core 1,617.60 x 963.90 um, 1.559 mm2, 255 rows)
+   * - top outline
+     - 6,240 x 1,560 um
+     - 6,633.6 x 1,658.28 um (11.00 mm2, 4.0003:1)
+   * - lanes' x (y = 300 um)
+     - 15, 1,575, 3,135, 4,695 um
+     - 15, 1,673.4, 3,331.8, 4,990.2 um
+   * - lane step, TopMetal1 strap pitch (a tenth of the step)
+     - 1,560, 156 um
+     - 1,658.4, 165.84 um
+   * - spare islands
+     - lane 6 x 4 grid, top 35
+     - lane 7 x 4 grid, top 47
+
+A lane of 1,628 x 978 um holds the estimate at 52.0%. The outline is then rounded for
+the routers. Both heights are the rows plus revision 2.0's margins: at 978 um the lane's
+highest horizontal track lay 0.24 um below its north edge, and the top's router found no
+way into three north pins of every lane. The lane step is a whole number of 0.48 um
+tracks (3,455), since at 1,658 um three lanes kept a spacing fault at their first north
+pin. The placed lane stands at 50.0% with its spares and 49.4% without (run records,
+*Revision 3.0 through placement*). The pin order keeps revision 2.0's order with one more pin at each stream:
+``s_axis_tuser[2]`` and ``m_axis_tuser[12]`` at the top, ``gate_index[3]`` and
+``out_gate[3]`` at the lane, each one pitch past its siblings. The outline joins the
+specification's limits at the derivative's RTL freeze, derived again from the routed
+area.
+
 Kit release
 -----------
 
@@ -959,8 +1130,8 @@ gates:
      - gate enable
    * - memory wrappers' read data (lane buffers, top banks and sine table)
      - a reset flop set by a read of the macro
-   * - lane input capture, solve fields, gate fields
-     - ``smp_valid`` or ``hdr_valid``, ``solve_start``, ``gate_start``
+   * - lane input capture, steering header, solve fields, gate fields
+     - ``smp_valid``, ``hdr_valid``, ``solve_start``, ``gate_start``
    * - lane calibration words
      - solve cycles 7 to 10, the cycle before each use
    * - lane sine data and step index
@@ -986,7 +1157,14 @@ rules, and writes the testbench's stimulus and expected output. The self-checkin
 testbench compares every output beat with the model and checks status over the ring.
 Assertions in the RTL check the solve deadline and that ``P`` is ready before its first
 use, that no SRAM gets two requests in one cycle, and that a ring write to an address
-without a writable register starts no control transfer.
+without a writable register starts no control transfer. From revision 3.0 on they also
+check that gate starts are at least 8 cycles apart (in the sequencer and in every lane),
+that at each tap of the gate line the fields shown with a pulse are those decided for
+its gate, that nothing of the old block size is left at a size change, that the apply's
+sample words and output fields are not overwritten before use at 8-cycle spacing, that
+every beat stored in the merge FIFO has a reservation, and that the input FIFO's ready
+never outruns its room. The testbench's own build and sign-off's both run with
+assertions on.
 
 Accuracy
 ~~~~~~~~
