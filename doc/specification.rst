@@ -423,13 +423,19 @@ group's last gate started less than one cycle before.
 Output merge
 ~~~~~~~~~~~~
 
-The merge writes every lane output beat into a 12-beat FIFO and drives ``m_axis_*``
-from its head. A gate start reserves four beats of the FIFO, and each beat's
-reservation ends when it leaves. Even a lane output as late as cycle 28 (plus two
-flops) gives at most 11 reserved beats at a gate start in steady flow, so the FIFO
-never stops a 16-cycle gate rate while ``m_axis_tready`` is high. When
-``m_axis_tready`` is low, gate starts stop as credits run out, buffered samples pile up
-in the lane buffers, and ``s_axis_tready`` falls when 63 gates are buffered.
+The merge writes every lane output beat into a FIFO of 13 entries and drives ``m_axis_*``
+from its head through an output register. A gate start reserves four beats (14 credits in
+all), and each beat's reservation ends when it leaves. A gate decided in cycle ``s``
+reaches lane ``l``'s input flop at ``s+2+2l``, its output beat is on the lane's port at
+``s+17+2l``, in the top's capture flop at ``s+18+2l``, on ``m_axis`` at ``s+20+2l``, and its
+credit is back at ``s+21+2l``. With gates 8 cycles apart, a new decision at ``s`` still
+finds the four beats of the gates at ``s-8`` and ``s-16`` and two of the gate at ``s-24``
+reserved, 10 beats, so 14 credits keep the 8-cycle rate while ``m_axis_tready`` is high,
+and 13 entries with the output register hold every reserved beat. With 13 credits the
+16-gate workload slowed to 2.07 cycles a beat. When ``m_axis_tready`` is low, gate starts
+stop as credits run out, buffered samples pile up in the lane buffers, and
+``s_axis_tready`` falls when 63 gates are buffered and both input FIFO entries are
+taken.
 
 Register ring
 -------------
