@@ -11,8 +11,8 @@ scan ports sit on the west edge. The ports are listed in
 Clocks and resets
 -----------------
 
-``core_clk`` runs at 130 MHz (7.692 ns) in revision 2.0 and at 115 MHz in releases 1.0 to
-1.3, and ``ring_clk`` at 25 MHz, asynchronous to ``core_clk``.
+``core_clk`` runs at 130 MHz (7.692 ns) in revisions 2.0 and 3.0 and at 115 MHz in releases
+1.0 to 1.3, and ``ring_clk`` at 25 MHz, asynchronous to ``core_clk``.
 Both resets are active low and may be asserted at any time. Each is released inside the
 block through a two-flop synchronizer of its own clock, so the chip needs no reset
 synchronizer for them. After a core reset ``s_axis_tready`` stays low until the ring
@@ -234,6 +234,53 @@ Bit 7 of the minor number is therefore set on every fixed die of the grade and o
 of the 115 MHz part. A fix that both parts take gets one number in each range, and the
 hand-off of each states the other's number, so software can treat the two as equal. A new
 major number or a change to the register interface starts the table again.
+
+Revision 3.0: the 16-gate derivative
+------------------------------------
+
+Revision 3.0 is a new part for instruments that form 16-gate range blocks, not a drop-in
+for earlier releases. It takes 8-gate blocks as revision 2.0 does and 16-gate blocks at
+one beat every 2 cycles, and ``REVISION`` reads 0x0300. For the chip the changes are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - revision 2.0
+     - revision 3.0
+   * - outline
+     - 6,240 x 1,560 um
+     - 6,633.6 x 1,658.28 um, still 4:1, input north, output south, ring and scan west
+   * - stream ports
+     - ``s_axis_tuser[1:0]``, ``m_axis_tuser[11:0]``
+     - ``s_axis_tuser[2:0]`` (bit 2 of a header is the block size),
+       ``m_axis_tuser[12:0]``; each new pin sits one pitch past its siblings
+   * - input rate
+     - ``s_axis_tready`` high one cycle in four at most
+     - ``s_axis_tready`` can be high in every cycle (two-entry input FIFO); sustained
+       2 cycles a beat in 16-gate blocks, 4 in 8-gate blocks
+   * - output rate
+     - one beat every 4 cycles
+     - one beat every 2 cycles in 16-gate blocks
+   * - supply straps
+     - TopMetal1 every 156 um
+     - TopMetal1 every 165.84 um, a tenth of the lane step
+   * - power goal, workload run
+     - 118.0 mW
+     - 166.0 mW (16-gate workload)
+
+The clocks, port budgets in ns, register interface, software sequence and SRAMs are
+revision 2.0's. A change of block size between swaths costs at most one buffer's drain
+(about 1,000 cycles), during which ``s_axis_tready`` is low. The size comes with each
+header, so a ring reset never changes the framing of a stream. The derivative's views,
+netlists and hand-off set come with its first full pass; until then the outline and pin
+order in ``flow/config.tcl`` and ``flow/pin_order/`` are the committed plan.
+
+Reads of a 16-bit register up to revision 2.0 took the high byte one ring cycle after the
+low byte, so a status snapshot landing in between could tear ``STATUS``, ``BLOCKS`` or
+``DROPPED`` (seen once as ``DROPPED`` 0x00FF for 0x0000 after a core reset). Software on
+those releases should read a counter twice and take two equal values. Revision 3.0 takes
+both bytes at once.
 
 Spare cells
 -----------
