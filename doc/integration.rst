@@ -278,7 +278,8 @@ order in ``flow/config.tcl`` and ``flow/pin_order/`` are the committed plan.
 
 Reads of a 16-bit register up to revision 2.0 took the high byte one ring cycle after the
 low byte, so a status snapshot landing in between could tear ``STATUS``, ``BLOCKS`` or
-``DROPPED`` (seen once as ``DROPPED`` 0x00FF for 0x0000 after a core reset). Software on
+``DROPPED`` (seen as ``DROPPED`` reading 0x00FF right after a core reset, in a
+simulation of revision 2.0's RTL). Software on
 those releases should read a counter twice and take two equal values. Revision 3.0 takes
 both bytes at once.
 
