@@ -138,6 +138,9 @@ module arf_tb;
   int unsigned     sink_stall_epoch;
   int unsigned     stall_remaining;
   int unsigned     random_stall_remaining;
+  int unsigned     stutter_release;
+  bit              stutter_pending;
+  int unsigned     stutters;
   int unsigned     sink_random;
   int unsigned     beats_received;
   int unsigned     beats_skipped;
@@ -446,6 +449,9 @@ module arf_tb;
     end
   endtask
 
+  // A long stall ends in a stutter: 1 to 3 beats leave and the output stalls again. The lanes
+  // have gates waiting by then, so the freed credits start one more gate into a merge FIFO that
+  // is already nearly full, and it fills to its last entry.
   function automatic bit random_stall();
     int unsigned draw;
 
@@ -455,13 +461,27 @@ module arf_tb;
       random_stall_remaining--;
       return 1'b1;
     end
-    draw = xorshift(sink_random) % 10000;
-    if (draw < 1200)
-      random_stall_remaining = xorshift(sink_random) % 12;
-    else if (draw < 1205)
-      random_stall_remaining = 200 + xorshift(sink_random) % 1200;
-    else
+    if (stutter_release > 0) begin
+      stutter_release--;
+      if (stutter_release == 0)
+        random_stall_remaining = 40 + xorshift(sink_random) % 60;
       return 1'b0;
+    end
+    if (stutter_pending) begin
+      stutter_pending = 1'b0;
+      stutter_release = 1 + xorshift(sink_random) % 3;
+      stutters++;
+      return random_stall();
+    end
+    draw = xorshift(sink_random) % 10000;
+    if (draw < 1200) begin
+      random_stall_remaining = xorshift(sink_random) % 12;
+    end else if (draw < 1205) begin
+      random_stall_remaining = 200 + xorshift(sink_random) % 1200;
+      stutter_pending = 1'b1;
+    end else begin
+      return 1'b0;
+    end
     return 1'b1;
   endfunction
 
@@ -930,6 +950,8 @@ module arf_tb;
     if (data_mismatches + order_mismatches > 0)
       $display("run %s: %0d output beats differ in data only, %0d in tuser or tlast",
                test_name, data_mismatches, order_mismatches);
+    if (stalls != 0)
+      $display("run %s: %0d long output stalls, each ending in a stutter", test_name, stutters);
     $display("FIGURE cycles %0d", core_cycle);
 
     // Sustained runs: the goal is judged by sign-off, the bench only makes sure there was a
@@ -1024,6 +1046,9 @@ module arf_tb;
     sink_stall_epoch = 0;
     stall_remaining = 0;
     random_stall_remaining = 0;
+    stutter_release = 0;
+    stutter_pending = 0;
+    stutters = 0;
     beats_received = 0;
     beats_skipped = 0;
     data_mismatches = 0;
