@@ -30,6 +30,10 @@ module arf_tb;
   localparam int  CHANGE_BEATS    = 4;
   localparam int  CHANGE_CALM     = 64;
 
+  // Gate starts 8 cycles apart put four output beats into 8 cycles. In an 8-gate block that is
+  // twice the input rate, so it shows a backlog of gates being worked off.
+  localparam int  GATE_SPACING    = 8;
+
   // clocks, resets and ports
   logic         core_clk;
   logic         core_rst_n;
@@ -152,6 +156,8 @@ module arf_tb;
   logic [12:0]     held_user;
   logic            held_last;
   int unsigned     last_stall_cycle;
+  int unsigned     output_cycle[4];
+  int unsigned     backlog_beats;
 
   // source state
   int unsigned     source_random;
@@ -437,6 +443,10 @@ module arf_tb;
     end
     expected_index++;
     beats_received++;
+
+    if (beats_received > 4 && core_cycle - output_cycle[beats_received % 4] <= GATE_SPACING)
+      backlog_beats++;
+    output_cycle[beats_received % 4] = core_cycle;
 
     if (change_watch && expected_index == change_end) begin
       change_watch = 1'b0;
@@ -959,12 +969,16 @@ module arf_tb;
     if ((test_name == "workload" || test_name == "workload8") && gaps == 0 && stalls == 0) begin
       $display("run %s: %0d blocks of 16 gates, %0d of 8 gates; the first stretch of back-to-back block beats has %0d beats from cycle %0d to %0d",
                test_name, blocks_of_16, blocks_of_8, block_pairs + 1, block_first_cycle, block_last_cycle);
+      $display("run %s: %0d output beats within %0d cycles of the fourth beat before", test_name, backlog_beats, GATE_SPACING);
       if (block_pairs == 0)
         fail($sformatf("run %s: no back-to-back beats of range blocks to measure", test_name));
       else if (test_name == "workload" && (blocks_of_16 == 0 || blocks_of_8 != 0))
         fail($sformatf("run %s: the sustained run must hold 16-gate blocks only", test_name));
       else if (test_name == "workload8" && (blocks_of_8 == 0 || blocks_of_16 != 0))
         fail($sformatf("run %s: the sustained run must hold 8-gate blocks only", test_name));
+      else if (test_name == "workload8" && backlog_beats == 0)
+        fail($sformatf("run %s: no gate left within %0d cycles of the one before, so no backlog of 8-gate gates was worked off",
+                       test_name, GATE_SPACING));
       else begin
         beat_cycles = real'(block_cycles) / real'(block_pairs);
         figure = test_name == "workload" ? "beat_cycles" : "beat_cycles_8";
@@ -1059,6 +1073,7 @@ module arf_tb;
     held_user = '0;
     held_last = 0;
     last_stall_cycle = 0;
+    backlog_beats = 0;
     beats_accepted = 0;
     last_accept_cycle = 0;
     block_cycles = 0;
