@@ -30,6 +30,10 @@ module arf_tb;
   localparam int  CHANGE_BEATS    = 4;
   localparam int  CHANGE_CALM     = 64;
 
+  // Gate starts 8 cycles apart put four output beats into 8 cycles. In an 8-gate block that is
+  // twice the input rate, so it shows a backlog of gates being worked off.
+  localparam int  GATE_SPACING    = 8;
+
   // clocks, resets and ports
   logic         core_clk;
   logic         core_rst_n;
@@ -138,6 +142,9 @@ module arf_tb;
   int unsigned     sink_stall_epoch;
   int unsigned     stall_remaining;
   int unsigned     random_stall_remaining;
+  int unsigned     stutter_release;
+  bit              stutter_pending;
+  int unsigned     stutters;
   int unsigned     sink_random;
   int unsigned     beats_received;
   int unsigned     beats_skipped;
@@ -149,6 +156,8 @@ module arf_tb;
   logic [12:0]     held_user;
   logic            held_last;
   int unsigned     last_stall_cycle;
+  int unsigned     output_cycle[4];
+  int unsigned     backlog_beats;
 
   // source state
   int unsigned     source_random;
@@ -435,6 +444,10 @@ module arf_tb;
     expected_index++;
     beats_received++;
 
+    if (beats_received > 4 && core_cycle - output_cycle[beats_received % 4] <= GATE_SPACING)
+      backlog_beats++;
+    output_cycle[beats_received % 4] = core_cycle;
+
     if (change_watch && expected_index == change_end) begin
       change_watch = 1'b0;
       if (core_cycle - last_stall_cycle > core_cycle - change_cycle + CHANGE_CALM) begin
@@ -446,6 +459,9 @@ module arf_tb;
     end
   endtask
 
+  // A long stall ends in a stutter: 1 to 3 beats leave and the output stalls again. The lanes
+  // have gates waiting by then, so the freed credits start one more gate into a merge FIFO that
+  // is already nearly full, and it fills to its last entry.
   function automatic bit random_stall();
     int unsigned draw;
 
@@ -455,13 +471,27 @@ module arf_tb;
       random_stall_remaining--;
       return 1'b1;
     end
-    draw = xorshift(sink_random) % 10000;
-    if (draw < 1200)
-      random_stall_remaining = xorshift(sink_random) % 12;
-    else if (draw < 1205)
-      random_stall_remaining = 200 + xorshift(sink_random) % 1200;
-    else
+    if (stutter_release > 0) begin
+      stutter_release--;
+      if (stutter_release == 0)
+        random_stall_remaining = 40 + xorshift(sink_random) % 60;
       return 1'b0;
+    end
+    if (stutter_pending) begin
+      stutter_pending = 1'b0;
+      stutter_release = 1 + xorshift(sink_random) % 3;
+      stutters++;
+      return random_stall();
+    end
+    draw = xorshift(sink_random) % 10000;
+    if (draw < 1200) begin
+      random_stall_remaining = xorshift(sink_random) % 12;
+    end else if (draw < 1205) begin
+      random_stall_remaining = 200 + xorshift(sink_random) % 1200;
+      stutter_pending = 1'b1;
+    end else begin
+      return 1'b0;
+    end
     return 1'b1;
   endfunction
 
@@ -930,6 +960,8 @@ module arf_tb;
     if (data_mismatches + order_mismatches > 0)
       $display("run %s: %0d output beats differ in data only, %0d in tuser or tlast",
                test_name, data_mismatches, order_mismatches);
+    if (stalls != 0)
+      $display("run %s: %0d long output stalls, each ending in a stutter", test_name, stutters);
     $display("FIGURE cycles %0d", core_cycle);
 
     // Sustained runs: the goal is judged by sign-off, the bench only makes sure there was a
@@ -937,12 +969,16 @@ module arf_tb;
     if ((test_name == "workload" || test_name == "workload8") && gaps == 0 && stalls == 0) begin
       $display("run %s: %0d blocks of 16 gates, %0d of 8 gates; the first stretch of back-to-back block beats has %0d beats from cycle %0d to %0d",
                test_name, blocks_of_16, blocks_of_8, block_pairs + 1, block_first_cycle, block_last_cycle);
+      $display("run %s: %0d output beats within %0d cycles of the fourth beat before", test_name, backlog_beats, GATE_SPACING);
       if (block_pairs == 0)
         fail($sformatf("run %s: no back-to-back beats of range blocks to measure", test_name));
       else if (test_name == "workload" && (blocks_of_16 == 0 || blocks_of_8 != 0))
         fail($sformatf("run %s: the sustained run must hold 16-gate blocks only", test_name));
       else if (test_name == "workload8" && (blocks_of_8 == 0 || blocks_of_16 != 0))
         fail($sformatf("run %s: the sustained run must hold 8-gate blocks only", test_name));
+      else if (test_name == "workload8" && backlog_beats == 0)
+        fail($sformatf("run %s: no gate left within %0d cycles of the one before, so no backlog of 8-gate gates was worked off",
+                       test_name, GATE_SPACING));
       else begin
         beat_cycles = real'(block_cycles) / real'(block_pairs);
         figure = test_name == "workload" ? "beat_cycles" : "beat_cycles_8";
@@ -1024,6 +1060,9 @@ module arf_tb;
     sink_stall_epoch = 0;
     stall_remaining = 0;
     random_stall_remaining = 0;
+    stutter_release = 0;
+    stutter_pending = 0;
+    stutters = 0;
     beats_received = 0;
     beats_skipped = 0;
     data_mismatches = 0;
@@ -1034,6 +1073,7 @@ module arf_tb;
     held_user = '0;
     held_last = 0;
     last_stall_cycle = 0;
+    backlog_beats = 0;
     beats_accepted = 0;
     last_accept_cycle = 0;
     block_cycles = 0;
