@@ -193,6 +193,9 @@ def sustained(model, gates, keep=None):
     words = cal_words(responses)
     sine_load(model)
     cal_load(model, words)
+
+    # The loads keep their own pace of 4 cycles a beat, so the sustained stretch starts after them.
+    model.drain()
     blocks = []
     for spacing in (1.0, 0.93, 1.06):
         slopes, offsets = header_fields(rng, spacing)

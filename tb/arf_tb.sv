@@ -983,7 +983,7 @@ module arf_tb;
         beat_cycles = real'(block_cycles) / real'(block_pairs);
         figure = test_name == "workload" ? "beat_cycles" : "beat_cycles_8";
         $display("run %s: %0d cycles for %0d beat intervals", test_name, block_cycles, block_pairs);
-        $display("FIGURE %s %0.4f", figure, beat_cycles);
+        $display("FIGURE %s %0.5f", figure, beat_cycles);
       end
     end
 
