@@ -610,8 +610,9 @@ was changed as stated.
        stage, and gate starts reach lane ``l`` ``2l`` cycles after lane 0. The sequencer
        asserts the 8-cycle spacing and, at each tap, that the fields with the pulse are
        those decided for that gate.
-     - the 8-gate sustained run (every block's first group builds a backlog) and every
-       16-gate run; the sequencer's spacing and field assertions in every run
+     - run ``workload8``, which fails unless a backlog of 8-gate gates is worked off at
+       8-cycle spacing, and every 16-gate run; the sequencer's spacing and tap-field
+       assertions and the lanes' spacing assertion in every run
    * - V2
      - With the block size in ``CONTROL``, a ring reset alone in a 16-gate swath returns
        it to 8 gates; the next block is framed as 8 gates on a 16-gate stream, every
@@ -620,8 +621,9 @@ was changed as stated.
      - serious
      - The block size travels in each header (``s_axis_tuser[2]``), so no register and no
        ring reset can change the framing.
-     - the ring reset run: a ring reset alone in the middle of a 16-gate block, every
-       output beat compared with the model
+     - run ``ring_reset``: a ring reset alone in the middle of a 16-gate block with a ring
+       write right after it, the next block still 16 gates, every output beat compared
+       with the model
    * - V3
      - The power goals took the apply's share from release 1.0 at 115 MHz. Revision 2.0's
        own breakdown gives the apply 6.87 mW of 22.91, so a two-MAC lane comes to about
@@ -631,8 +633,9 @@ was changed as stated.
      - serious
      - Goals rebased on revision 2.0's breakdown: a lane about 32.4 mW, goal 34.5 mW; the
        top's own logic about 27.2 mW; the block 166.0 mW.
-     - sign-off power at both levels in the 16-gate workload run; the power breakdown
-       by unit against the budget (specification, Revision 3.0)
+     - sign-off power at both levels in the 16-gate workload run (with the first routed
+       pass); the power breakdown by unit against the budget (specification, Revision
+       3.0: the 16-gate derivative)
    * - V4
      - Doubling the derivative's own synthesized count (38,000) gave a lane ceiling of
        76,000, which the design can no longer fail, while the requirements' 18,000-cell
