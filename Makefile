@@ -15,7 +15,7 @@ TOP_SYNTH := build/flow/synth_top/arf_top.v
 CHECK_PLACED = FLOW_LEVEL=$(1) FLOW_BUILD=build/flow/$(1) CHECK_DEF=$(2) CHECK_MODE=$(3) openroad -exit -no_splash scripts/check_placed.tcl
 
 .PHONY: help check-tools ci cases cases-check function-lane function-top coverage-lane coverage-top \
-	mutants-lane mutants-top \
+	mutants-lane mutants-top gatesim-placed \
 	check-placed-lane equivalence-lane early-lane early-top check-floorplan-lane scan-check xcheck flat-timing signoff equivalence-routed \
 	antenna-strict handoff banned-cells release-match current-density drc-extra-lane drc-extra-top clock-skew \
 	multiplier-proof
@@ -27,6 +27,7 @@ help:
 	@echo "make signoff            every level to GDS, sign-off on each, and the project's own checks"
 	@echo "make handoff            hand-off views of both levels (build/handoff)"
 	@echo "make place-lane         synthesis, floorplan and placement of the lane (flow/flow.mk has every stage)"
+	@echo "make gatesim-placed      the bench on both levels' synthesized and placed netlists"
 	@echo "make scan-check         scan shift through all 11 chains of the lane and top netlists"
 	@echo "make xcheck             four-state run of the RTL: no control output unknown after reset"
 	@echo "make multiplier-proof   solver multiplier's sum stage proved equal to the one that it replaced"
@@ -77,6 +78,20 @@ early-lane: $(LANE_OUT)/place.odb
 # CI places only the lane, so the top takes the placed lane's views
 early-top: $(TOP_SYNTH) abstract-lane
 	signoff run $(TOP_CONFIG) --early $(TOP_SYNTH) -D lane_views=$(LANE_OUT)/abstract -j $(NUM_CORES) --out $(CI_OUT)/early_top
+
+# The bench on each level's synthesized and placed netlists: sign-off's gatesim with the placed DEF
+# standing as the final netlist, the lanes' views from the placed lane's abstract
+PLACED_VIEW := build/placed_view
+
+gatesim-placed: $(LANE_OUT)/place.odb $(TOP_OUT)/place.odb abstract-lane
+	mkdir -p $(PLACED_VIEW)/arf_lane $(PLACED_VIEW)/arf_top
+	ln -sfn ../flow/synth_lane $(PLACED_VIEW)/synth_lane
+	ln -sfn ../flow/synth_top $(PLACED_VIEW)/synth_top
+	ln -sfn ../../flow/arf_lane/place.def $(PLACED_VIEW)/arf_lane/route.def
+	ln -sfn ../../flow/arf_top/place.def $(PLACED_VIEW)/arf_top/route.def
+	signoff run $(LANE_CONFIG) --only gatesim -D flow=$(PLACED_VIEW) -j $(NUM_CORES) --out $(SIGNOFF_OUT)/gatesim_placed_lane
+	signoff run $(TOP_CONFIG) --only gatesim -D flow=$(PLACED_VIEW) -D lane_views=$(LANE_OUT)/abstract -j $(NUM_CORES) \
+	  --out $(SIGNOFF_OUT)/gatesim_placed_top
 
 # Own checks on netlists and RTL
 # Each level's newest netlist; the chain lengths come from the placement stage's stitch report.
