@@ -470,6 +470,48 @@ follow the table.
      -
      - 0
      - as grade clean 2
+   * - derivative synthesis 1
+     - 8d243bf
+     - lane, top
+     - synthesis, interface of revision 3.0 (two MACs): 38,468 and 8,990 cells
+     - met in the synthesis estimate
+     -
+     -
+     -
+     -
+     - 660,392 / 1,501,391
+   * - derivative placement 1
+     - 97165e1 on RTL 3f1ff20
+     - lane, top
+     - placed on the derived outline (1,628.4 x 978.28, 6,633.6 x 1,658.28 um); lane 50.0% with
+       spares
+     - lane +0.760, top +0.317 (flow, ideal clocks)
+     - 0
+     -
+     -
+     -
+     - 660,749 / 1,532,449
+   * - derivative routing trial
+     - 97165e1 on RTL 3f1ff20
+     - lane, top
+     - routed once (flow's own extraction); lane 51.2% with spares; top spare clock rule
+       missed at 10 of 94 flops
+     - lane +0.324, top +0.497 (flow)
+     - 0
+     - lane +0.070, top +0.059 (flow, fast)
+     -
+     -
+     - 697,994 routed lane cells
+   * - derivative CI
+     - ab382c4
+     - lane (flow), both (function, early)
+     - make ci: 18 passed; placed lane +0.760, placed top +0.255 (flow)
+     - lane +0.760 (flow)
+     - 0
+     -
+     -
+     -
+     - 660,749 / 1,532,449
 
 Records
 -------
@@ -487,3 +529,4 @@ Records
 - `Tape-out base (revision 1.2) <release_1.2.rst>`_
 - `Metal-only revision 1.3 <release_1.3.rst>`_
 - `The 130 MHz grade (revision 2.0) <release_2.0.rst>`_
+- `Revision 3.0 through placement <revision_3.0.rst>`_
