@@ -34,6 +34,15 @@ module arf_tb;
   // twice the input rate, so it shows a backlog of gates being worked off.
   localparam int  GATE_SPACING    = 8;
 
+  // DROPPED is read again and again while a long run of orphans is taken. A read may show a
+  // snapshot up to 16 ring cycles old, so its value must lie between the drops accepted that
+  // long before the read started and the drops accepted by its end. A torn read crosses a byte
+  // boundary and lands far outside that window.
+  localparam int  POLL_MINIMUM    = 256;
+  localparam int  SNAPSHOT_AGE    = 16;
+  localparam int  DROP_HISTORY    = 32;
+  localparam int  POLL_CROSSINGS  = 16;
+
   // clocks, resets and ports
   logic         core_clk;
   logic         core_rst_n;
@@ -193,6 +202,16 @@ module arf_tb;
   int unsigned     blocks_of_8;
   int unsigned     blocks_of_16;
   int unsigned     sample_cycle[RATE_WINDOW];
+  int unsigned     dropped_beats;
+
+  // DROPPED poll
+  int unsigned     ring_cycle;
+  int unsigned     drop_history[DROP_HISTORY];
+  bit              polling;
+  int unsigned     poll_reads;
+  int unsigned     poll_crossings;
+  int unsigned     poll_lag;
+  int unsigned     poll_random;
 
   // block-size change under watch
   bit              change_watch;
@@ -408,6 +427,12 @@ module arf_tb;
   always @(posedge core_clk)
     core_cycle <= core_cycle + 1;
 
+  // drops accepted, one entry a ring cycle
+  always @(posedge ring_clk) begin
+    drop_history[ring_cycle % DROP_HISTORY] = dropped_beats;
+    ring_cycle++;
+  end
+
   // Output sink and comparison
 
   function automatic string lane_difference(input logic [127:0] expected, input logic [127:0] got);
@@ -616,6 +641,11 @@ module arf_tb;
     block_open = 1'b0;
   endfunction
 
+  function automatic void count_drop();
+    if (dropped_beats < 16'hFFFF)
+      dropped_beats++;
+  endfunction
+
   function automatic void end_load(input bit valid);
     if (load_kind == 2)
       cal_valid = valid;
@@ -652,6 +682,8 @@ module arf_tb;
           block_samples++;
           if (last[0] || block_samples == 128 * group_beats())
             close_block();
+        end else begin
+          count_drop();
         end
       end
       1: begin
@@ -677,6 +709,8 @@ module arf_tb;
           block_open = 1'b1;
           block_large = sixteen_gates;
           block_samples = 0;
+        end else begin
+          count_drop();
         end
       end
       default: begin
@@ -688,6 +722,8 @@ module arf_tb;
           else
             sine_valid = 1'b0;
         end
+        if (load_index > (kind == 2 ? 2047 : 63))
+          count_drop();
         if (last[0])
           end_load(load_index == (kind == 2 ? 2047 : 63));
         else
@@ -709,6 +745,9 @@ module arf_tb;
     load_kind = 0;
     size_taken = 0;
     change_watch = 1'b0;
+    dropped_beats = 0;
+    foreach (drop_history[entry])
+      drop_history[entry] = 0;
   endtask
 
   task automatic check_framing(input int unsigned segment_number);
@@ -860,7 +899,50 @@ module arf_tb;
     u_ring.check_register(7'(address), 16'(value), 16'(mask),
                           $sformatf("run %s stimulus line %0d", test_name, line));
     ring_packets++;
+    if (address == 4 && (dropped_beats & mask) != (value & mask))
+      fail($sformatf("run %s stimulus line %0d: the stream rules give %0d dropped beats, the case expects DROPPED %04x under mask %04x",
+                     test_name, line, dropped_beats, value, mask));
     core_sync();
+  endtask
+
+  // DROPPED reads until the run of orphans ends
+  task automatic poll_dropped();
+    wait_ring_idle();
+    polling = 1'b1;
+    ring_busy = 1'b1;
+    fork
+      automatic logic [15:0] answer;
+      automatic int unsigned lowest;
+      automatic int unsigned highest;
+      automatic int unsigned previous = 0;
+      automatic int unsigned start;
+      begin
+        while (polling) begin
+          start = ring_cycle;
+          lowest = drop_history[(start - SNAPSHOT_AGE) % DROP_HISTORY];
+          u_ring.read_register(7'h04, answer);
+          highest = dropped_beats;
+          poll_reads++;
+          if (lowest / 256 != highest / 256)
+            poll_crossings++;
+          if (answer < lowest || answer > highest || answer < previous)
+            fail($sformatf("run %s: DROPPED read %04x while orphans were taken, outside %04x to %04x (the drops accepted %0d ring cycles before the read and by its end) or below the read before it, %04x",
+                           test_name, answer, lowest, highest, SNAPSHOT_AGE, previous));
+          for (int back = 1; back < DROP_HISTORY; back++)
+            if (drop_history[(start - back) % DROP_HISTORY] <= answer) begin
+              if (back > poll_lag)
+                poll_lag = back;
+              break;
+            end
+          previous = answer;
+
+          // The status snapshots come at a steady ring-cycle pace, and so would reads back to
+          // back, which could keep every read clear of a snapshot for the whole run.
+          u_ring.wait_cycles(xorshift(poll_random) % 4);
+        end
+        ring_busy = 1'b0;
+      end
+    join_none
   endtask
 
   // A read in the first ring cycles after a core reset, with no wait for the output or for
@@ -905,7 +987,12 @@ module arf_tb;
       progress_marker = op;
       case (op_code[op])
         "B": send_beat(op_first[op], op_second[op], op_data[op]);
-        "N": repeat (op_third[op]) send_beat(op_first[op], op_second[op], op_data[op]);
+        "N": begin
+          if (op_third[op] >= POLL_MINIMUM && op_first[op] % 4 == 0 && !block_open)
+            poll_dropped();
+          repeat (op_third[op]) send_beat(op_first[op], op_second[op], op_data[op]);
+          polling = 1'b0;
+        end
         "W": write_register(op_first[op], op_second[op]);
         "R": read_register(op_first[op], op_second[op], op_third[op], op_line[op]);
         "Q": read_at_once(op_first[op], op_second[op], op_third[op], op_data[op][15:0], op_line[op]);
@@ -986,6 +1073,13 @@ module arf_tb;
         $display("FIGURE %s %0.5f", figure, beat_cycles);
       end
     end
+
+    if (poll_reads > 0)
+      $display("run %s: %0d DROPPED reads while orphans were taken, %0d of them with a byte boundary inside their window, values up to %0d ring cycles old at the read's start",
+               test_name, poll_reads, poll_crossings, poll_lag);
+    if (test_name == "core_reset" && poll_crossings < POLL_CROSSINGS)
+      fail($sformatf("run %s: only %0d DROPPED reads had a byte boundary inside their window, fewer than %0d",
+                     test_name, poll_crossings, POLL_CROSSINGS));
 
     if (size_changes_up + size_changes_down > 0)
       $display("run %s: %0d block size changes from 8 to 16 gates and %0d from 16 to 8, %0d of them timed with the output flowing",
@@ -1090,6 +1184,14 @@ module arf_tb;
     block_samples = 0;
     size_taken = 0;
     framed_outputs = 0;
+    dropped_beats = 0;
+    ring_cycle = 0;
+    polling = 0;
+    poll_reads = 0;
+    poll_crossings = 0;
+    poll_lag = 0;
+    foreach (drop_history[entry])
+      drop_history[entry] = 0;
     blocks_of_8 = 0;
     blocks_of_16 = 0;
     change_watch = 0;
@@ -1144,6 +1246,7 @@ module arf_tb;
       error_limit = 20;
     source_random = seed * 32'h2C1B_3C6D + 32'h0000_3A5F;
     sink_random = seed * 32'h297A_2D39 + 32'h0000_91E7;
+    poll_random = seed * 32'h3C6E_F372 + 32'h0000_5A17;
     u_ring.seed(seed);
     u_ring.gaps = gaps != 0;
     $display("run %s: seed %0d, gaps %0d, stalls %0d, core period %0.3f ns, ring period %0.1f ns",
