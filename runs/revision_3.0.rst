@@ -46,9 +46,20 @@ RTL changes
        revision 2.0's RTL as well); a status snapshot had landed between the two bytes
 
 No change was needed for timing: the placed worst slack is positive at both levels
-(below). The derivative's bench at 5150870 does not reach the torn read at any seed tried
-(1 and 5 of ``core_reset`` pass with the old ring too), so that fix has no test of its own
-yet.
+(below). The derivative's bench at 5150870 did not reach the torn read (``core_reset`` at
+seeds 1 and 5 passed with the old ring too). From 2f77fa0 both ``core_reset`` runs poll
+``DROPPED`` at random spacing during their 65,534 orphan samples and hold every value to
+the drops accepted between 16 ring cycles before the read and its end, and to the read
+before it. With release 2.0's ring both runs fail at every seed tried (1 to 10, with and
+without gaps and stalls, 55 to 126 errors each)::
+
+   ERROR run core_reset: DROPPED read 0ef9 while orphans were taken, outside 0dc5 to 0e32
+   (the drops accepted 16 ring cycles before the read and by its end) or below the read
+   before it, 0dda
+
+With the current ring they pass (1,671 and 3,371 reads, 712 and 632 of them across a byte
+boundary). Reads sent at a fixed pace lock in phase with the snapshots (every 6 ring
+cycles) and miss the tear, which is why the spacing is random.
 
 First synthesis
 ---------------
