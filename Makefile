@@ -17,7 +17,7 @@ CHECK_PLACED = FLOW_LEVEL=$(1) FLOW_BUILD=build/flow/$(1) CHECK_DEF=$(2) CHECK_M
 .PHONY: help check-tools ci cases cases-check function-lane function-top coverage-lane coverage-top \
 	mutants-lane mutants-top gatesim-placed \
 	check-placed-lane equivalence-lane early-lane early-top check-floorplan-lane scan-check xcheck flat-timing signoff equivalence-routed \
-	antenna-strict handoff banned-cells release-match current-density drc-extra-lane drc-extra-top clock-skew \
+	antenna-strict handoff banned-cells release-match current-density supply-sources drc-extra-lane drc-extra-top clock-skew \
 	multiplier-proof
 
 help:
@@ -160,6 +160,11 @@ release-match:
 	exit $$status
 
 # Current density of both levels' supply wires and vias, from the sign-off IR runs' current tables
+# The committed feed points must be those of the routed top's straps
+supply-sources: $(TOP_OUT)/route.def
+	python3 scripts/supply_sources.py $(TOP_OUT)/route.def --name build/flow/arf_top/route.def \
+		--check signoff/arf_top_sources.toml
+
 current-density:
 	$(PYTHON_EXE) scripts/check_current_density.py --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 		--cell-libs $(KIT_UPDATE)/lib --macro-libs $(KIT_REF)/sg13g2_sram/lib --out $(VERIFY_OUT)/current_density \
@@ -194,7 +199,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-top || status=1; \
 	$(MAKE) --no-print-directory -k signoff-metal-fix metal-fix-timing metal-fix-masks || status=1; \
 	$(MAKE) --no-print-directory -k check-floorplan scan-check xcheck flat-timing equivalence-routed clock-skew \
-	  bench-counters || status=1; \
+	  bench-counters supply-sources multiplier-proof || status=1; \
 	python3 scripts/check_targets.py $(SIGNOFF_OUT)/arf_lane_16gate/report.json \
 	  $(SIGNOFF_OUT)/arf_top_16gate/report.json || status=1; \
 	wait; \
