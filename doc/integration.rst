@@ -272,9 +272,9 @@ one beat every 2 cycles, and ``REVISION`` reads 0x0300. For the chip the changes
 The clocks, port budgets in ns, register interface, software sequence and SRAMs are
 revision 2.0's. A change of block size between swaths costs at most one buffer's drain
 (about 1,000 cycles), during which ``s_axis_tready`` is low. The size comes with each
-header, so a ring reset never changes the framing of a stream. The derivative's views,
-netlists and hand-off set come with its first full pass; until then the outline and pin
-order in ``flow/config.tcl`` and ``flow/pin_order/`` are the committed plan.
+header, so a ring reset never changes the framing of a stream. The derivative's outline
+and pin order are committed in ``flow/config.tcl`` and ``flow/pin_order/``, and its views
+and netlists come in hand-off set 3.0 (Hand-off).
 
 Reads of a 16-bit register up to revision 2.0 took the high byte one ring cycle after the
 low byte, so a status snapshot landing in between could tear ``STATUS``, ``BLOCKS`` or
@@ -317,8 +317,10 @@ too, in metal.
 Hand-off
 --------
 
-``make handoff`` writes the set of revision 2.0 for ``arf_lane`` and ``arf_top`` under
-``build/handoff/2.0/``, for use with the new kit release that ``flow/kit_update.py`` writes from the installed kit. The sets of earlier
+``make handoff`` writes the set of revision 3.0 for ``arf_lane`` and ``arf_top`` under
+``build/handoff/3.0/``, for use with the new kit release that ``flow/kit_update.py`` writes
+from the installed kit. Until revision 3.0 is released, its set is a build of the main line
+for integration trials, named by the commit in its manifest. The sets of earlier
 releases are rebuilt from a checkout of their commits (*cabanatuan-arf: azimuth
 reconstruction filter bank*, Releases).
 

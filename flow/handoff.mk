@@ -8,7 +8,7 @@ HANDOFF_OUT ?= build/handoff
 # The manifests name the commit that the routed databases were built from. A clean make signoff builds
 # them from the checkout, which is the default.
 HANDOFF_COMMIT ?= HEAD
-HANDOFF_SET := 2.0
+HANDOFF_SET := 3.0
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
 HANDOFF_MEMORIES := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
