@@ -150,8 +150,13 @@ set clock_cluster_size 8
 # The tree builder keeps back what it expects routing to add (80 to 180 ps here) within this limit. At
 # 0.15 ns it left the gated branches up to 112 ps apart, and routing took the functional registers to
 # 0.19 ns (lane) and 0.34 ns (top) at the slow corner; at 0.10 ns the branches came within 81 ps and the
-# registers within 0.11 and 0.21 ns.
-set clock_max_skew 0.10
+# registers within 0.11 and 0.21 ns. The derivative's larger lane left its tree at 103 ps, to which the
+# builder expected routing to add up to 88 ps, and the routed functional registers came 0.205 ns apart at
+# the slow corner against the lane's 0.20 (the far south-east leaves latest). The lane's limit is therefore
+# 0.08 ns, which leaves room for that addition; the top's 0.40 ns bound has room at 0.10.
+set clock_max_skew_of(arf_lane) 0.08
+set clock_max_skew_of(arf_top) 0.10
+set clock_max_skew $clock_max_skew_of($level)
 # Memory clock pins lead the registers around them by about 0.9 ns at the slow corner (0.45 at the fast
 # one, where the tree is quicker), which meets the inputs' 1.0 ns of hold without delay cells. A lead of
 # 0.66 ns left the data pins 0.08 ns short at both corners.
