@@ -761,8 +761,12 @@ island's centre. The top has rows at a pitch of 300 um along the middle of each 
 south banks' band, the south strip, the north strip and the north banks' band), each at
 most 175 um high, so a register is at most 150 + 88 um from one. Points over a macro, a
 lane or their halo are dropped, and from revision 2.0 on so are the top's points with no
-register within 250 um, where no fix could use an island. That leaves 24 islands in the
-lane (1.25% of its other cells, routed) and 35 in the top (2.54%).
+register within 250 um, where no fix could use an island. That left 24 islands in the
+lane (1.25% of its other cells, routed) and 35 in the top (2.54%) in revision 2.0. Revision
+3.0's larger lane has a grid of 7 x 4, and a top point that falls on a block slides along
+its row to the block's nearer side, since five merge FIFO registers were otherwise 252 to
+265 um from an island; that gives 28 islands in the lane (1.28%, routed) and 44 in the top
+(2.87%).
 
 Islands are placed after scan stitching, so no chain takes a spare flop. Every spare data
 input sits on one of its island's tie cells (every input low but a multiplexer's select,
@@ -1092,6 +1096,44 @@ pin. The placed lane stands at 50.0% with its spares and 49.4% without (run reco
 ``out_gate[3]`` at the lane, each one pitch past its siblings. The outline joins the
 specification's limits at the derivative's RTL freeze, derived again from the routed
 area.
+
+RTL freeze
+~~~~~~~~~~
+
+The derivative's RTL is frozen at 249edd8, the last change to ``rtl/``. Its first full
+pass to GDS and sign-off (run records, *Revision 3.0: first full pass and RTL freeze*)
+asked for no RTL change: every miss was in the layout's settings or the project's own
+files. Coverage at the freeze is 99.8% of lines and 99.5% of branches in the lane and
+99.9% and 99.6% in the top, and the mutant bars are met at both levels.
+
+The freeze fixes the outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - lane outline
+     - 1,628.4 x 978.28 um, core 1,617.60 x 963.90 um
+   * - top outline
+     - 6,633.6 x 1,658.28 um (4.0003:1), lanes at x = 15, 1,673.4, 3,331.8 and 4,990.2 um,
+       y = 300 um, 30 um channels
+   * - lane utilization, placed
+     - 50.0% with spares, 49.4% without
+   * - lane utilization, routed
+     - 51.4% with spares, 50.9% without
+   * - pin order and supply straps
+     - ``flow/pin_order/arf_lane.tsv`` and ``arf_top.tsv``; TopMetal1 straps every 82.92 um,
+       VSS and VDD in turn, on one lattice across the strip
+
+Derived again from the routed lane's 700,977 um2 of cells and the macros'
+100,978 um2 at 52%, the core would be 1.542 mm2 and a lane with the 4:1 rule
+about 1,622 x 972 um, some 7 um less a side. The freeze keeps the
+outline that the first synthesis gave, because the routed lane stands at 51.4%,
+inside the specification's 52% with 3 points, and a smaller outline would move every pin
+and strap for under a point of utilization. The floorplan check holds each level to this
+outline, to every pin's place and layer in the committed pin order and to the strap
+lattice, in place of the check against release 1.0's references.
 
 Kit release
 -----------

@@ -44,7 +44,7 @@ signoff-metal-fix: metal-fix-lane
 
 # The used spare flop's setup and hold at its data and scan inputs and recovery and removal at its reset,
 # in both modes at the slow and fast corners
-FIX_SPARE_PINS ?= spare_22_sdfrbpq_1_1/D spare_22_sdfrbpq_1_1/SCD spare_22_sdfrbpq_1_1/RESET_B
+FIX_SPARE_PINS ?= spare_23_sdfrbpq_1_1/D spare_23_sdfrbpq_1_1/SCD spare_23_sdfrbpq_1_1/RESET_B
 
 metal-fix-timing: $(FIX_LANE_OUT)/route.odb
 	for mode in func shift; do for corner in slow fast; do \
