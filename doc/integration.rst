@@ -287,8 +287,8 @@ Spare cells
 -----------
 
 Each level's hand-off set lists its spares in ``LEVEL_spares.tsv``: instance, master,
-island and place. The lane has 24 islands and the top 35 in revision 2.0 (55 in releases
-1.2 and 1.3), and every register lies within 250 um of one (*Azimuth reconstruction filter bank: specification*, Spare cells). A fix is
+island and place. The lane has 28 islands and the top 44 in revision 3.0 (24 and 35 in
+revision 2.0, 24 and 55 in releases 1.2 and 1.3), and every register lies within 250 um of one (*Azimuth reconstruction filter bank: specification*, Spare cells). A fix is
 made in metal only:
 
 #. Synthesize the changed logic and choose the spares of the island nearest the registers
@@ -304,15 +304,17 @@ made in metal only:
 #. A spare flop that replaces a register takes its place on the scan chain, and the old
    register's scan pins go to the ties that the spare leaves.
 #. Sign the fix off against the routed base with a configuration such as
-   ``signoff/arf_lane_130_metal_fix.toml``, which freezes the base layers, pins, pin order and
+   ``signoff/arf_lane_16gate_metal_fix.toml``, which freezes the base layers, pins, pin order and
    outline. A fix of a lane also needs the top's nets over that lane rerouted, since the
    top's wires run over the lanes on Metal2 to Metal5.
 
-Spare gates are ``dont_touch`` in the routed databases. In revision 2.0 a spare flop's
+Spare gates are ``dont_touch`` in the routed databases. From revision 2.0 on a spare flop's
 clock pin is on a leaf net of functional registers, and its reset pin on the level's reset
 tree, so its recovery is already timed. About three quarters of the spare flops share a
 gated leaf, so a fix that puts one in place of a free-running register moves its clock pin
-too, in metal.
+too, in metal, or uses an island whose flops hang on a free-running leaf, as the lane's
+trial does. The hand-off's spare list gives each flop's place; its leaf is in the routed
+netlist.
 
 Hand-off
 --------

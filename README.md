@@ -96,21 +96,23 @@ The test command of every landing is
 
     make ci
 
-It regenerates and compares the bench cases, runs `signoff` on function (lock, design,
-bench, coverage and mutants) at both levels, the counters' own bench and the four-state
-check, synthesizes and places the lane at 7.692 ns, holds the placed lane to the flow gate
-and the floorplan and scan targets, proves the placed lane netlist equal to its RTL, and
-runs `signoff run --early` on both levels. It prints one line per step and a closing
-`N passed, N failed`. `make signoff` rebuilds both levels to GDS on the new kit release,
-runs the whole sign-off on `arf_lane_130` and `arf_top_130`, then the project's own checks
-(scan shift, four-state, flat timing, equivalence, floorplan, spare and scan targets, clock
-table of the functional registers and the spare flops, IR of both levels together, strict
-antenna deck, counters' bench, banned cells, the match with release 1.0, current density),
-signs off the lane's metal-only trial (`eco/trial_patch.txt`) against the routed lane, runs
-the kit's extra DRC rules on both levels, and writes hand-off set 2.0 (about an hour on 8
-threads at c62a249). `make signoff-metal-fix` runs the trial alone. `make handoff` writes the
-hand-off set alone, and `make help` lists the other targets; `flow/flow.mk` holds the
-stages.
+It regenerates and compares the bench cases, proves the solver multiplier's sum stage,
+runs `signoff` on function (lock, design, bench, coverage and mutants) at both levels, the
+counters' own bench and the four-state check, synthesizes and places the lane at 7.692 ns,
+holds the placed lane to the flow gate and the floorplan and scan targets, proves the
+placed lane netlist equal to its RTL, and runs `signoff run --early` on both levels. It
+prints one line per step and a closing `N passed, N failed` (about 15 minutes). `make
+signoff` rebuilds both levels to GDS on the new kit release, runs the whole sign-off on
+`arf_lane_16gate` and `arf_top_16gate`, then the project's own checks (scan shift,
+four-state, flat timing, equivalence, floorplan, pin order, strap, spare and scan targets,
+clock table of the functional registers and the spare flops, IR of both levels together,
+the feed points against the routed straps, strict antenna deck, counters' bench, banned
+cells, current density, the multiplier proof), signs off the lane's metal-only trial
+(`eco/trial_patch.txt`) against the routed lane, runs the kit's extra DRC rules on both
+levels, and writes hand-off set 3.0 (about 70 minutes on 8 threads at 7fef63e). `make
+gatesim-placed` runs the bench on both levels' synthesized and placed netlists. `make
+signoff-metal-fix` runs the trial alone, `make handoff` writes the hand-off set alone, and
+`make help` lists the other targets; `flow/flow.mk` holds the stages.
 
 Required tools: the machine's `signoff` command (the project's sign-off), the
 synthesis, place-and-route, simulation and equivalence tools named in
@@ -131,6 +133,6 @@ release is written from them at build time.
 | `constraints/` | SDC by level and mode |
 | `flow/`, `tools/` | the new kit release, layout stages, hand-off rules and the tool-specific scripts |
 | `signoff/`, `designs/` | sign-off configurations (the grade's levels, their DRC runs, the lane's metal-only trial, the top's feed points), the pending list and design descriptions |
-| `tests/fixtures/` | release 1.0's pin order, outline and straps, for the match check |
+| `tests/fixtures/` | release 1.0's pin order, outline and straps, from which the derivative's pin order is derived (`scripts/derive_pin_order.py`) |
 | `scripts/` | the project's own checks |
 | `runs/` | run table and records |
