@@ -512,6 +512,29 @@ follow the table.
      -
      -
      - 660,749 / 1,532,449
+   * - derivative first pass
+     - 3b3102e
+     - lane, top
+     - whole make signoff: lane 28 of 30 (stale pending rows, no record), top 27 of 31 (feed
+       points of release 2.0, so no IR); lane skew 0.205 ns, 8 of 90 top spares outside; trial
+       patch named 2.0's AOI
+     - lane +0.608, top +0.368 (sign-off)
+     - 0
+     - lane +0.067, top +0.043 (sign-off, fast)
+     -
+     - 0 (extra rules too)
+     - 660,749 / 1,532,449
+   * - derivative record
+     - 7fef63e
+     - lane, top, lane trial (6a613ae)
+     - whole make signoff --record: SIGNOFF PASS at both levels and the trial; own checks
+       pass but the top's spare rule (2 of 88, pending); RTL frozen at 249edd8
+     - lane +0.661, top +0.709 (sign-off)
+     - 0
+     - lane +0.066, top +0.058 (sign-off, fast)
+     -
+     - 0 (extra rules too)
+     - 660,749 / 1,532,449
 
 Records
 -------
@@ -530,3 +553,4 @@ Records
 - `Metal-only revision 1.3 <release_1.3.rst>`_
 - `The 130 MHz grade (revision 2.0) <release_2.0.rst>`_
 - `Revision 3.0 through placement <revision_3.0.rst>`_
+- `Revision 3.0: first full pass and RTL freeze <revision_3.0_first_pass.rst>`_

@@ -185,4 +185,82 @@ feed points were fixed; the check itself runs in ``make signoff``.
 Record run
 ----------
 
-{RECORD}
+One ``make signoff SIGNOFF_ARGS=--record`` on a clean clone of 7fef63e (8 threads), with the
+feed points written again, the lane's tree at 0.08 ns and the pending rows brought up to
+date, gave SIGNOFF PASS at ``arf_lane_16gate`` (29 checks) and ``arf_top_16gate`` (30), and
+wrote ``runs/signoff.csv``. The lane's metal-only trial named an island whose flops share a
+gated leaf (``spare_22``): its sign-off failed gatesim, ``equiv`` and ``rtl``, since the
+spare flop that replaced ``u_buffer.macro_enable[0]`` took a clock edge only when that
+gate opened::
+
+   registers 2 of 4588 registers' next states differ from the RTL: u_buffer.u_ping.read_q, u_buffer.macro_enable
+
+On the same routed lane the trial was run again at 6a613ae (its patch and make rules) with island ``spare_23``,
+whose flops hang on a free-running leaf: SIGNOFF PASS at ``arf_lane_16gate_metal_fix``
+(30, frozen against the routed lane), 11 nets changed and no cell, masks changed Metal2 to
+Metal5 and Via1 to Via4 only. The used spare flop reads setup +2.740 ns at its D (slow),
+hold +0.318 ns at D and +0.199 ns at SCD (fast), recovery +1.254 ns and removal +0.292 ns.
+The metal-only stage does not itself check that a spare flop taking a register's place
+shares that register's clock; sign-off's equivalence caught it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (7fef63e)
+     - ``arf_lane_16gate``
+     - ``arf_top_16gate``
+   * - setup, slow (sign-off)
+     - +0.661 ns
+     - +0.709 ns
+   * - hold, fast (sign-off)
+     - +0.066 ns
+     - +0.058 ns
+   * - scan shift setup, slow
+     - +13.719 ns
+     - +2.900 ns
+   * - power, 16-gate workload, typical
+     - 32.81 mW (goal 34.5)
+     - 160.30 mW, block (goal 166.0)
+   * - IR drop
+     - 0.162%
+     - 0.184% (0.346% together)
+   * - cells after synthesis, placed cells
+     - 38,468, 44,981
+     - 10,240, 25,705
+   * - utilization, routed (with, without spares)
+     - 51.4%, 50.9%
+     - 74.6% with lanes and macros as blocks
+   * - functional registers' skew, slow (own table)
+     - 0.163 ns
+     - 0.224 ns
+   * - spare flops in range (own table, fast)
+     - 56 of 56
+     - 86 of 88
+   * - flat timing (own check)
+     -
+     - setup +0.415 ns, hold +0.052 ns
+   * - kit's extra DRC rules
+     - PASS (994 s)
+     - PASS (2,351 s)
+   * - current density (own check)
+     - 0.311 of the limit (Metal1)
+     - 0.525 of the limit (Metal1; 0.370 on the DEF's rails)
+
+Every other own check passed: equivalence of both routed levels, scan shift through all 11
+chains, four-state run, counters' bench, floorplan, pin order, strap, spare and scan
+targets, strict antenna deck (0 markers), banned cells, the feed points and the multiplier
+proof. The only miss is the spare clock rule at two flops of one island, listed in
+``signoff/pending``.
+
+Worst paths at the slow corner: the lane's are the solver's first multiplier
+(``factor_xb[1]`` to ``product_k3[33]``, +0.661 ns), and the top's the calibration bank
+reads (``u_crossbar.g_bank[1].u_cal.u_macro`` to ``rdata[41]``, +0.709 ns). Flat timing's
+worst setup is the same multiplier path in every lane (+0.415 ns on the flow's
+extraction), and its worst hold a bank address into its macro at the fast corner
+(``u_crossbar.bank_address[1][7]`` to ``g_bank[1].u_cal.u_macro``, +0.052 ns). Global
+routing left 51 cells of the top and 4 of the lane one or two tracks over capacity, along
+the south strip's merge captures and the north edge's input pins; detailed routing
+finished with no violation at either level.
+
+The layout pictures are ``doc/images/arf_lane_routed.png`` and
+``doc/images/arf_top_routed.png`` from this run.

@@ -23,7 +23,7 @@ from a clean checkout of 7fef63e rebuilt both levels to GDS and gave SIGNOFF PAS
 on both levels, and every own check passed but one: at the top, 2 of the 88 spare flops
 see their clock at the fast corner 0.7 ps outside the range of the two functional
 registers within 250 um of them, which stands in `signoff/pending` (run records,
-*Revision 3.0: first full pass and RTL freeze*). {TRIAL} The outline that the freeze fixes
+*Revision 3.0: first full pass and RTL freeze*). The lane's metal-only trial gave SIGNOFF PASS at `arf_lane_16gate_metal_fix` (30) on the same routed lane at 6a613ae. The outline that the freeze fixes
 is a lane of 1,628.4 x 978.28 um and a strip of 6,633.6 x 1,658.28 um; it joins the
 specification's limits with the next locked update. Closed: the specification,
 interface, model, RTL, bench and mutants of both block sizes, the first full pass and the
@@ -67,7 +67,7 @@ at c62a249.
 | die area (outline) | 4:1 strip; joins the limits at the RTL freeze | 1,530 x 880 um | 6,240 x 1,560 um | 1,628.4 x 978.28 um | 6,633.6 x 1,658.28 um |
 | pin order, outline and strap lattice (own floorplan check) | the committed pin order (`flow/pin_order/`), outline and straps | release 1.0's | release 1.0's | 504 pins, 20 straps | 324 pins, 240 straps |
 | static IR drop | 2.0% lane, 1.0% top, 3% together | 0.114% | 0.155% (0.268% together) | 0.162% | 0.184% (0.346% together) |
-| current density, supply wires and vias at the fast corner (own check) | within the technology LEF's DC limits | 0.40 of the limit | 0.67 | {CD_LANE} | {CD_TOP} |
+| current density, supply wires and vias at the fast corner (own check) | within the technology LEF's DC limits | 0.40 of the limit | 0.67 | 0.31 of the limit (Metal1) | 0.53 (Metal1; 0.37 on the DEF's rails) |
 | DRC with the kit's extra rules, LVS, antennas | clean | clean | clean | clean | clean |
 | strict antenna deck on the top's GDS (own check) | no marker | | 0 markers | | 0 markers |
 | equivalence of each routed level with the RTL (own check) | proved | proved | proved | proved | proved |
