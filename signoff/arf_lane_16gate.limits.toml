@@ -39,6 +39,13 @@ max = 2.0
 figure = "bench_beat_cycles_8"
 max = 4.0
 
+# The outline that revision 3.0's RTL freeze fixes, 1,628.4 x 978.28 um (1,593,031 um2): the routed
+# lane stands at 51.4% in it, within the specification's 52% per partition, and the top's 4:1 strip is
+# built from it.
+[[goal]]
+figure = "die_area_um2"
+max = 1594000
+
 # Power of one lane in the 16-gate workload run at 130 MHz (the power check's default corner and
 # the whole run), from revision 2.0's breakdown by unit: its 22.91 mW, a second apply MAC of about
 # 6.9 mW, the buffer macros, buffer logic and lane registers at twice the data rate about 2.1 mW and

@@ -92,6 +92,12 @@ max = 2.0
 figure = "bench_beat_cycles_8"
 max = 4.0
 
+# The 4:1 strip that revision 3.0's RTL freeze fixes, 6,633.6 x 1,658.28 um (11,000,366 um2): four
+# lanes of its outline, 30 um channels and the calibration bands north and south.
+[[goal]]
+figure = "die_area_um2"
+max = 11001000
+
 # Power of the whole block, the top with each of its four lanes, in the 16-gate workload run at
 # 130 MHz: four lanes at their goal of 34.5 mW, and the top's own 19.18 mW of revision 2.0 with about
 # 8 mW more in the merge, distributor, sequencer and stream bus repeaters at twice the beat rate,
