@@ -4,7 +4,9 @@
 // and load beats become table writes in the crossbar. Samples and padding go out at most every 2
 // cycles in a 16-gate block and every 4 in an 8-gate block. A beat that must wait stays at the head,
 // and a block that closes early is first padded with zero samples to the end of its group.
-module arf_distributor (
+module arf_distributor #(
+  parameter int APPLY_MACS = 2
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -410,5 +412,10 @@ module arf_distributor (
     @(posedge clk) disable iff (!rst_n) header_take |-> (block_size ? gate_number[3:0] == 4'd0 : gate_number[2:0] == 3'd0) && position[1:0] == 2'd0;
   endproperty
   assert property (group_aligned);
+
+  // Gate spacing, pacing and lane offsets are built for two apply MACs
+  if (APPLY_MACS != 2) begin : g_apply_macs
+    $fatal(1, "APPLY_MACS = %0d, but gate spacing, sample pacing and lane offsets are built for 2", APPLY_MACS);
+  end
 
 endmodule

@@ -5,7 +5,9 @@
 // fields held until the next solve, while gate starts reach it 2l cycles after lane 0 through a
 // line in which every stage keeps the fields of its own pulse. We also hold the block size of the
 // gates in flight and tell the distributor when they have drained, so that the size can change.
-module arf_sequencer (
+module arf_sequencer #(
+  parameter int APPLY_MACS = 2
+) (
   input  logic       clk,
   input  logic       rst_n,
 
@@ -348,6 +350,11 @@ module arf_sequencer (
           $past({decided_slot, decided_index, decided_entry, decided_last}, 2 * lane + 1);
     endproperty
     assert property (tap_fields_decided);
+  end
+
+  // Gate spacing, pacing and lane offsets are built for two apply MACs
+  if (APPLY_MACS != 2) begin : g_apply_macs
+    $fatal(1, "APPLY_MACS = %0d, but gate spacing, sample pacing and lane offsets are built for 2", APPLY_MACS);
   end
 
 endmodule

@@ -1,5 +1,7 @@
 // Top of the azimuth reconstruction filter bank: distributor, sequencer, crossbar, merge, ring and four lanes
-module arf_top (
+module arf_top #(
+  parameter int APPLY_MACS = 2
+) (
   input  logic         core_clk,
   input  logic         core_rst_n,
   input  logic         ring_clk,
@@ -119,7 +121,9 @@ module arf_top (
   );
 
   // Input side
-  arf_distributor u_distributor (
+  arf_distributor #(
+    .APPLY_MACS (APPLY_MACS)
+  ) u_distributor (
     .clk                  (core_clk),
     .rst_n                (core_reset_n),
     .scan_en              (scan_en),
@@ -164,7 +168,9 @@ module arf_top (
     .event_dropped        (event_dropped)
   );
 
-  arf_sequencer u_sequencer (
+  arf_sequencer #(
+    .APPLY_MACS (APPLY_MACS)
+  ) u_sequencer (
     .clk               (core_clk),
     .rst_n             (core_reset_n),
     .header_open       (header_open),
@@ -214,7 +220,9 @@ module arf_top (
   );
 
   // Lanes
-  arf_lane u_lane0 (
+  arf_lane #(
+    .APPLY_MACS (APPLY_MACS)
+  ) u_lane0 (
     .core_clk       (core_clk),
     .rst_n          (core_reset_n),
     .scan_en        (scan_en),
@@ -251,7 +259,9 @@ module arf_top (
     .out_last       (lane_out_last[0])
   );
 
-  arf_lane u_lane1 (
+  arf_lane #(
+    .APPLY_MACS (APPLY_MACS)
+  ) u_lane1 (
     .core_clk       (core_clk),
     .rst_n          (core_reset_n),
     .scan_en        (scan_en),
@@ -288,7 +298,9 @@ module arf_top (
     .out_last       (lane_out_last[1])
   );
 
-  arf_lane u_lane2 (
+  arf_lane #(
+    .APPLY_MACS (APPLY_MACS)
+  ) u_lane2 (
     .core_clk       (core_clk),
     .rst_n          (core_reset_n),
     .scan_en        (scan_en),
@@ -325,7 +337,9 @@ module arf_top (
     .out_last       (lane_out_last[2])
   );
 
-  arf_lane u_lane3 (
+  arf_lane #(
+    .APPLY_MACS (APPLY_MACS)
+  ) u_lane3 (
     .core_clk       (core_clk),
     .rst_n          (core_reset_n),
     .scan_en        (scan_en),
