@@ -1,12 +1,15 @@
 Azimuth reconstruction filter bank: integration notes
 =====================================================
 
-The block is one strip of 6,240 x 1,560 um between the corner-turn memory to the north
-and the azimuth compressor to the south. The input stream, ``core_clk`` and
-``core_rst_n`` enter at the centre of the north edge, the output stream leaves at the
-centre of the south edge, and the register ring, ``ring_clk``, ``ring_rst_n`` and the
-scan ports sit on the west edge. The ports are listed in
-*Azimuth reconstruction filter bank: interface*.
+The block is one strip of 6,633.6 x 1,658.28 um (revision 3.0) between the corner-turn
+memory to the north and the azimuth compressor to the south. The input stream,
+``core_clk`` and ``core_rst_n`` enter at the centre of the north edge, the output stream
+leaves at the centre of the south edge, and the register ring, ``ring_clk``,
+``ring_rst_n`` and the scan ports sit on the west edge. The ports are listed in
+*Azimuth reconstruction filter bank: interface*. The figures in these notes are revision
+3.0's, the released part, from its record run (*cabanatuan-arf: azimuth reconstruction
+filter bank*, Targets and results). Earlier parts keep theirs in their own sections
+below.
 
 Clocks and resets
 -----------------
@@ -26,39 +29,102 @@ Software sequence
 After power-up or a core reset both tables are invalid. Load the calibration store
 (2,048 beats of kind 2) and the sine table (64 beats of kind 3), each ending with TLAST
 on its last beat, then write ``LAMBDA`` and ``CONTROL`` over the ring if the defaults do
-not suit, and send range blocks. Control written during a block takes effect from the
-next header. ``STATUS`` shows both table valid bits and the sticky error flags.
+not suit, and send range blocks. Each header gives its block's size in
+``s_axis_tuser[2]``. Control written during a block takes effect from the next header.
+``STATUS`` shows both table valid bits and the sticky error flags.
 
-Port budgets
-------------
+Pins
+----
 
-The stream ports are timed against ``core_clk`` at the block's edge: 3.9 ns of external
-delay on the input stream and 3.5 ns on the output stream, and 18 ns on the ring ports
-against ``ring_clk``. Both budgets count from the mean clock arrival at the block's
-registers, which the hand-off SDC writes as a reference pin on each port. The chip's
-clock tree should deliver ``core_clk`` to the block's pin with the latency that the
-chip's own registers at the corner-turn memory and the azimuth compressor see, less the
-block's insertion delay (*cabanatuan-arf: azimuth reconstruction filter bank*, Targets and
-results).
+The top has 324 signal pins and each lane 504. ``flow/pin_order/arf_top.tsv`` and
+``arf_lane.tsv`` give every pin's edge, order along the edge, layer and position, and the
+hand-off set repeats them as ``LEVEL_pin_order.tsv`` from the routed layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge of the top
+     - pins
+   * - north, within the 1,000 um centre
+     - ``s_axis_*``, ``core_clk``, ``core_rst_n``
+   * - south, within the 1,000 um centre
+     - ``m_axis_*``
+   * - west
+     - ``ring_in_*``, ``ring_out_*``, ``ring_clk``, ``ring_rst_n``, ``scan_*``
+
+Each stream bus keeps its bits in order along the edge, and the bits that revision 3.0
+added (``s_axis_tuser[2]``, ``m_axis_tuser[12]``) sit one pitch past their siblings. The
+lane's pins are on Metal2 at its north and south edges and are reached only by the top.
+
+Clock and port budgets
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - clock
+     - external delay
+   * - input stream ``s_axis_*``
+     - ``core_clk``, 7.692 ns
+     - 3.9 ns, inputs and ``s_axis_tready``
+   * - output stream ``m_axis_*``
+     - ``core_clk``
+     - 3.5 ns, outputs and ``m_axis_tready``
+   * - register ring
+     - ``ring_clk``, 40 ns
+     - 18 ns
+   * - scan, shift mode
+     - both clocks at 40 ns
+     - 18 ns
+
+The budgets count from the mean clock arrival at the block's registers, which the
+hand-off SDC writes as a reference pin on each port. The chip's clock tree should
+deliver ``core_clk`` to the block's pin with the latency that the chip's own registers
+at the corner-turn memory and the azimuth compressor see, less the block's insertion
+delay. In revision 3.0 the top's 3,801 functional registers see ``core_clk`` a mean
+3.22 ns after the pin at the slow corner and 1.37 ns at the fast corner, and their
+arrivals spread 0.224 ns and 0.130 ns (record run at 7fef63e). Setup and hold inside
+the block are closed at every corner with 260 ps and 50 ps of uncertainty and 5% OCV.
 
 Power
 -----
 
-The top's grid runs up to TopMetal1, with vertical straps every 156 um (3.6 um wide)
-that the lanes' own straps continue. TopMetal2 is left free for the chip's power, which
-connects to the top's TopMetal1 straps wherever it crosses them. The static IR drop
-budget is 3% per rail, of which 1.0% is the top's and 2.0% each lane's. The lane's
-sign-off feeds it at its TopMetal1 pin shapes, and the top's feeds the block at the
-crossings of the TopMetal2 grid below, so the chip's own drop down to TopMetal2 comes on
-top of the figures in *cabanatuan-arf: azimuth reconstruction filter bank*, Targets and
-results.
+The block draws 160.3 mW in the 16-gate workload at the typical corner (goal 166.0 mW),
+32.8 mW in each lane and 29.1 mW in the top's own logic, and about 200 mW at the fast
+corner (1.32 V, -40 C), that is about 152 mA from each supply (record run at 7fef63e,
+``arf_lane`` 41.1 mW and the top's own logic 35.9 mW at that corner).
+
+The top's grid runs up to TopMetal1 and leaves TopMetal2 to the chip. Its TopMetal1
+straps run upright the whole height of the block, 3.6 um wide, at a pitch of a tenth of
+the lane step, (1,628.4 + 30) / 10 = 165.84 um, with VSS and VDD in turn 82.92 um apart:
+
+.. list-table::
+   :header-rows: 1
+
+   * - TopMetal1 strap
+     - width
+     - centre lines, from the block's south-west corner
+   * - VSS
+     - 3.6 um
+     - x = 40.28 + 165.84 n um, n = 0 to 39
+   * - VDD
+     - 3.6 um
+     - x = 123.20 + 165.84 n um, n = 0 to 39
+
+Two short pairs more stand in the north and south bands (VSS at x = 2,017.16 and
+4,625.48 um, VDD at x = 2,010.32 and 4,618.64 um). The lanes' TopMetal1 supply pins lie
+under the top's straps, so their current comes down the same straps, and the chip makes
+no connection of its own to a lane. The static IR drop budget is 3% per rail, of which
+1.0% is the top's and 2.0% each lane's. Revision 3.0 reads 0.184% in the top and 0.162% in
+a lane, 0.346% together.
 
 Supply feed from TopMetal2
 --------------------------
 
 The block assumes that the chip's TopMetal2 grid above it is made of horizontal straps in
 VDD and VSS pairs, and that each strap is joined by TopVia2 to every TopMetal1 strap of
-its own net that it crosses. Positions are from the block's south-west corner.
+its own net that it crosses.
 
 .. list-table::
    :header-rows: 1
@@ -66,38 +132,48 @@ its own net that it crosses. Positions are from the block's south-west corner.
    * - TopMetal2 strap
      - width
      - pitch
-     - centre lines
+     - centre lines, from the block's south-west corner
    * - VDD
      - 15 um
      - 150 um
-     - y = 67.5 + 150 k um, k = 0 to 9
+     - y = 67.5 + 150 k um, k = 0 to 10
    * - VSS
      - 15 um
      - 150 um
-     - y = 142.5 + 150 k um, k = 0 to 9
+     - y = 142.5 + 150 k um, k = 0 to 10
 
-The top's TopMetal1 straps are upright and 3.6 um wide, VDD at x = 118.28 + 156 n um and
-VSS at x = 40.28 + 156 n um (n = 0 to 39), and they run the whole height of the block.
-Two short pairs more stand in the north and south bands (VDD at x = 1,811.96 and
-4,422.56 um, VSS at x = 1,818.80 and 4,429.40 um). The grid therefore crosses each net
-406 times. The lanes are fed through the top: their TopMetal1 supply pins lie under the
-top's straps over them, so their current comes down the same straps and crossings, and
-the chip makes no connection of its own to a lane.
+The grid then crosses each net 446 times (40 full straps at 11 crossings, and the short
+pairs). At 0.0145 ohm per square a 15 um strap has about 1 ohm per mm and can carry
+240 mA within the technology LEF's DC limit of 16 mA/um, while the whole block draws
+about 152 mA at the fast corner, about 0.34 mA a crossing. A point of a TopMetal1 strap
+lies at most 75 um from a crossing of its net, or about 143 um at the VSS straps' south
+ends.
+The top's sign-off feeds the block at these 892 points (``signoff/arf_top_sources.toml``,
+written by ``scripts/supply_sources.py`` from the top's routed DEF), so the chip's own
+drop down to TopMetal2 comes on top of the block's figures. The TopVia2 arrays are left
+out of that analysis; a 1 x 7 array of cuts (about 0.3 ohm) at 0.34 mA adds about
+0.1 mV. If the chip's straps lie elsewhere, the number of crossings stays about the same,
+but the drop should be checked again with the chip's own grid.
 
-We chose a width and pitch that a chip of this size usually has on its thickest metal.
-At 0.0145 ohm per square a 15 um strap has about 1 ohm per mm and can carry 240 mA within
-the technology LEF's DC limit of 16 mA/um, while the whole block draws 93 mA at the fast
-corner (revision 1.1). At a 150 um pitch a point of a TopMetal1 strap lies at most 75 um
-from a crossing of its net, or about 140 um at the straps' far ends (VDD to the north, VSS
-to the south). The grid takes 20% of TopMetal2, which the block leaves entirely to the
-chip's power.
+Fill and density
+----------------
 
-The top's sign-off feeds the block at these crossings (``signoff/arf_top_sources.toml``,
-written by ``scripts/supply_sources.py`` from the top's routed DEF). The TopVia2 arrays
-are left out of that analysis. A 1 x 7 array of cuts (about 0.3 ohm) at the average
-0.23 mA a crossing adds under 0.1 mV. If the chip's straps lie elsewhere, the number of
-crossings stays about the same, but the drop should be checked again with the chip's
-own grid.
+The block carries no metal, Activ or poly fill. Its rows are closed with the kit's filler
+cells, which carry no fill shapes, and the kit's density rules were not run on the block,
+since they judge a whole die after fill and are the chip's. The chip's fill over the
+block must:
+
+* keep the kit's spacing to every shape of the block, on every layer up to TopMetal1, and
+  leave TopMetal2 to the chip's power grid;
+* stay out of the 17 SRAM macros' outlines, which come as finished layouts;
+* take the standard-cell rows as a keep-out for Activ and GatPoly fill, and fill only the
+  channels, the bands' free areas and the space beside the macros on those layers;
+* be run on the merged layout of chip and block, so that density windows across the
+  block's edge count the block's own shapes.
+
+The block's timing views and SPEF hold no fill. Metal fill adds coupling capacitance on
+the routed layers, which the chip's timing with fill should cover; the block's setup
+slack at the slow corner is +0.661 ns in a lane and +0.709 ns in the top.
 
 Test
 ----
@@ -186,6 +262,15 @@ supply current, and the static IR drop of both levels together is 0.27% of the 3
 (*cabanatuan-arf: azimuth reconstruction filter bank*, Targets and results). The mean
 insertion delay of the top's functional registers is about 2.9 ns at the slow corner, which
 the chip's tree at the block's clock pin allows for as before.
+
+Releases 1.0 to 1.3 and revision 2.0 share one floorplan. Their strip is 6,240 x 1,560 um
+with lanes of 1,530 x 880 um, and the top's TopMetal1 straps, 3.6 um wide, stand every
+156 um: VDD at x = 118.28 + 156 n um and VSS at x = 40.28 + 156 n um (n = 0 to 39), with
+two short pairs in the bands (VDD at x = 1,811.96 and 4,422.56 um, VSS at x = 1,818.80
+and 4,429.40 um). The TopMetal2 grid that their sign-off assumed has the same straps as
+revision 3.0's (15 um, 150 um pitch, VDD at y = 67.5 + 150 k um and VSS at
+y = 142.5 + 150 k um) with k = 0 to 9, so it crosses each net 406 times. Revision 1.1 drew
+93 mA at the fast corner; revision 2.0 draws about 9% more than release 1.3.
 
 In revision 2.0 each bit of ``REVISION`` has a ``sg13g2_tiehi`` and a ``sg13g2_tielo``
 of its own, placed side by side near the ring's read multiplexer in the north strip (at

@@ -1135,6 +1135,24 @@ and strap for under a point of utilization. The floorplan check holds each level
 outline, to every pin's place and layer in the committed pin order and to the strap
 lattice, in place of the check against release 1.0's references.
 
+The outline stands in the locked limits as goals on the die area: at most 1,594,000 um2
+for the lane and 11,001,000 um2 for the top.
+
+After the freeze
+~~~~~~~~~~~~~~~~
+
+One RTL change followed the freeze, for a review finding (design review, R1).
+``APPLY_MACS`` is a parameter of ``arf_top``, default 2, which the top passes to the
+four lanes, the sequencer and the distributor. The derivative is built at 2 only. The
+sequencer's 8-cycle gate spacing, the lanes' ``2l`` offsets, the distributor's 2-cycle
+pace in 16-gate blocks and the merge's FIFO and credits are all sized for two MACs, and
+a one-MAC top would need 16-cycle spacing, ``4l`` offsets and a 4-cycle 16-gate pace,
+which is revision 2.0's schedule and not a build of this part. So the sequencer and the
+distributor stop elaboration with a message at any other value, and the lane, which
+follows the parameter in its own apply, keeps its spacing assertion. At 2 the
+synthesized netlists of both levels are byte for byte those of the freeze, and the routed
+netlists of the freeze's record run were proved equal to the changed RTL.
+
 Kit release
 -----------
 

@@ -77,7 +77,9 @@ at c62a249.
 | banned cells (own check) | none in any netlist | 0 | 0 | 0 | 0 |
 | channels between lanes, routing layers | at most 40 um; lane Metal1 to Metal5, top to TopMetal1 | Metal2 to Metal5 | 30 um, to TopMetal1 | Metal2 to Metal5 | 30 um, to TopMetal1 |
 
-Not run: the kit's density rules. The top's IR figure feeds it at the crossings of the
+Not run: the kit's density rules. The block carries no metal, Activ or poly fill, and
+density is judged on the whole die after the chip's fill, so the rules are the chip's; the
+integration notes (*Fill and density*) say what that fill must respect over the block. The top's IR figure feeds it at the crossings of the
 chip's TopMetal2 grid that the block assumes (*Azimuth reconstruction filter bank:
 integration notes*, Supply feed from TopMetal2), and the lane's at its own TopMetal1 pins.
 Two of the top's spare flops, in the south strip west of bank 4, see two functional
