@@ -107,6 +107,58 @@ foreach row $rows {
   }
 }
 
+# Nets of a pin, as wired and past the tree's buffers
+proc pin_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return -
+  }
+  return [[$iterm getNet] getName]
+}
+
+# The source is a clock gate's output, a port, a tie or a logic output, marked when an odd number of
+# inverters lies between.
+proc pin_source {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return -
+  }
+  set net [$iterm getNet]
+  set inverted 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName] -> kind]} {
+      break
+    }
+    set inverted [expr {$inverted ^ ($kind eq "inv")}]
+    set net [[$driver findITerm A] getNet]
+  }
+  return [expr {$inverted ? "inverted [$net getName]" : [$net getName]}]
+}
+
+# Registers whose Q nets the patch rewires, with their clock and reset before the fix
+set replaced [dict create]
+foreach row $rows {
+  set net [$block findNet [lindex $row 2]]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set register [$iterm getInst]
+    if {[$iterm isOutputSignal] && [[$register getMaster] findMTerm CLK] ne "NULL" &&
+        ![string match spare_* [$register getName]]} {
+      set register_name [string map {\\ ""} [$register getName]]
+      dict set replaced [$net getName] [list $register_name [pin_net $register CLK] [pin_source $register CLK] \
+        [pin_net $register RESET_B] [pin_source $register RESET_B]]
+    }
+  }
+}
+
 # Routing settings of the routing stage
 set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
 foreach {layer adjustment} $routing_adjustments($level) {
@@ -141,6 +193,25 @@ foreach row $rows {
   $iterm connect $net
   if {[$net getName] ni $changed_nets} {
     lappend changed_nets [$net getName]
+  }
+}
+
+# Spare flops in a register's place
+# A spare flop must take its clock and reset from where the register it replaces took them. Leaves of
+# one clock differ, so each pin is followed up through the tree's buffers. A spare on a gated leaf would
+# otherwise pass here and fail only in gate-level simulation and equivalence.
+foreach name $used_spares {
+  set spare [$block findInst $name]
+  set net_name [pin_net $spare Q]
+  if {[[$spare getMaster] findMTerm CLK] eq "NULL" || ![dict exists $replaced $net_name]} {
+    continue
+  }
+  lassign [dict get $replaced $net_name] register clock clock_source reset reset_source
+  foreach pin {CLK RESET_B} base [list $clock $reset] source [list $clock_source $reset_source] {
+    if {$base ne "-" && [pin_source $spare $pin] ne $source} {
+      error "spare $name in the place of $register has $pin on [pin_net $spare $pin] from [pin_source $spare $pin],\
+        the register on $base from $source"
+    }
   }
 }
 
