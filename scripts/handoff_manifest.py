@@ -15,8 +15,12 @@ MODES = ("func", "shift")
 CAPACITANCE_SCALE = {"slow": "1.12", "typ": "1", "fast": "0.88"}
 EDGES = ("north", "east", "south", "west")
 PIN_COLUMNS = ("pin", "direction", "edge", "order", "layer", "x_um", "y_um")
-SPARE_COLUMNS = ("instance", "master", "island", "x_um", "y_um", "orientation", "state")
+SPARE_COLUMNS = ("instance", "master", "island", "x_um", "y_um", "orientation", "state", "clock_net", "clock_leaf")
 SPARE_NAME = re.compile(r"^(spare_[0-9]+)_")
+FLOP_MASTER = re.compile(r"^sg13g2_s?df")
+CLOCK_GATE_MASTER = re.compile(r"^sg13g2_s?lgcp_")
+# Outputs that a clock is traced back through, by master
+TREE_OUTPUTS = ((re.compile(r"^sg13g2_buf_"), "X", "A"), (re.compile(r"^sg13g2_inv_"), "Y", "A"))
 
 # DEF orientations as maps of a shape's offset from the pin's placement point
 ORIENTATIONS = {
@@ -281,10 +285,66 @@ def used_spares(path):
     return used
 
 
+def read_def_nets(path):
+    """Pins of every net of the DEF's NETS section, as {net: [(instance or PIN, pin)]}."""
+    nets = {}
+    inside = False
+    statement = []
+    with open(path) as file:
+        for line in file:
+            words = line.split()
+            if not words:
+                continue
+            if not inside:
+                inside = words[0] == "NETS"
+                continue
+            if words[:2] == ["END", "NETS"]:
+                return nets
+            statement += words
+            if statement[-1] != ";":
+                continue
+            if statement[0] != "-":
+                raise HandoffError(f"{path}: net statement does not start with '-': {' '.join(statement[:6])}")
+            pins = []
+            index = 2
+            while index + 3 < len(statement) and statement[index] == "(" and statement[index + 3] == ")":
+                pins.append((statement[index + 1], statement[index + 2]))
+                index += 4
+            nets[statement[1]] = pins
+            statement = []
+    raise HandoffError(f"{path}: no complete NETS section")
+
+
+def clock_leaf(name, nets, net_of, masters, inputs):
+    """A spare flop's clock net, and "gated" or "ungated" as the net traces back to a clock gate or a port
+    through buffers and inverters only."""
+    if (name, "CLK") not in net_of:
+        raise HandoffError(f"spare flop {name} has no clock net")
+    leaf = net_of[(name, "CLK")]
+    net = leaf
+    for _ in range(64):
+        step = None
+        for inst, pin in nets[net]:
+            if inst == "PIN" and pin in inputs:
+                return leaf, "ungated"
+            master = masters.get(inst, "")
+            if CLOCK_GATE_MASTER.match(master) and pin == "GCLK":
+                return leaf, "gated"
+            for pattern, output, source in TREE_OUTPUTS:
+                if pattern.match(master) and pin == output:
+                    step = (inst, source)
+        if step is None or step not in net_of:
+            break
+        net = net_of[step]
+    raise HandoffError(f"clock net {leaf} of spare flop {name} reaches {net}, "
+                       "which no clock gate, port, buffer or inverter drives")
+
+
 def write_spares(args):
     used = used_spares(args.used) if args.used else set()
     units = None
     rows = []
+    masters = {}
     in_components = False
     statement = []
     with open(args.def_file) as file:
@@ -302,6 +362,8 @@ def write_spares(args):
                 statement += words
                 if statement[-1] != ";":
                     continue
+                if len(statement) > 2 and statement[0] == "-":
+                    masters[statement[1]] = statement[2]
                 match = SPARE_NAME.match(statement[1]) if len(statement) > 2 and statement[0] == "-" else None
                 if match:
                     if "(" not in statement or units is None:
@@ -309,12 +371,25 @@ def write_spares(args):
                     at = statement.index("(")
                     x, y = int(statement[at + 1]), int(statement[at + 2])
                     orientation = statement[at + 4]
-                    name = statement[1].replace("\\", "")
-                    rows.append((name, statement[2], match.group(1), f"{x / units:.3f}", f"{y / units:.3f}",
-                                 orientation, "used" if name in used else "free"))
+                    rows.append([statement[1], statement[2], match.group(1), f"{x / units:.3f}", f"{y / units:.3f}",
+                                 orientation])
                 statement = []
     if not rows:
         raise HandoffError(f"no spare cell in {args.def_file}")
+
+    # Clock leaves of the spare flops
+    nets = read_def_nets(args.def_file)
+    net_of = {pin: net for net, pins in nets.items() for pin in pins}
+    inputs = {name for name, pin in read_def_pins(args.def_file)[2].items() if pin["direction"] == "input"}
+    for row in rows:
+        name = row[0]
+        row[0] = name.replace("\\", "")
+        row.append("used" if row[0] in used else "free")
+        if FLOP_MASTER.match(row[1]) or (name, "CLK") in net_of:
+            row += [value.replace("\\", "") for value in clock_leaf(name, nets, net_of, masters, inputs)]
+        else:
+            row += ["-", "-"]
+
     missing = used - {row[0] for row in rows}
     if missing:
         raise HandoffError(f"{args.used} wires spares that {args.def_file} lacks: {sorted(missing)[:5]}")
@@ -323,7 +398,10 @@ def write_spares(args):
         for row in sorted(rows):
             file.write("\t".join(row) + "\n")
     islands = len({row[2] for row in rows})
-    print(f"handoff {args.level}: {len(rows)} spare cells in {islands} islands, {len(used)} used, in {args.out}")
+    flops = [row for row in rows if row[-1] != "-"]
+    gated = sum(row[-1] == "gated" for row in flops)
+    print(f"handoff {args.level}: {len(rows)} spare cells in {islands} islands, {len(used)} used, "
+          f"{len(flops)} flops of which {gated} on gated leaves, in {args.out}")
 
 
 # Manifest
