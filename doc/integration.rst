@@ -372,9 +372,12 @@ Spare cells
 -----------
 
 Each level's hand-off set lists its spares in ``LEVEL_spares.tsv``: instance, master,
-island and place. The lane has 28 islands and the top 44 in revision 3.0 (24 and 35 in
-revision 2.0, 24 and 55 in releases 1.2 and 1.3), and every register lies within 250 um of one (*Azimuth reconstruction filter bank: specification*, Spare cells). A fix is
-made in metal only:
+island, place, state, and for each spare flop its clock net and whether that leaf is gated
+(``gated`` when the net comes from a clock gate through buffers, ``ungated`` when it comes
+straight from the clock port's tree). The lane has 28 islands and the top 44 in revision
+3.0 (24 and 35 in revision 2.0, 24 and 55 in releases 1.2 and 1.3), and every register
+lies within 250 um of one (*Azimuth reconstruction filter bank: specification*, Spare
+cells). A fix is made in metal only:
 
 #. Synthesize the changed logic and choose the spares of the island nearest the registers
    that it touches. Write the fix as a patch of rows (instance, pin, net), as
@@ -395,11 +398,14 @@ made in metal only:
 
 Spare gates are ``dont_touch`` in the routed databases. From revision 2.0 on a spare flop's
 clock pin is on a leaf net of functional registers, and its reset pin on the level's reset
-tree, so its recovery is already timed. About three quarters of the spare flops share a
-gated leaf, so a fix that puts one in place of a free-running register moves its clock pin
-too, in metal, or uses an island whose flops hang on a free-running leaf, as the lane's
-trial does. The hand-off's spare list gives each flop's place; its leaf is in the routed
-netlist.
+tree, so its recovery is already timed. Many spare flops share a gated leaf (32 of the
+lane's 56 in revision 3.0), and such a flop takes a clock edge only when that gate opens.
+A fix that puts a spare flop in place of a register must therefore choose a flop whose
+leaf comes from the register's own clock source, as the list's clock columns show, or
+move the spare's clock pin in metal to a leaf of that source. The fix stage stops when a
+spare flop that takes a register's output net has its clock or reset from another source
+than the register's, followed up through the tree's buffers and inverters, and names the
+spare, the register and both nets.
 
 Hand-off
 --------
@@ -433,7 +439,8 @@ Each level's folder holds:
      - every signal pin with its edge, order along the edge, layer and position
    * - ``LEVEL_spares.tsv``
      - every spare cell with its master, island, place and state (``used`` for the spares
-       that a metal-only fix wires, else ``free``)
+       that a metal-only fix wires, else ``free``), and each spare flop's clock net and
+       leaf (``gated`` or ``ungated``)
    * - ``manifest.json``
      - checksum of each file, the commit and the kit release they come from
 
