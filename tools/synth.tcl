@@ -54,18 +54,3 @@ report_cell_usage
 
 file mkdir $out_dir
 write_netlist $out_dir/$top.v
-
-# The hardened lane's netlist declares no parameters, so the lane instances lose the APPLY_MACS value that
-# the top passes; the lane is built at its own default, and the top's elaboration stops at any value but 2.
-if {$top eq "arf_top"} {
-  set netlist_file [open $out_dir/$top.v]
-  set netlist [read $netlist_file]
-  close $netlist_file
-  set boxes [regsub -all {arf_lane #\(\.APPLY_MACS\(32'sh00000002\)\) } $netlist {arf_lane } netlist]
-  if {$boxes != 4 || [string match {*arf_lane #(*} $netlist]} {
-    error "lane instances: $boxes written with APPLY_MACS = 2, expected 4 and no other value"
-  }
-  set netlist_file [open $out_dir/$top.v w]
-  puts -nonewline $netlist_file $netlist
-  close $netlist_file
-}
