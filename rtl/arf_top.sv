@@ -220,9 +220,9 @@ module arf_top #(
   );
 
   // Lanes
-  arf_lane #(
-    .APPLY_MACS (APPLY_MACS)
-  ) u_lane0 (
+  // A lane is hardened once from its own APPLY_MACS, also 2, since its netlists and views take no
+  // parameter from here.
+  arf_lane u_lane0 (
     .core_clk       (core_clk),
     .rst_n          (core_reset_n),
     .scan_en        (scan_en),
@@ -259,9 +259,7 @@ module arf_top #(
     .out_last       (lane_out_last[0])
   );
 
-  arf_lane #(
-    .APPLY_MACS (APPLY_MACS)
-  ) u_lane1 (
+  arf_lane u_lane1 (
     .core_clk       (core_clk),
     .rst_n          (core_reset_n),
     .scan_en        (scan_en),
@@ -298,9 +296,7 @@ module arf_top #(
     .out_last       (lane_out_last[1])
   );
 
-  arf_lane #(
-    .APPLY_MACS (APPLY_MACS)
-  ) u_lane2 (
+  arf_lane u_lane2 (
     .core_clk       (core_clk),
     .rst_n          (core_reset_n),
     .scan_en        (scan_en),
@@ -337,9 +333,7 @@ module arf_top #(
     .out_last       (lane_out_last[2])
   );
 
-  arf_lane #(
-    .APPLY_MACS (APPLY_MACS)
-  ) u_lane3 (
+  arf_lane u_lane3 (
     .core_clk       (core_clk),
     .rst_n          (core_reset_n),
     .scan_en        (scan_en),
