@@ -14,6 +14,14 @@ module arf_tb;
   // The resend after a core reset needs two core edges, two ring edges (40 ns or more) and
   // two core edges again, so s_axis_tready must stay low for at least 8 cycles.
   localparam int  RESEND_MINIMUM  = 8;
+
+  // The same resend bounds it from above. After the release the ring sees control_needed through
+  // its two-flop synchronizer and launches at the third ring edge, and the core leaves reset two
+  // edges after the release. From the later of the two the core needs its two request stages, the
+  // landing, 16 cycles of loading scale, the apply, control_needed falling and the tready register,
+  // and the bench sees tready at the edge after that: 22 core edges.
+  localparam int  LANDING_RING_EDGES = 3;
+  localparam int  LANDING_CORE_EDGES = 22;
   localparam real DRIVE_DELAY_NS  = 0.1;
   localparam int  BURST_WRITES    = 32;
   localparam int  PAIRS_MINIMUM   = 2;
@@ -143,6 +151,13 @@ module arf_tb;
   bit              checks_on;
   int unsigned     release_cycle;
   int unsigned     max_cycles;
+
+  // control landing after a core reset
+  bit              landing_watch;
+  realtime         landing_deadline;
+  int unsigned     landings_timed;
+  int unsigned     landing_longest;
+  real             landing_bound_cycles;
 
   // sink state
   int unsigned     segment;
@@ -542,6 +557,19 @@ module arf_tb;
           fail("s_axis_tready high while CONTROL.enable is 0");
       end
 
+      if (!core_rst_n || disabled_expected) begin
+        landing_watch = 1'b0;
+      end else if (landing_watch && s_axis_tready) begin
+        landing_watch = 1'b0;
+        landings_timed++;
+        if (core_cycle - release_cycle > landing_longest)
+          landing_longest = core_cycle - release_cycle;
+      end else if (landing_watch && $realtime > landing_deadline) begin
+        landing_watch = 1'b0;
+        fail($sformatf("s_axis_tready still low %0d cycles after the core reset release, past the control resend's bound of %0.1f cycles",
+                       core_cycle - release_cycle, landing_bound_cycles));
+      end
+
       if (core_rst_n && held_valid && held_epoch == reset_epoch) begin
         if (!m_axis_tvalid)
           fail("m_axis_tvalid dropped before m_axis_tready");
@@ -625,6 +653,17 @@ module arf_tb;
     timed_wait = 1'b1;
     u_ring.wait_cycles(cycles);
     timed_wait = 1'b0;
+  endtask
+
+  // Called at the core reset release
+  task automatic watch_landing();
+    real bound_ns;
+
+    bound_ns = (LANDING_RING_EDGES * RING_PERIOD_NS > 2.0 * period_ns ? LANDING_RING_EDGES * RING_PERIOD_NS : 2.0 * period_ns) +
+               LANDING_CORE_EDGES * period_ns;
+    landing_bound_cycles = bound_ns / period_ns;
+    landing_deadline = $realtime + bound_ns;
+    landing_watch = 1'b1;
   endtask
 
   // Framing of the accepted beats
@@ -863,6 +902,7 @@ module arf_tb;
     timed_wait = 1'b0;
     core_rst_n = 1'b1;
     release_cycle = cycle_now;
+    watch_landing();
     first_after_reset = 1'b1;
     core_resets_done++;
     if (ring_access) begin
@@ -1074,6 +1114,11 @@ module arf_tb;
       end
     end
 
+    $display("run %s: %0d control landings after a core reset timed, the longest %0d cycles against a bound of %0.1f",
+             test_name, landings_timed, landing_longest, landing_bound_cycles);
+    if (landings_timed == 0)
+      fail($sformatf("run %s: no control landing after a core reset was timed", test_name));
+
     if (poll_reads > 0)
       $display("run %s: %0d DROPPED reads while orphans were taken, %0d of them with a byte boundary inside their window, values up to %0d ring cycles old at the read's start",
                test_name, poll_reads, poll_crossings, poll_lag);
@@ -1148,6 +1193,11 @@ module arf_tb;
     ring_busy = 0;
     checks_on = 0;
     release_cycle = 0;
+    landing_watch = 0;
+    landing_deadline = 0;
+    landings_timed = 0;
+    landing_longest = 0;
+    landing_bound_cycles = 0;
     segment = 0;
     expected_index = 0;
     sink_epoch = 0;
@@ -1280,6 +1330,7 @@ module arf_tb;
     core_sync();
     core_rst_n = 1'b1;
     release_cycle = cycle_now;
+    watch_landing();
     first_after_reset = 1'b1;
 
     run_operations();
