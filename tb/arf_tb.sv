@@ -51,6 +51,19 @@ module arf_tb;
   localparam int  DROP_HISTORY    = 32;
   localparam int  POLL_CROSSINGS  = 16;
 
+  // At the end of the core_reset runs STATUS, BLOCKS and DROPPED are read once across each of a
+  // series of core resets, the release coming from 5 ring cycles before the read's first byte to 4
+  // after it, so that the low byte of one read meets every ring cycle in which the first snapshot
+  // after the release can land. The reset is held 4 ring cycles, so the status handshake has
+  // returned to idle and that snapshot lands about 3 ring cycles after the release. Before each
+  // reset 257 orphans set a value with both bytes nonzero where the register allows it (BLOCKS
+  // stays 0, since no block can pass with the tables invalid).
+  localparam int  SWEEP_OFFSETS   = 10;
+  localparam int  SWEEP_LEAD      = 5;
+  localparam int  SWEEP_HOLD      = 4;
+  localparam int  SWEEP_ORPHANS   = 257;
+  localparam int  SWEEP_SETTLE    = SNAPSHOT_AGE + 4;
+
   // clocks, resets and ports
   logic         core_clk;
   logic         core_rst_n;
@@ -227,6 +240,11 @@ module arf_tb;
   int unsigned     poll_crossings;
   int unsigned     poll_lag;
   int unsigned     poll_random;
+
+  // torn-read sweep
+  int unsigned     sweep_reads;
+  int unsigned     sweep_old[6];
+  int unsigned     sweep_new[6];
 
   // block-size change under watch
   bit              change_watch;
@@ -1005,6 +1023,76 @@ module arf_tb;
     core_sync();
   endtask
 
+  // Core reset outside the stimulus, with no output segment of its own
+  task automatic sweep_reset_release();
+    core_rst_n = 1'b1;
+    release_cycle = core_cycle;
+    watch_landing();
+    cal_valid = 1'b0;
+    sine_valid = 1'b0;
+    load_kind = 0;
+    block_open = 1'b0;
+    size_taken = 0;
+    dropped_beats = 0;
+  endtask
+
+  // Each read must show one whole snapshot: the value from before the reset or the one after it
+  // (STATUS also without control_landed while the resend is on its way).
+  task automatic sweep_torn_reads();
+    logic [15:0] earlier;
+    logic [15:0] answer;
+    logic [15:0] later;
+
+    u_ring.gaps = 1'b0;
+    stop_beats();
+    core_rst_n = 1'b0;
+    u_ring.wait_cycles(SWEEP_HOLD);
+    sweep_reset_release();
+    for (int offset = 0; offset < SWEEP_OFFSETS; offset++) begin
+      for (int address = 2; address <= 4; address++) begin
+        repeat (SWEEP_ORPHANS) send_beat(0, 0, {4{32'h0001_0001}});
+        stop_beats();
+        u_ring.wait_cycles(SWEEP_SETTLE);
+        u_ring.read_register(7'(address), earlier);
+
+        // the release comes just after a ring edge, offset - SWEEP_LEAD cycles from the read's first byte
+        core_rst_n = 1'b0;
+        u_ring.wait_cycles(SWEEP_HOLD);
+        fork
+          begin
+            u_ring.wait_cycles(SWEEP_LEAD);
+            u_ring.read_register(7'(address), answer);
+          end
+          begin
+            repeat (offset + 1) @(posedge ring_clk);
+            #(DRIVE_DELAY_NS);
+            sweep_reset_release();
+          end
+        join
+        u_ring.wait_cycles(SWEEP_SETTLE);
+        u_ring.read_register(7'(address), later);
+        sweep_reads++;
+
+        if (answer == earlier && answer != later)
+          sweep_old[address]++;
+        if (answer != earlier && (answer == later || address == 2 && answer == (later & 16'hFBFF)))
+          sweep_new[address]++;
+        else if (answer != earlier && answer != later)
+          fail($sformatf("run %s: register %02x read %04x %0d ring cycles after a core reset, neither the value before it, %04x, nor after it, %04x",
+                         test_name, address, answer, offset, earlier, later));
+      end
+    end
+
+    // both sides of the landing must have been read
+    for (int address = 2; address <= 4; address++) begin
+      $display("run %s: register %02x read %0d times with its value from before a core reset and %0d times with the value after",
+               test_name, address, sweep_old[address], sweep_new[address]);
+      if (address != 3 && (sweep_old[address] == 0 || sweep_new[address] == 0))
+        fail($sformatf("run %s: the reads of register %02x did not straddle the first snapshot after a core reset",
+                       test_name, address));
+    end
+  endtask
+
   task automatic reset_ring(input int unsigned cycles);
     stop_beats();
     wait_ring_idle();
@@ -1242,6 +1330,11 @@ module arf_tb;
     poll_lag = 0;
     foreach (drop_history[entry])
       drop_history[entry] = 0;
+    sweep_reads = 0;
+    foreach (sweep_old[entry])
+      sweep_old[entry] = 0;
+    foreach (sweep_new[entry])
+      sweep_new[entry] = 0;
     blocks_of_8 = 0;
     blocks_of_16 = 0;
     change_watch = 0;
@@ -1335,6 +1428,8 @@ module arf_tb;
 
     run_operations();
     finish_checks();
+    if (test_name == "core_reset")
+      sweep_torn_reads();
     conclude();
   endtask
 
