@@ -38,6 +38,15 @@ module arf_tb;
   localparam int  CHANGE_BEATS    = 4;
   localparam int  CHANGE_CALM     = 64;
 
+  // The same wait judged with or without a stall. The second beat after such a header can enter
+  // only once the header has left the input FIFO, by which time the old blocks' last beat has left
+  // lane 3. Ahead of it the merge holds at most 13 beats (14 credits less its own), and it reaches
+  // m_axis 2 cycles after the capture flop, so it must leave within 16 cycles of moving output.
+  // Only cycles with m_axis_tready high are counted, so a stall adds its own length and nothing else.
+  // Every other such header in header_pairs gets a stall of CHANGE_STALL cycles.
+  localparam int  CHANGE_MOVING   = 16;
+  localparam int  CHANGE_STALL    = 300;
+
   // Gate starts 8 cycles apart put four output beats into 8 cycles. In an 8-gate block that is
   // twice the input rate, so it shows a backlog of gates being worked off.
   localparam int  GATE_SPACING    = 8;
@@ -254,6 +263,12 @@ module arf_tb;
   int unsigned     size_changes_up;
   int unsigned     size_changes_down;
   int unsigned     size_changes_checked;
+  bit              change_taken;
+  bit              change_stalled;
+  int unsigned     change_moved;
+  int unsigned     change_moved_longest;
+  int unsigned     size_changes_moved;
+  int unsigned     size_changes_stalled;
 
   // driver's view of the last clock edge
   bit              accepted_now;
@@ -508,6 +523,16 @@ module arf_tb;
 
     if (change_watch && expected_index == change_end) begin
       change_watch = 1'b0;
+      if (change_taken) begin
+        size_changes_moved++;
+        if (change_stalled)
+          size_changes_stalled++;
+        if (change_moved > change_moved_longest)
+          change_moved_longest = change_moved;
+        if (change_moved > CHANGE_MOVING)
+          fail($sformatf("run %s: the last output beat before a block size change left %0d cycles of moving output after the header had left the input FIFO, more than %0d%s",
+                         test_name, change_moved, CHANGE_MOVING, change_stalled ? " (output stalled in between)" : ""));
+      end
       if (core_cycle - last_stall_cycle > core_cycle - change_cycle + CHANGE_CALM) begin
         size_changes_checked++;
         if (change_beats > CHANGE_BEATS)
@@ -594,6 +619,13 @@ module arf_tb;
         else if (m_axis_tdata !== held_data || m_axis_tuser !== held_user || m_axis_tlast !== held_last)
           fail($sformatf("output beat changed while stalled: tuser %04x data %032x became tuser %04x data %032x",
                          held_user, held_data, m_axis_tuser, m_axis_tdata));
+      end
+
+      if (core_rst_n && change_watch) begin
+        if (!m_axis_tready)
+          change_stalled = 1'b1;
+        else if (change_taken)
+          change_moved++;
       end
 
       if (core_rst_n && m_axis_tvalid && m_axis_tready)
@@ -756,6 +788,13 @@ module arf_tb;
               change_cycle = cycle_now;
               change_end = framed_outputs;
               change_beats = 0;
+              change_taken = 1'b0;
+              change_stalled = 1'b0;
+              change_moved = 0;
+              if (test_name == "header_pairs" && (size_changes_up + size_changes_down) % 2 == 0) begin
+                stall_request = CHANGE_STALL;
+                stall_epoch++;
+              end
             end
           end
           size_taken = sixteen_gates ? 16 : 8;
@@ -865,8 +904,11 @@ module arf_tb;
         header_load_pairs++;
     end
 
-    if (change_watch)
+    if (change_watch) begin
       change_beats++;
+      if (change_beats == 2)
+        change_taken = 1'b1;
+    end
     frame_beat(user, last);
 
     last_accept_cycle = cycle_now;
@@ -1218,6 +1260,10 @@ module arf_tb;
       $display("run %s: %0d block size changes from 8 to 16 gates and %0d from 16 to 8, %0d of them timed with the output flowing",
                test_name, size_changes_up, size_changes_down, size_changes_checked);
 
+    if (size_changes_moved > 0)
+      $display("run %s: %0d size changes judged by the cycles of moving output, %0d of them with the output stalled, at most %0d cycles against a bound of %0d",
+               test_name, size_changes_moved, size_changes_stalled, change_moved_longest, CHANGE_MOVING);
+
     if (test_name == "header_pairs" && gaps == 0) begin
       $display("run %s: %0d headers followed in the next cycle by a header, %0d by a load beat",
                test_name, header_header_pairs, header_load_pairs);
@@ -1226,6 +1272,8 @@ module arf_tb;
                        test_name, PAIRS_MINIMUM));
       if (size_changes_up == 0 || size_changes_down == 0 || size_changes_checked == 0)
         fail($sformatf("run %s: the block size must change each way, at least once with the output flowing", test_name));
+      if (size_changes_stalled == 0)
+        fail($sformatf("run %s: no block size change was judged with the output stalled", test_name));
     end
 
     if (errors == 0) begin
@@ -1344,6 +1392,12 @@ module arf_tb;
     size_changes_up = 0;
     size_changes_down = 0;
     size_changes_checked = 0;
+    change_taken = 0;
+    change_stalled = 0;
+    change_moved = 0;
+    change_moved_longest = 0;
+    size_changes_moved = 0;
+    size_changes_stalled = 0;
     previous_was_beat = 0;
     previous_kind = 0;
     header_header_pairs = 0;
