@@ -1120,12 +1120,13 @@ module arf_tb;
         if (answer != earlier && (answer == later || address == 2 && answer == (later & 16'hFBFF)))
           sweep_new[address]++;
         else if (answer != earlier && answer != later)
-          fail($sformatf("run %s: register %02x read %04x %0d ring cycles after a core reset, neither the value before it, %04x, nor after it, %04x",
-                         test_name, address, answer, offset, earlier, later));
+          fail($sformatf("run %s: register %02x read %04x with the core reset released %0d ring cycles from the read's first byte, neither the value before the reset, %04x, nor after it, %04x",
+                         test_name, address, answer, offset - SWEEP_LEAD, earlier, later));
       end
     end
 
     // both sides of the landing must have been read
+    $display("run %s: %0d reads across core resets", test_name, sweep_reads);
     for (int address = 2; address <= 4; address++) begin
       $display("run %s: register %02x read %0d times with its value from before a core reset and %0d times with the value after",
                test_name, address, sweep_old[address], sweep_new[address]);
