@@ -1143,15 +1143,19 @@ After the freeze
 
 One RTL change followed the freeze, for a review finding (design review, R1).
 ``APPLY_MACS`` is a parameter of ``arf_top``, default 2, which the top passes to the
-four lanes, the sequencer and the distributor. The derivative is built at 2 only. The
-sequencer's 8-cycle gate spacing, the lanes' ``2l`` offsets, the distributor's 2-cycle
-pace in 16-gate blocks and the merge's FIFO and credits are all sized for two MACs, and
-a one-MAC top would need 16-cycle spacing, ``4l`` offsets and a 4-cycle 16-gate pace,
-which is revision 2.0's schedule and not a build of this part. So the sequencer and the
-distributor stop elaboration with a message at any other value, and the lane, which
-follows the parameter in its own apply, keeps its spacing assertion. At 2 the
-synthesized netlists of both levels are byte for byte those of the freeze, and the routed
-netlists of the freeze's record run were proved equal to the changed RTL.
+sequencer and the distributor. The derivative is built at 2 only. The sequencer's
+8-cycle gate spacing, the lanes' ``2l`` offsets, the distributor's 2-cycle pace in
+16-gate blocks and the merge's FIFO and credits are all sized for two MACs, and a one-MAC
+top would need 16-cycle spacing, ``4l`` offsets and a 4-cycle 16-gate pace, which is
+revision 2.0's schedule and not a build of this part. So the sequencer and the
+distributor stop elaboration with a message at any other value. The lanes are hardened
+once from their own ``APPLY_MACS``, whose default is also 2, and the top does not pass
+its value to them: the lane's netlists and timing views take no parameter, and sign-off
+puts those netlists in the top's benches. A lane built at another value keeps its own
+spacing assertion, which fails as soon as two gate starts come less than 16 cycles
+apart, as they do in every 16-gate run. At 2 the
+synthesized netlists of both levels are byte for byte those of the freeze, and the
+routed netlists of the freeze's record run were proved equal to the changed RTL.
 
 Kit release
 -----------
