@@ -662,3 +662,78 @@ fit with one access a cycle across both macros; 2,048 gate starts at 8 cycles ov
 beats need a standing backlog of about 17 to 25 gates, under the 63-gate limit; bits 11:0
 of the output TUSER read as before in an 8-gate block; the 4:1 outline arithmetic; IR drop
 at 0.35 to 0.38% together.
+
+Findings on revision 3.0 (release 3.0)
+--------------------------------------
+
+Revision 3.0 was read again after its record run and before its release, against the
+requirements and the plan. Five findings came of it (R1 to R5), and each is answered by the
+release's work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R1
+     - ``APPLY_MACS`` was accepted at 1 and 2, but only the lane followed it: the
+       sequencer's gate spacing (8 cycles) and the distributor's 16-gate pace (2 cycles)
+       were constants, so a top built at one MAC elaborated and then failed the lane's
+       spacing assertion in simulation.
+     - minor
+     - ``APPLY_MACS`` is a parameter of ``arf_top``, passed to the sequencer and the
+       distributor, which stop elaboration at any value but 2 (specification, After the
+       freeze). The hardened lanes keep their own default of 2, since their netlists take
+       no parameter. A one-MAC schedule is revision 2.0's and not a build of this part.
+     - elaboration of the top at 1 stops with the message; synthesized netlists of both
+       levels byte for byte the freeze's; routed netlists of the freeze's record run
+       (7fef63e) proved equal to the changed RTL
+   * - R2
+     - The metal-only stage accepted a patch that put a spare flop in a register's place on
+       a gated leaf while the register was on a free-running one (``spare_22``); only
+       sign-off's gate-level bench and equivalence caught it.
+     - serious
+     - The stage stops when a spare flop that takes a register's output net has its clock
+       or reset from another source than the register's, each followed up through the
+       tree's buffers and inverters (two leaves of one clock are different nets), and
+       names the spare, the register and both nets.
+     - the ``spare_22`` patch stops the lane's fix stage; the ``spare_23`` trial passes it
+       and its sign-off (``arf_lane_16gate_metal_fix``); a scratch patch that moves the
+       spare's reset to a tie net stops it too
+   * - R3
+     - The integration notes' opening and their supply feed section still gave release
+       2.0's 6,240 x 1,560 um strip and straps every 156 um, so a chip team integrating
+       revision 3.0 would place the TopMetal2 grid against the wrong lattice. The spare
+       list gave no clock net, while a fix must know whether a spare flop's leaf is gated.
+     - serious
+     - The notes give revision 3.0's outline, port sides and pin order, strap positions
+       and widths with their formula, feed points, fast-corner current, clock budgets and
+       power; earlier parts keep their figures in their own section. The hand-off spare
+       list gives each spare flop's clock net and whether its leaf is gated.
+     - integration notes (Pins, Clock and port budgets, Power, Supply feed from TopMetal2,
+       Spare cells); the spare lists of hand-off set 3.0
+   * - R4
+     - The README said only that the kit's density rules were not run, with no reason and
+       nothing for the chip's fill.
+     - minor
+     - The block carries no fill, and density is judged on the die after the chip's fill;
+       the notes say what that fill must respect over the block.
+     - integration notes (Fill and density)
+   * - R5
+     - The bench judged the size-change bound only while the output flowed, bounded the
+       control-landed time only from below, and checked torn reads by polling
+       ``DROPPED`` alone at random spacing.
+     - minor
+     - The size-change bound is also judged in cycles of moving output across a 300-cycle
+       stall at every other size change in ``header_pairs``; ``s_axis_tready`` must rise
+       within 37.6 cycles of each core reset release; the core-reset runs end with 30
+       resets whose release is swept from 5 ring cycles before to 4 after a read's first
+       byte, reading ``STATUS``, ``BLOCKS`` and ``DROPPED``.
+     - runs ``header_pairs`` and ``core_reset`` (two seeds); each check seen to fail once,
+       on a copy without the size-change wait, a copy with one more synchronizer stage
+       (seed 6 only) and release 2.0's read timing. ``BLOCKS`` stays 0 with the tables
+       invalid, so a torn ``BLOCKS`` read is not shown by these runs
