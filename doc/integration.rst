@@ -398,8 +398,9 @@ cells). A fix is made in metal only:
 
 Spare gates are ``dont_touch`` in the routed databases. From revision 2.0 on a spare flop's
 clock pin is on a leaf net of functional registers, and its reset pin on the level's reset
-tree, so its recovery is already timed. Many spare flops share a gated leaf (32 of the
-lane's 56 in revision 3.0), and such a flop takes a clock edge only when that gate opens.
+tree, so its recovery is already timed. Many spare flops share a gated leaf (in revision
+3.0, 32 of the lane's 56 and 74 of the top's 88), and such a flop takes a clock edge only
+when that gate opens.
 A fix that puts a spare flop in place of a register must therefore choose a flop whose
 leaf comes from the register's own clock source, as the list's clock columns show, or
 move the spare's clock pin in metal to a leaf of that source. The fix stage stops when a
@@ -412,8 +413,9 @@ Hand-off
 
 ``make handoff`` writes the set of revision 3.0 for ``arf_lane`` and ``arf_top`` under
 ``build/handoff/3.0/``, for use with the new kit release that ``flow/kit_update.py`` writes
-from the installed kit. Until revision 3.0 is released, its set is a build of the main line
-for integration trials, named by the commit in its manifest. The sets of earlier
+from the installed kit. Set 3.0 is release 3.0's, written by the record run of c24bd44 and
+named by that commit in its manifests; a build of a later commit writes a set named by
+that commit, for integration trials. The sets of earlier
 releases are rebuilt from a checkout of their commits (*cabanatuan-arf: azimuth
 reconstruction filter bank*, Releases).
 

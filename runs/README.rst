@@ -535,6 +535,18 @@ follow the table.
      -
      - 0 (extra rules too)
      - 660,749 / 1,532,449
+   * - release 3.0 record
+     - c24bd44
+     - lane, top, lane trial
+     - whole make signoff --record from a clean clone with the die-area goals: SIGNOFF PASS
+       at both levels and the trial, every figure as at 7fef63e; own checks pass but the
+       top's spare rule (2 of 88, pending); then signoff run --release on both levels
+     - lane +0.661, top +0.709 (sign-off)
+     - 0
+     - lane +0.066, top +0.058 (sign-off, fast)
+     -
+     - 0 (extra rules too)
+     - 660,749 / 1,532,449
 
 Records
 -------
@@ -554,3 +566,4 @@ Records
 - `The 130 MHz grade (revision 2.0) <release_2.0.rst>`_
 - `Revision 3.0 through placement <revision_3.0.rst>`_
 - `Revision 3.0: first full pass and RTL freeze <revision_3.0_first_pass.rst>`_
+- `Release 3.0: the 16-gate derivative <release_3.0.rst>`_

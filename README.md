@@ -15,19 +15,21 @@ rebuilds from 025fdda, and releases 1.0 to 1.3 (the 115 MHz part) from their own
 
 ![Routed top of revision 3.0: four lanes west to east between the north and south calibration banks](doc/images/arf_top_routed.png)
 
-**Status: revision 3.0 in progress, RTL frozen at 249edd8. Its record run gives SIGNOFF
-PASS at `arf_lane_16gate` and `arf_top_16gate`; it is not signed off as a whole, since
-one own target is open, and it is not released.** One `make signoff SIGNOFF_ARGS=--record`
-from a clean checkout of 7fef63e rebuilt both levels to GDS and gave SIGNOFF PASS at
-`arf_lane_16gate` (29 checks) and `arf_top_16gate` (30). The kit's extra DRC rules passed
-on both levels, and every own check passed but one: at the top, 2 of the 88 spare flops
-see their clock at the fast corner 0.7 ps outside the range of the two functional
-registers within 250 um of them, which stands in `signoff/pending` (run records,
-*Revision 3.0: first full pass and RTL freeze*). The lane's metal-only trial gave SIGNOFF PASS at `arf_lane_16gate_metal_fix` (30) on the same routed lane at 6a613ae. The outline that the freeze fixes
-is a lane of 1,628.4 x 978.28 um and a strip of 6,633.6 x 1,658.28 um; it joins the
-specification's limits with the next locked update. Closed: the specification,
-interface, model, RTL, bench and mutants of both block sizes, the first full pass and the
-freeze. Open: the spare clock rule at the top; the derivative's release.
+**Status: release 3.0 (c24bd44), the 16-gate derivative. Its record run gives SIGNOFF PASS
+at `arf_lane_16gate`, `arf_top_16gate` and the lane's metal-only trial, and `signoff run
+--release` passes on both levels; it is not signed off as a whole, since one own target
+stands open.** One `make signoff SIGNOFF_ARGS=--record` from a clean checkout of c24bd44
+rebuilt both levels to GDS and gave SIGNOFF PASS at `arf_lane_16gate` (29 checks),
+`arf_top_16gate` (30) and `arf_lane_16gate_metal_fix` (30), with the die-area goals of the
+frozen outline (lane 1,628.4 x 978.28 um, strip 6,633.6 x 1,658.28 um) in the limits. The
+kit's extra DRC rules passed on both levels, and every own check passed but one: at the
+top, 2 of the 88 spare flops see their clock at the fast corner 0.7 ps outside the range of
+the two functional registers within 250 um of them, whose arrivals are equal. That rule
+was missed by three different attempts, and it stands in `signoff/pending` with its best
+figure and what limits it (run records, *Release 3.0: the 16-gate derivative*). The RTL is
+frozen at 249edd8 but for one change after the freeze (`APPLY_MACS` reaches the
+sequencer and distributor, which stop elaboration at any value but 2), which leaves both
+netlists as they were.
 
 ## Releases
 
@@ -38,6 +40,7 @@ freeze. Open: the spare clock rule at the top; the derivative's release.
 | 1.2 | e803a00 | revision 1.2, tape-out base with spare islands, signed off with the kit's extra DRC rules | new release | `git checkout e803a00`, then `make signoff` |
 | 1.3 | 090cd2f | revision 1.3, `REVISION` and a saturating `DROPPED` by a metal-only fix of 1.2's top, signed off against 1.2; the 115 MHz part | new release | `git checkout 090cd2f`, then `make signoff` (rebuilds 1.2 and applies the fix) |
 | 2.0 | 025fdda | revision 2.0, the 130 MHz grade of 1.3's function, built anew; SIGNOFF PASS at both levels, one own target pending | new release | `git checkout 025fdda`, then `make signoff` |
+| 3.0 | c24bd44 | revision 3.0, the 16-gate derivative of 2.0 on its own outline; SIGNOFF PASS at both levels and the lane's metal-only trial, `--release` passes, one own target pending | new release | `git checkout c24bd44`, then `make signoff` |
 
 Releases up to 2.0 read a 16-bit register over the ring as two bytes taken a ring cycle
 apart, so a status snapshot landing in between can tear `STATUS`, `BLOCKS` or `DROPPED`;
@@ -46,9 +49,9 @@ revision 3.0 fixes it, and the integration notes give the workaround for the ear
 ## Targets and results
 
 Slow corner (slow_1p08V_125C) with extracted parasitics unless stated; hold is the worst
-over the slow, typical and fast corners. Revision 3.0's figures are from the sign-off
-reports and own checks of the record run at 7fef63e, and release 2.0's from its clean run
-at c62a249.
+over the slow, typical and fast corners. Release 3.0's figures are from the sign-off
+reports and own checks of its record run at c24bd44 (the freeze's record run at 7fef63e
+gave the same figures), and release 2.0's from its clean run at c62a249.
 
 | target | specification (revision 3.0) | 2.0 `arf_lane` | 2.0 `arf_top` | 3.0 `arf_lane` | 3.0 `arf_top` |
 | --- | --- | --- | --- | --- | --- |
@@ -58,13 +61,13 @@ at c62a249.
 | flat timing, top with its lanes (own check) | no negative setup slack; hold at least +0.030 ns | | setup +0.442, hold +0.054 ns | | setup +0.415, hold +0.052 ns |
 | power, workload run, typical | at most 34.5 mW a lane and 166.0 mW for the block in the 16-gate workload (2.0: 24.0 and 118.0 mW, 8-gate) | 22.91 mW | 110.80 mW | 32.81 mW | 160.30 mW |
 | throughput | 16-gate blocks at most 2.0 cycles a beat, 8-gate blocks at most 4.0, headers included | | 8-gate 4.0 | | 16-gate 1.9998, 8-gate 3.9988 |
-| bench on RTL, synthesized and placed netlists | every run passes | | | 24 of 24 runs on netlists (gatesim, 3b3102e) | 24 of 24 |
+| bench on RTL, synthesized and placed netlists | every run passes | | | 24 of 24 runs on netlists (sign-off gatesim, c24bd44) | 24 of 24 |
 | utilization, routed | lane 52% within 3 points, at most 55.0% with spares | 54.5% (53.9% without spares) | | 51.4% (50.9% without spares) | |
 | functional registers' skew, slow (own table) | at most 0.20 ns (lane) and 0.40 ns (top) | 0.168 ns | 0.211 ns | 0.163 ns | 0.224 ns |
 | spare flops' clocks (own check) | on functional leaves only; fast-corner arrival within the range of the functional registers within 250 um | 48 of 48 in range | 68 of 70 in range (pending) | 56 of 56 in range | 86 of 88 in range (pending) |
 | spare cells (own check) | at least 1% of the standard-cell area, every register within 250 um of an island | 24 islands, 1.25% | 35 islands, 2.54% | 28 islands, 1.28% | 44 islands, 2.87% |
 | cells after synthesis | ceiling 42,000 and 22,000 (2.0: 36,000 and 22,000) | 32,118 | 8,962 | 38,468 | 10,240 |
-| die area (outline) | 4:1 strip; joins the limits at the RTL freeze | 1,530 x 880 um | 6,240 x 1,560 um | 1,628.4 x 978.28 um | 6,633.6 x 1,658.28 um |
+| die area (outline) | 4:1 strip; revision 3.0: at most 1,594,000 um2 (lane) and 11,001,000 um2 (top) | 1,530 x 880 um | 6,240 x 1,560 um | 1,628.4 x 978.28 um (1,593,031 um2) | 6,633.6 x 1,658.28 um (11,000,366 um2) |
 | pin order, outline and strap lattice (own floorplan check) | the committed pin order (`flow/pin_order/`), outline and straps | release 1.0's | release 1.0's | 504 pins, 20 straps | 324 pins, 240 straps |
 | static IR drop | 2.0% lane, 1.0% top, 3% together | 0.114% | 0.155% (0.268% together) | 0.162% | 0.184% (0.346% together) |
 | current density, supply wires and vias at the fast corner (own check) | within the technology LEF's DC limits | 0.40 of the limit | 0.67 | 0.31 of the limit (Metal1) | 0.53 (Metal1; 0.37 on the DEF's rails) |
@@ -84,9 +87,11 @@ chip's TopMetal2 grid that the block assumes (*Azimuth reconstruction filter ban
 integration notes*, Supply feed from TopMetal2), and the lane's at its own TopMetal1 pins.
 Two of the top's spare flops, in the south strip west of bank 4, see two functional
 registers within reach that arrive together, so their range has no width; they arrive
-0.7 ps later. About three quarters of the spare flops share a gated leaf, so a fix that
-replaces a free-running register with one of them also moves its clock pin, or uses an
-island whose flops hang on a free-running leaf, as the lane's trial does. The sign-off
+0.7 ps later. Many spare flops share a gated leaf (32 of the lane's 56, 74 of the top's
+88), so a fix that replaces a free-running register with one of them also moves its clock
+pin, or uses an island whose flops hang on a free-running leaf, as the lane's trial does;
+the hand-off spare lists give each flop's clock net and leaf, and the metal-only stage
+stops on a spare flop clocked or reset from another source than the register it replaces. The sign-off
 power and IR figures of the lane rest on the lane's own run, and the block's on the lanes'
 figures given to the top. The current density check judges cell-pin segments at the least
 width, so its worst ratios are pessimistic. A lane's metal-only fix also needs the top's
@@ -111,7 +116,7 @@ clock table of the functional registers and the spare flops, IR of both levels t
 the feed points against the routed straps, strict antenna deck, counters' bench, banned
 cells, current density, the multiplier proof), signs off the lane's metal-only trial
 (`eco/trial_patch.txt`) against the routed lane, runs the kit's extra DRC rules on both
-levels, and writes hand-off set 3.0 (about 70 minutes on 8 threads at 7fef63e). `make
+levels, and writes hand-off set 3.0 (about 70 minutes on 8 threads at c24bd44). `make
 gatesim-placed` runs the bench on both levels' synthesized and placed netlists. `make
 signoff-metal-fix` runs the trial alone, `make handoff` writes the hand-off set alone, and
 `make help` lists the other targets; `flow/flow.mk` holds the stages.
