@@ -451,14 +451,20 @@ lands between the two bytes cannot tear it (up to revision 2.0 the high byte was
 ring cycle later); for a write it forwards the bytes unchanged and writes the register
 after the fourth byte. Registers are listed in the interface specification.
 
-Control crosses to ``core_clk`` by a four-phase request and acknowledge with the
-payload held by the ring (enable, output shift, lambda and a status clear mask). The
-core copies the payload when it sees the request, applies ``enable`` and the clear mask
-at once, and places lambda and the output shift in its control shadow, which a header
-copies into the block's control. A new control value therefore never changes a block
-in flight. A write to ``CONTROL``, ``LAMBDA`` or ``STATUS`` starts a transfer, or marks
-one pending while another is in flight. A write to any other address, ``REVISION``
-included, is ignored.
+Control crosses to ``core_clk`` in four-phase transfers with the payload held by the
+ring (enable, output shift, lambda and a status clear mask). The ring has two request
+lines, each with its own acknowledge from the core, and uses them in turn. It launches a
+transfer only while both requests and both acknowledges are low, raises the request of
+the line whose turn it is, and drops it when it sees that line's acknowledge. An
+acknowledge on the other line completes nothing, so an acknowledge can only complete the
+transfer that it answers. The core takes the payload when it sees a request rise,
+raises that line's acknowledge at once and drops it when it sees the request low. It
+applies ``enable`` and the clear mask 17 cycles later, once lambda has been scaled, and
+places lambda and the output shift in its control shadow, which a header copies into
+the block's control. A new control value therefore never changes a block in flight. A
+write to ``CONTROL``, ``LAMBDA`` or ``STATUS`` starts a transfer, or marks one pending
+while another is in flight. A write to any other address, ``REVISION`` included, is
+ignored.
 
 ``REVISION`` reads the revision as major and minor numbers. Revision 3.0 reads 0x0300.
 Revision 2.0 read 0x0103, as release 1.3 does, since it had 1.3's function and register
@@ -476,10 +482,11 @@ A write to an address without a writable register never marks a control transfer
 pending. The bench cannot see such a transfer at the ports, so an assertion in the ring
 checks it after every write to any address but ``CONTROL``, ``LAMBDA`` and ``STATUS``.
 
-Status crosses back the same way: the core sends a snapshot of its flags, valid bits
-and counters in a continuous series of four-phase transfers, and ``STATUS``, ``BLOCKS``
-and ``DROPPED`` read the latest snapshot. A snapshot is at most about 16 ring cycles
-old.
+Status crosses back the same way, on two lines of its own: the core sends a snapshot of
+its flags, valid bits and counters in a continuous series of transfers, and ``STATUS``,
+``BLOCKS`` and ``DROPPED`` read the latest snapshot. The core takes a new snapshot only
+while both its requests and both acknowledges are low. A snapshot is at most 16 ring
+cycles old.
 
 Resets
 ------
@@ -496,9 +503,10 @@ synchronizer in their own domain. ``scan_mode`` bypasses both synchronizers.
      - Clears all core state: open block and its size, loads, valid bits of both tables,
        the input FIFO, buffers, gate numbering, coefficient entries, merge FIFO, flags,
        counters and the control shadow. SRAM contents are kept but unused until
-       reloaded. ``s_axis_tready`` and ``m_axis_tvalid`` are low. After release the core
-       raises ``control_needed``; the ring sees it through a synchronizer and resends all
-       control. ``s_axis_tready`` stays low until that transfer has landed. In the middle
+       reloaded. ``s_axis_tready`` and ``m_axis_tvalid`` are low. The reset raises
+       ``control_needed``, which the ring sees through a synchronizer, and the ring
+       resends all control. ``s_axis_tready`` stays low until a transfer launched after
+       the release has landed. In the middle
        of a 16-gate block the rest of the block's samples are then orphans, and the
        next header sets the size.
    * - ``ring_rst_n``
@@ -510,9 +518,34 @@ synchronizer in their own domain. ``scan_mode`` bypasses both synchronizers.
        framing of a 16-gate stream is untouched, since the block size comes with each
        header and no ring register holds it.
 
-A four-phase transfer in flight when either side resets completes or restarts cleanly:
-the sender raises a request only while the acknowledge is low, and the receiver drops
-its acknowledge when it sees the request low.
+A four-phase transfer in flight when either side resets completes or restarts cleanly.
+A reset drops the requests and acknowledges of its own side at once, so the other side
+can see an acknowledge end early or a request fall that was never answered, and its
+synchronizers can show the old request or acknowledge for up to three of its own clock
+edges. Three rules keep every transfer whole across a reset of either side at any time
+and of any width:
+
+- After its release each side waits until its synchronizers hold true samples: the
+  ring two ``ring_clk`` edges, the core three ``core_clk`` edges, one more than its
+  synchronizers need, so that a request launched before the release always shows in the
+  first sample that it judges. A request seen up at that sample may have been launched
+  before the release, or already dropped by the other side, with its payload about to
+  change. It is acknowledged on its own line and its payload is not taken. In the core, the
+  ``control_needed`` that the reset raised then brings a resend, launched after the
+  release, so only control that holds every write completed before the release can open
+  the input or reach a header. In the ring, the next snapshot follows.
+- The ring launches no transfer after its reset until its acknowledge synchronizers
+  hold true samples and show both acknowledges low. The core drops an acknowledge within
+  four core cycles of the request falling, well inside the ring's reset and wait, so no
+  acknowledge that the core raised for a transfer before the ring's reset can complete
+  the ring's resend.
+- The ring's control payload changes only at a launch, whose gate is closed in reset.
+  The core's status snapshot gate is closed in reset and for 31 core cycles after the
+  release, because the ring can still take a snapshot on the request that the core's
+  reset dropped for up to three ring edges (120 ns, 16 core cycles).
+
+An assertion on each side checks that the payload coming in never changes while a
+synchronized request is up for two edges in a row.
 
 Clocks, modes and test
 ----------------------

@@ -1,21 +1,23 @@
 // Core side of the register ring's two crossings.
-// A control transfer from the ring is copied when its synchronized request is seen and applied once
-// its loading has been scaled, 17 cycles later: enable and the clear mask at once, loading and output
-// shift into the shadow that the next header takes. Status goes back as a continuous series of snapshots, each held while its
-// request is up. control_needed stays high from core reset until the first transfer has landed.
+// Control comes from the ring on one of two request lines. A transfer is taken when its request
+// rises, acknowledged on its own line at once, and applied once its loading has been scaled, 17
+// cycles later: enable and the clear mask at once, loading and output shift into the shadow that
+// the next header takes. A request that is already up when the core leaves reset is answered
+// without being taken, so only control sent after the release opens the input. Status goes back
+// as a continuous series of snapshots on two lines the same way, each held until acknowledged.
 module arf_control (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
 
-  input  logic        control_req,
+  input  logic [1:0]  control_req,
   input  logic [27:0] control_payload,
-  output logic        control_ack,
+  output logic [1:0]  control_ack,
   output logic        control_needed,
 
-  output logic        status_req,
+  output logic [1:0]  status_req,
   output logic [42:0] status_payload,
-  input  logic        status_ack,
+  input  logic [1:0]  status_ack,
 
   input  logic [2:0]  lane_flags [4],
   input  logic        event_early_close,
@@ -35,8 +37,20 @@ module arf_control (
 
   localparam logic [15:0] LOADING_SCALE = 16'd46341;
 
-  logic        request_seen;
-  logic        ack_seen;
+  // Request synchronizers hold true samples from the third edge after the release on. Status
+  // waits until the ring can no longer take a snapshot on a request that the reset dropped: three
+  // ring edges (120 ns) after the drop, 16 core cycles, and we wait 31.
+  localparam logic [4:0] RELEASE_ANSWER = 5'd3;
+  localparam logic [4:0] RELEASE_STATUS = 5'd31;
+
+  logic [4:0]  release_count;
+  logic        release_answer;
+  logic        release_live;
+  logic [1:0]  request_seen;
+  logic [1:0]  request_taken;
+  logic        request_any;
+  logic [1:0]  ack_seen;
+  logic        status_line;
   logic        landing;
   logic        landing_clk;
   logic [27:0] landed_payload;
@@ -65,15 +79,33 @@ module arf_control (
   logic        shadow_enable;
   logic        snapshot_clk;
 
-  // Control crossing
-  arf_sync u_control_req_sync (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     (control_req),
-    .q     (request_seen)
-  );
+  // Release count
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_count <= 5'd0;
+    end else if (release_count != RELEASE_STATUS) begin
+      release_count <= release_count + 5'd1;
+    end
+  end
 
-  assign landing = request_seen && !control_ack && !scaling && !apply;
+  assign release_answer = release_count == RELEASE_ANSWER;
+  assign release_live = release_count > RELEASE_ANSWER;
+
+  // Control crossing
+  for (genvar line = 0; line < 2; line++) begin : g_control_req
+    arf_sync u_sync (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .d     (control_req[line]),
+      .q     (request_seen[line])
+    );
+  end
+
+  // One transfer at a time is taken, on the lower line if the two ever meet.
+  assign request_taken[0] = release_live && request_seen[0] && !control_ack[0] && !scaling && !apply;
+  assign request_taken[1] = release_live && request_seen[1] && !control_ack[1] && !scaling && !apply && !request_taken[0];
+  assign landing = request_taken[0] || request_taken[1];
+  assign request_any = request_seen[0] || request_seen[1];
 
   arf_clock_gate u_landing_gate (
     .clk         (clk),
@@ -87,19 +119,30 @@ module arf_control (
     landed_payload <= control_payload;
   end
 
+  // A request seen at the first true sample may have been sent before the release, with control
+  // that misses writes made during the reset, so it is acknowledged and dropped. control_needed
+  // then brings a resend.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      control_ack <= 2'b00;
+    end else begin
+      for (int line = 0; line < 2; line++) begin
+        if ((release_answer && request_seen[line]) || request_taken[line]) begin
+          control_ack[line] <= 1'b1;
+        end else if (!request_seen[line]) begin
+          control_ack[line] <= 1'b0;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       apply <= 1'b0;
-      control_ack <= 1'b0;
       control_needed <= 1'b1;
       enable <= 1'b0;
     end else begin
       apply <= scaling && scale_bit == 4'd15;
-      if (apply) begin
-        control_ack <= 1'b1;
-      end else if (!request_seen) begin
-        control_ack <= 1'b0;
-      end
       if (apply) begin
         control_needed <= 1'b0;
         enable <= landed_payload[0];
@@ -119,7 +162,7 @@ module arf_control (
 
   // The gate opens on the synchronized request, which every landing needs, and in reset as the
   // shadow's does. request_seen and scaling are reset registers.
-  assign scale_enable = request_seen || scaling || !rst_n;
+  assign scale_enable = request_any || scaling || !rst_n;
 
   arf_clock_gate u_scale_gate (
     .clk         (clk),
@@ -229,14 +272,18 @@ module arf_control (
   assert property (count_held);
 
   // Status crossing
-  arf_sync u_status_ack_sync (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     (status_ack),
-    .q     (ack_seen)
-  );
+  for (genvar line = 0; line < 2; line++) begin : g_status_ack
+    arf_sync u_sync (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .d     (status_ack[line]),
+      .q     (ack_seen[line])
+    );
+  end
 
-  assign snapshot = !status_req && !ack_seen;
+  // The gate stays closed in reset and after it until the ring has let go of any request that
+  // the reset dropped, so the ring never takes a payload that is changing.
+  assign snapshot = release_count == RELEASE_STATUS && status_req == 2'b00 && ack_seen == 2'b00;
 
   arf_clock_gate u_snapshot_gate (
     .clk         (clk),
@@ -251,11 +298,19 @@ module arf_control (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      status_req <= 1'b0;
-    end else if (snapshot) begin
-      status_req <= 1'b1;
-    end else if (ack_seen) begin
-      status_req <= 1'b0;
+      status_req <= 2'b00;
+      status_line <= 1'b0;
+    end else begin
+      if (snapshot) begin
+        status_line <= !status_line;
+      end
+      for (int line = 0; line < 2; line++) begin
+        if (snapshot && status_line == 1'(line)) begin
+          status_req[line] <= 1'b1;
+        end else if (ack_seen[line]) begin
+          status_req[line] <= 1'b0;
+        end
+      end
     end
   end
 
@@ -264,5 +319,10 @@ module arf_control (
     @(posedge clk) disable iff (!rst_n) apply |=> !apply;
   endproperty
   assert property (landed_once_per_request);
+
+  property control_payload_held;
+    @(posedge clk) disable iff (!rst_n) request_any && $past(request_any) |-> $stable(control_payload);
+  endproperty
+  assert property (control_payload_held);
 
 endmodule

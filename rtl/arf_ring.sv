@@ -2,7 +2,9 @@
 // Every valid byte is forwarded one cycle later; bytes are counted in packets of four (command,
 // hop, low, high) from the ring reset. A packet with hop 0 is ours: a read replaces the two data
 // bytes with the register, a write lands after the fourth byte. Control goes to the core in
-// four-phase transfers with a held payload, and status comes back the same way.
+// four-phase transfers with a held payload, on two request lines in turn, each with its own
+// acknowledge, so an acknowledge can only complete the transfer that it answers. Status comes back
+// the same way.
 module arf_ring (
   input  logic        clk,
   input  logic        rst_n,
@@ -13,14 +15,14 @@ module arf_ring (
   output logic [7:0]  ring_out_data,
   output logic        ring_out_valid,
 
-  output logic        control_req,
+  output logic [1:0]  control_req,
   output logic [27:0] control_payload,
-  input  logic        control_ack,
+  input  logic [1:0]  control_ack,
   input  logic        control_needed,
 
-  input  logic        status_req,
+  input  logic [1:0]  status_req,
   input  logic [42:0] status_payload,
-  output logic        status_ack
+  output logic [1:0]  status_ack
 );
 
   localparam logic [6:0] ADDRESS_CONTROL = 7'h00;
@@ -29,6 +31,10 @@ module arf_ring (
   localparam logic [6:0] ADDRESS_BLOCKS = 7'h03;
   localparam logic [6:0] ADDRESS_DROPPED = 7'h04;
   localparam logic [6:0] ADDRESS_REVISION = 7'h05;
+
+  // Synchronizers hold true samples from the second edge after the release on.
+  localparam logic [1:0] RELEASE_ANSWER = 2'd2;
+  localparam logic [1:0] RELEASE_LIVE = 2'd3;
 
   logic [1:0]  byte_count;
   logic [7:0]  command;
@@ -47,12 +53,18 @@ module arf_ring (
   logic        control_write;
   logic        status_write;
   logic        pending;
-  logic        ack_seen;
+  logic [1:0]  release_count;
+  logic        release_answer;
+  logic        release_live;
+  logic [1:0]  ack_seen;
   logic        needed_seen;
+  logic        control_line;
   logic        launch;
   logic        launch_clk;
 
-  logic        request_seen;
+  logic [1:0]  request_seen;
+  logic [1:0]  request_taken;
+  logic        request_any;
   logic        snapshot;
   logic        snapshot_enable;
   logic        snapshot_clk;
@@ -161,14 +173,28 @@ module arf_ring (
     end
   end
 
+  // Release count
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_count <= 2'd0;
+    end else if (release_count != RELEASE_LIVE) begin
+      release_count <= release_count + 2'd1;
+    end
+  end
+
+  assign release_answer = release_count == RELEASE_ANSWER;
+  assign release_live = release_count == RELEASE_LIVE;
+
   // Control crossing
   // We send once after our own reset, after every control write, and while the core asks for it.
-  arf_sync u_control_ack_sync (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     (control_ack),
-    .q     (ack_seen)
-  );
+  for (genvar line = 0; line < 2; line++) begin : g_control_ack
+    arf_sync u_sync (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .d     (control_ack[line]),
+      .q     (ack_seen[line])
+    );
+  end
 
   arf_sync u_control_needed_sync (
     .clk   (clk),
@@ -177,7 +203,9 @@ module arf_ring (
     .q     (needed_seen)
   );
 
-  assign launch = (pending || needed_seen) && !control_req && !ack_seen;
+  // A launch waits for true acknowledge samples, so an acknowledge that the core raised for a
+  // transfer before our reset has been seen to fall first.
+  assign launch = release_live && (pending || needed_seen) && control_req == 2'b00 && ack_seen == 2'b00;
 
   arf_clock_gate u_launch_gate (
     .clk         (clk),
@@ -194,7 +222,8 @@ module arf_ring (
     if (!rst_n) begin
       pending <= 1'b1;
       clear_mask <= 8'd0;
-      control_req <= 1'b0;
+      control_req <= 2'b00;
+      control_line <= 1'b0;
     end else begin
       if (control_write) begin
         pending <= 1'b1;
@@ -211,22 +240,32 @@ module arf_ring (
       end
 
       if (launch) begin
-        control_req <= 1'b1;
-      end else if (ack_seen) begin
-        control_req <= 1'b0;
+        control_line <= !control_line;
+      end
+      for (int line = 0; line < 2; line++) begin
+        if (launch && control_line == 1'(line)) begin
+          control_req[line] <= 1'b1;
+        end else if (ack_seen[line]) begin
+          control_req[line] <= 1'b0;
+        end
       end
     end
   end
 
   // Status crossing
-  arf_sync u_status_req_sync (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     (status_req),
-    .q     (request_seen)
-  );
+  for (genvar line = 0; line < 2; line++) begin : g_status_req
+    arf_sync u_sync (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .d     (status_req[line]),
+      .q     (request_seen[line])
+    );
+  end
 
-  assign snapshot = request_seen && !status_ack;
+  assign request_taken[0] = release_live && request_seen[0] && !status_ack[0];
+  assign request_taken[1] = release_live && request_seen[1] && !status_ack[1] && !request_taken[0];
+  assign snapshot = request_taken[0] || request_taken[1];
+  assign request_any = request_seen[0] || request_seen[1];
 
   // Open in reset as well, for the same reason as the control shadow's gate in the core.
   assign snapshot_enable = snapshot || !rst_n;
@@ -247,14 +286,26 @@ module arf_ring (
     end
   end
 
+  // A request seen at the first true sample may be one that the core dropped and replaced while we
+  // were in reset, with its payload changing, so it is acknowledged and not taken.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      status_ack <= 1'b0;
-    end else if (snapshot) begin
-      status_ack <= 1'b1;
-    end else if (!request_seen) begin
-      status_ack <= 1'b0;
+      status_ack <= 2'b00;
+    end else begin
+      for (int line = 0; line < 2; line++) begin
+        if ((release_answer && request_seen[line]) || request_taken[line]) begin
+          status_ack[line] <= 1'b1;
+        end else if (!request_seen[line]) begin
+          status_ack[line] <= 1'b0;
+        end
+      end
     end
   end
+
+  // Checks
+  property status_payload_held;
+    @(posedge clk) disable iff (!rst_n) request_any && $past(request_any) |-> $stable(status_payload);
+  endproperty
+  assert property (status_payload_held);
 
 endmodule

@@ -97,13 +97,13 @@ module arf_top #(
   logic [8:0]   lane_out_bin [4];
   logic [3:0]   lane_out_last;
 
-  logic         control_req;
+  logic [1:0]   control_req;
   logic [27:0]  control_payload;
-  logic         control_ack;
+  logic [1:0]   control_ack;
   logic         control_needed;
-  logic         status_req;
+  logic [1:0]   status_req;
   logic [42:0]  status_payload;
-  logic         status_ack;
+  logic [1:0]   status_ack;
 
   // Resets
   arf_reset_sync u_core_reset (

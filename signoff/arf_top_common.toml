@@ -90,19 +90,19 @@ output_ns = [0.0, 18.0]
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_control.control_ack", "u_control.control_needed", "u_control.status_req", "u_ring.control_req", "u_ring.status_ack"]
-reason = "request and acknowledge toggles of the control and status handshakes, each through a two-flop arf_sync"
+reason = "request and acknowledge lines of the control and status handshakes, two of each in each direction, every line through its own two-flop arf_sync"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.control_payload"]
 to = ["u_control.landed_payload"]
-reason = "control is held on the ring side until acknowledged, and taken on the core side only after the synchronized request toggles"
+reason = "control changes only at a launch, while both requests are low and the ring has seen both acknowledges low, which the core drops only once it sees the request low; after a core reset the core takes it only on a synchronized request that rises after its reset's wait"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_control.status_payload"]
 to = ["u_ring.status_snapshot"]
-reason = "status is held on the core side until acknowledged, and taken on the ring side only after the synchronized request toggles"
+reason = "status changes only at a snapshot, while both requests are low and the core has seen both acknowledges low, which the ring drops only once it sees the request low, and never in core reset or in the 31 core cycles after it; after a ring reset the ring takes it only on a synchronized request that rises after its reset's wait"
 
 # Resets: released through their own synchronizers in func; in shift scan_mode bypasses them
 [[crossing]]
