@@ -137,9 +137,9 @@ the input FIFO holds two beats, and the distributor takes samples from it at one
 sees ``s_axis_tready`` high for two beats in a row, then at the block's rate.
 ``m_axis_tvalid`` never waits for ``m_axis_tready``.
 
-``s_axis_tready`` is low while ``core_rst_n`` is low, until the first control transfer
-after a core reset has landed, while ``CONTROL.enable`` is 0, and while both entries of
-the input FIFO are taken. ``m_axis_tvalid`` is low while the core is in reset.
+``s_axis_tready`` is low while ``core_rst_n`` is low, after a core reset until a control
+transfer launched after the release has landed, while ``CONTROL.enable`` is 0, and while
+both entries of the input FIFO are taken. ``m_axis_tvalid`` is low while the core is in reset.
 
 Registers
 ---------
@@ -282,6 +282,12 @@ Where requests meet
    * - ring packet
      - a byte during the ring's reset; a packet in progress at reset
      - Both are dropped; counting restarts with the first byte after the release.
+   * - control or status transfer
+     - a reset of either side, of any width at any time; a transfer in flight
+     - The transfer lands whole or not at all. After a core reset the core ends with
+       the registers as they stood after every write completed before the release, and
+       opens the input only then. After a ring reset it takes their reset values first.
+       A snapshot is taken whole or not at all.
 
 Lane partition ports
 --------------------
