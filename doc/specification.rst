@@ -536,7 +536,7 @@ and of any width:
   the input or reach a header. In the ring, the next snapshot follows.
 - The ring launches no transfer after its reset until its acknowledge synchronizers
   hold true samples and show both acknowledges low. The core drops an acknowledge within
-  four core cycles of the request falling, well inside the ring's reset and wait, so no
+  five core cycles of the request falling, well inside the ring's reset and wait, so no
   acknowledge that the core raised for a transfer before the ring's reset can complete
   the ring's resend.
 - The ring's control payload changes only at a launch, whose gate is closed in reset.
