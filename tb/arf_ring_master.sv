@@ -27,6 +27,12 @@ module arf_ring_master (
   logic        sync_second = 1'b0;
   logic        forward_expected = 1'b0;
 
+  // ring edges, and the edges that capture the last packet's low and fourth bytes
+  realtime     last_edge = 0;
+  realtime     edge_before = 0;
+  realtime     low_byte_edge = 0;
+  realtime     fourth_byte_edge = 0;
+
   // power-on reset: a falling edge, so that the asynchronous clears act from any start state
   initial begin
     ring_rst_n = 1'b1;
@@ -61,6 +67,8 @@ module arf_ring_master (
 
   // cycle count and the reset-time check
   always @(posedge ring_clk) begin
+    edge_before = last_edge;
+    last_edge = $realtime;
     cycle <= cycle + 1;
     if (cycle > 1 && !ring_rst_n && ring_out_valid)
       fail("ring_out_valid high while ring_rst_n is low");
@@ -108,6 +116,11 @@ module arf_ring_master (
     ring_in_data = value;
   endtask
 
+  // The edge that will capture the byte just driven
+  function automatic realtime capture_edge();
+    return last_edge + (last_edge - edge_before);
+  endfunction
+
   // One packet {command, hop, low, high}; returns the data bytes that came back
   task automatic transact(input logic [7:0] command, input logic [7:0] hop,
                           input logic [15:0] value, output logic [15:0] answer,
@@ -124,6 +137,10 @@ module arf_ring_master (
       if (gaps && i > 0 && next_random() % 4 == 0)
         idle(1 + next_random() % 3);
       send_byte(packet[i]);
+      if (i == 2)
+        low_byte_edge = capture_edge();
+      if (i == 3)
+        fourth_byte_edge = capture_edge();
     end
     idle(1);
 

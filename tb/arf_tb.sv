@@ -11,17 +11,16 @@ module arf_tb;
   // cycles, so 1000 quiet cycles mean the output is drained.
   localparam int  DRAIN_QUIET     = 1000;
 
-  // The resend after a core reset needs two core edges, two ring edges (40 ns or more) and
-  // two core edges again, so s_axis_tready must stay low for at least 8 cycles.
-  localparam int  RESEND_MINIMUM  = 8;
+  // After a core reset release s_axis_tready waits for a control transfer that the ring launched after
+  // the release. The core leaves reset two edges after core_rst_n rises, waits three more edges before
+  // it judges a request, and applies a transfer 17 cycles after taking it, so tready can't rise within
+  // 22 core cycles of the release.
+  localparam int  RESEND_MINIMUM  = 22;
 
-  // The same resend bounds it from above. After the release the ring sees control_needed through
-  // its two-flop synchronizer and launches at the third ring edge, and the core leaves reset two
-  // edges after the release. From the later of the two the core needs its two request stages, the
-  // landing, 16 cycles of loading scale, the apply, control_needed falling and the tready register,
-  // and the bench sees tready at the edge after that: 22 core edges.
-  localparam int  LANDING_RING_EDGES = 3;
-  localparam int  LANDING_CORE_EDGES = 22;
+  // The interface specification bounds the rise at 75 core cycles after the release at 7.692 ns core
+  // and 40 ns ring, in flight transfer or not. It counts one extra edge of metastability at every
+  // synchronizer, so a zero-delay run should stay near 62.
+  localparam int  LANDING_BOUND   = 75;
   localparam real DRIVE_DELAY_NS  = 0.1;
   localparam int  BURST_WRITES    = 32;
   localparam int  PAIRS_MINIMUM   = 2;
@@ -61,14 +60,17 @@ module arf_tb;
   localparam int  POLL_CROSSINGS  = 16;
 
   // At the end of the core_reset runs STATUS, BLOCKS and DROPPED are read once across each of a
-  // series of core resets, the release coming from 5 ring cycles before the read's first byte to 4
-  // after it, so that the low byte of one read meets every ring cycle in which the first snapshot
-  // after the release can land. The reset is held 4 ring cycles, so the status handshake has
-  // returned to idle and that snapshot lands about 3 ring cycles after the release. Before each
-  // reset 257 orphans set a value with both bytes nonzero where the register allows it (BLOCKS
-  // stays 0, since no block can pass with the tables invalid).
-  localparam int  SWEEP_OFFSETS   = 10;
-  localparam int  SWEEP_LEAD      = 5;
+  // series of core resets held 4 ring cycles. A read takes its value as its low byte passes. The
+  // interface specification has the registers show the last snapshot from before the reset until
+  // the first one after it, and that one within 11 ring cycles of the release. The core takes no
+  // snapshot for 31 core cycles after its release, so the old value can last about 6 ring cycles
+  // at the least. The release therefore comes from 13 down to 2 ring cycles before the low byte,
+  // and from 11 on only the cleared state may be read. Before each reset 257 orphans set a value
+  // with both bytes nonzero where the register allows it (BLOCKS stays 0, since no block can pass
+  // with the tables invalid).
+  localparam int  SWEEP_OFFSETS   = 12;
+  localparam int  SWEEP_LEAD      = 10;
+  localparam int  SWEEP_LATEST    = 11;
   localparam int  SWEEP_HOLD      = 4;
   localparam int  SWEEP_ORPHANS   = 257;
   localparam int  SWEEP_SETTLE    = SNAPSHOT_AGE + 4;
@@ -172,14 +174,14 @@ module arf_tb;
   bit              ring_busy;
   bit              checks_on;
   int unsigned     release_cycle;
+  int unsigned     released;
   int unsigned     max_cycles;
 
   // control landing after a core reset
   bit              landing_watch;
-  realtime         landing_deadline;
   int unsigned     landings_timed;
   int unsigned     landing_longest;
-  real             landing_bound_cycles;
+  int unsigned     landing_shortest;
 
   // sink state
   int unsigned     segment;
@@ -254,6 +256,9 @@ module arf_tb;
   int unsigned     sweep_reads;
   int unsigned     sweep_old[6];
   int unsigned     sweep_new[6];
+  realtime         sweep_release_time;
+  real             sweep_old_longest;
+  real             sweep_new_shortest;
 
   // block-size change under watch
   bit              change_watch;
@@ -592,10 +597,12 @@ module arf_tb;
       if (!core_rst_n && m_axis_tvalid)
         fail("m_axis_tvalid high while core_rst_n is low");
 
+      // tready as sampled here was set by the edges after the release up to the one before this
+      released = core_cycle - release_cycle - 1;
       if (core_rst_n && s_axis_tready) begin
-        if (core_cycle - release_cycle < RESEND_MINIMUM)
+        if (released < RESEND_MINIMUM)
           fail($sformatf("s_axis_tready high %0d cycles after the core reset release, before the control resend can have landed",
-                         core_cycle - release_cycle));
+                         released));
         if (disabled_expected)
           fail("s_axis_tready high while CONTROL.enable is 0");
       end
@@ -605,12 +612,14 @@ module arf_tb;
       end else if (landing_watch && s_axis_tready) begin
         landing_watch = 1'b0;
         landings_timed++;
-        if (core_cycle - release_cycle > landing_longest)
-          landing_longest = core_cycle - release_cycle;
-      end else if (landing_watch && $realtime > landing_deadline) begin
+        if (released > landing_longest)
+          landing_longest = released;
+        if (released < landing_shortest)
+          landing_shortest = released;
+      end else if (landing_watch && released >= LANDING_BOUND) begin
         landing_watch = 1'b0;
-        fail($sformatf("s_axis_tready still low %0d cycles after the core reset release, past the control resend's bound of %0.1f cycles",
-                       core_cycle - release_cycle, landing_bound_cycles));
+        fail($sformatf("s_axis_tready still low %0d cycles after the core reset release, past the control resend's bound of %0d cycles",
+                       released, LANDING_BOUND));
       end
 
       if (core_rst_n && held_valid && held_epoch == reset_epoch) begin
@@ -707,12 +716,6 @@ module arf_tb;
 
   // Called at the core reset release
   task automatic watch_landing();
-    real bound_ns;
-
-    bound_ns = (LANDING_RING_EDGES * RING_PERIOD_NS > 2.0 * period_ns ? LANDING_RING_EDGES * RING_PERIOD_NS : 2.0 * period_ns) +
-               LANDING_CORE_EDGES * period_ns;
-    landing_bound_cycles = bound_ns / period_ns;
-    landing_deadline = $realtime + bound_ns;
     landing_watch = 1'b1;
   endtask
 
@@ -1068,7 +1071,7 @@ module arf_tb;
   // Core reset outside the stimulus, with no output segment of its own
   task automatic sweep_reset_release();
     core_rst_n = 1'b1;
-    release_cycle = core_cycle;
+    release_cycle = core_cycle - 1;
     watch_landing();
     cal_valid = 1'b0;
     sine_valid = 1'b0;
@@ -1079,11 +1082,14 @@ module arf_tb;
   endtask
 
   // Each read must show one whole snapshot: the value from before the reset or the one after it
-  // (STATUS also without control_landed while the resend is on its way).
+  // (STATUS also without control_landed while the resend is on its way), and after SWEEP_LATEST
+  // ring cycles only the one after it.
   task automatic sweep_torn_reads();
     logic [15:0] earlier;
     logic [15:0] answer;
     logic [15:0] later;
+    logic [15:0] cleared;
+    real         distance;
 
     u_ring.gaps = 1'b0;
     stop_beats();
@@ -1097,7 +1103,8 @@ module arf_tb;
         u_ring.wait_cycles(SWEEP_SETTLE);
         u_ring.read_register(7'(address), earlier);
 
-        // the release comes just after a ring edge, offset - SWEEP_LEAD cycles from the read's first byte
+        // The release comes SWEEP_LEAD + 2 - offset ring cycles before the read's low byte, less a third
+        // of a cycle for BLOCKS and two for DROPPED, so that it meets the core edges in more places.
         core_rst_n = 1'b0;
         u_ring.wait_cycles(SWEEP_HOLD);
         fork
@@ -1107,21 +1114,35 @@ module arf_tb;
           end
           begin
             repeat (offset + 1) @(posedge ring_clk);
-            #(DRIVE_DELAY_NS);
+            #(DRIVE_DELAY_NS + (address - 2) * RING_PERIOD_NS / 3.0);
+            sweep_release_time = $realtime;
             sweep_reset_release();
           end
         join
+        distance = (u_ring.low_byte_edge - sweep_release_time) / RING_PERIOD_NS;
         u_ring.wait_cycles(SWEEP_SETTLE);
         u_ring.read_register(7'(address), later);
         sweep_reads++;
 
-        if (answer == earlier && answer != later)
+        cleared = address == 2 ? 16'h0400 : 16'h0000;
+        if (later != cleared)
+          fail($sformatf("run %s: register %02x read %04x %0d ring cycles after a core reset, not the cleared state %04x",
+                         test_name, address, later, SWEEP_SETTLE, cleared));
+        if (answer == earlier && answer != later) begin
           sweep_old[address]++;
-        if (answer != earlier && (answer == later || address == 2 && answer == (later & 16'hFBFF)))
+          if (distance > sweep_old_longest)
+            sweep_old_longest = distance;
+          if (distance >= SWEEP_LATEST)
+            fail($sformatf("run %s: register %02x read %04x, its value from before the core reset, %0.2f ring cycles after the release, past the bound of %0d",
+                           test_name, address, answer, distance, SWEEP_LATEST));
+        end
+        if (answer != earlier && (answer == later || address == 2 && answer == (later & 16'hFBFF))) begin
           sweep_new[address]++;
-        else if (answer != earlier && answer != later)
-          fail($sformatf("run %s: register %02x read %04x with the core reset released %0d ring cycles from the read's first byte, neither the value before the reset, %04x, nor after it, %04x",
-                         test_name, address, answer, offset - SWEEP_LEAD, earlier, later));
+          if (distance < sweep_new_shortest)
+            sweep_new_shortest = distance;
+        end else if (answer != earlier && answer != later)
+          fail($sformatf("run %s: register %02x read %04x with the core reset released %0.2f ring cycles before the read's low byte, neither the value before the reset, %04x, nor after it, %04x",
+                         test_name, address, answer, distance, earlier, later));
       end
     end
 
@@ -1134,6 +1155,8 @@ module arf_tb;
         fail($sformatf("run %s: the reads of register %02x did not straddle the first snapshot after a core reset",
                        test_name, address));
     end
+    $display("run %s: bound 3: a read's low byte showed the value from before a core reset up to %0.2f ring cycles after the release and the cleared state from %0.2f on, against a bound of %0d",
+             test_name, sweep_old_longest, sweep_new_shortest, SWEEP_LATEST);
   endtask
 
   task automatic reset_ring(input int unsigned cycles);
@@ -1245,8 +1268,8 @@ module arf_tb;
       end
     end
 
-    $display("run %s: %0d control landings after a core reset timed, the longest %0d cycles against a bound of %0.1f",
-             test_name, landings_timed, landing_longest, landing_bound_cycles);
+    $display("run %s: bound 1: %0d control landings after a core reset timed, s_axis_tready rising %0d to %0d core cycles after the release against a bound of %0d, at least %0d",
+             test_name, landings_timed, landing_shortest, landing_longest, LANDING_BOUND, RESEND_MINIMUM);
     if (landings_timed == 0)
       fail($sformatf("run %s: no control landing after a core reset was timed", test_name));
 
@@ -1331,10 +1354,9 @@ module arf_tb;
     checks_on = 0;
     release_cycle = 0;
     landing_watch = 0;
-    landing_deadline = 0;
     landings_timed = 0;
     landing_longest = 0;
-    landing_bound_cycles = 0;
+    landing_shortest = 32'hFFFF_FFFF;
     segment = 0;
     expected_index = 0;
     sink_epoch = 0;
@@ -1380,6 +1402,9 @@ module arf_tb;
     foreach (drop_history[entry])
       drop_history[entry] = 0;
     sweep_reads = 0;
+    sweep_release_time = 0;
+    sweep_old_longest = 0;
+    sweep_new_shortest = 1000;
     foreach (sweep_old[entry])
       sweep_old[entry] = 0;
     foreach (sweep_new[entry])
