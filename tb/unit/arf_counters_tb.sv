@@ -3,7 +3,7 @@
 
 module arf_counters_tb;
 
-  localparam real CORE_PERIOD_NS  = 8.695;
+  localparam real CORE_PERIOD_NS  = 7.692;
   localparam real RING_PERIOD_NS  = 40.0;
   localparam real DRIVE_DELAY_NS  = 0.1;
   localparam int  SNAPSHOT_CYCLES = 200;
@@ -12,11 +12,11 @@ module arf_counters_tb;
   logic        clk;
   logic        rst_n;
   logic        ring_clk;
-  logic        control_ack;
+  logic [1:0]  control_ack;
   logic        control_needed;
-  logic        status_req;
+  logic [1:0]  status_req;
   logic [42:0] status_payload;
-  logic        status_ack;
+  logic [1:0]  status_ack;
   logic [2:0]  lane_flags [4];
   logic        block_sent;
   logic        event_dropped;
@@ -28,7 +28,7 @@ module arf_counters_tb;
     .clk                  (clk),
     .rst_n                (rst_n),
     .scan_en              (1'b0),
-    .control_req          (1'b0),
+    .control_req          (2'b00),
     .control_payload      (28'd0),
     .control_ack          (control_ack),
     .control_needed       (control_needed),
@@ -53,10 +53,15 @@ module arf_counters_tb;
   int unsigned errors = 0;
   int unsigned cycle = 0;
   int unsigned snapshots = 0;
+  int unsigned fresh_snapshots = 0;
   logic [15:0] snapshot_blocks = 16'd0;
   logic [15:0] snapshot_dropped = 16'd0;
-  logic        request_first = 1'b0;
-  logic        request_seen = 1'b0;
+  logic [1:0]  request_first = 2'b00;
+  logic [1:0]  request_seen = 2'b00;
+  logic [1:0]  request_taken;
+  logic [1:0]  request_before = 2'b00;
+  logic [1:0]  raised_since_release = 2'b00;
+  bit          released = 1'b0;
 
   // clocks
   initial begin
@@ -84,18 +89,35 @@ module arf_counters_tb;
     end
   end
 
-  // Ring side of the status crossing, as the register ring answers it
+  // Ring side of the status crossing, as the register ring answers it: each line has its own
+  // acknowledge, raised when the synchronized request is taken and dropped when it is seen low.
   always @(posedge ring_clk) begin
     request_first <= status_req;
     request_seen <= request_first;
-    if (request_seen && !status_ack) begin
+    request_taken[0] = request_seen[0] && !status_ack[0];
+    request_taken[1] = request_seen[1] && !status_ack[1] && !request_taken[0];
+    if (request_taken != 2'b00) begin
       snapshot_dropped <= status_payload[42:27];
       snapshot_blocks <= status_payload[26:11];
       snapshots <= snapshots + 1;
-      status_ack <= 1'b1;
-    end else if (!request_seen) begin
-      status_ack <= 1'b0;
+      if ((request_taken & raised_since_release) != 2'b00)
+        fresh_snapshots <= fresh_snapshots + 1;
     end
+    for (int line = 0; line < 2; line++) begin
+      if (request_taken[line])
+        status_ack[line] <= 1'b1;
+      else if (!request_seen[line])
+        status_ack[line] <= 1'b0;
+    end
+  end
+
+  // A snapshot is fresh once the core has raised its request after the last release. A request that
+  // the reset dropped can still be taken for two ring edges, with the payload from before the reset.
+  always @(posedge clk) begin
+    for (int line = 0; line < 2; line++)
+      if (released && status_req[line] && !request_before[line])
+        raised_since_release[line] = 1'b1;
+    request_before <= status_req;
   end
 
   task automatic core_cycles(input int unsigned count);
@@ -125,6 +147,21 @@ module arf_counters_tb;
     if (snapshots < count) begin
       errors++;
       $display("[%t] ERROR no status snapshot for %0d core cycles", $realtime, SNAPSHOT_CYCLES);
+    end
+  endtask
+
+  task automatic wait_fresh_snapshot();
+    int unsigned waited;
+
+    waited = 0;
+    while (fresh_snapshots == 0 && waited < SNAPSHOT_CYCLES) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    #(DRIVE_DELAY_NS);
+    if (fresh_snapshots == 0) begin
+      errors++;
+      $display("[%t] ERROR no status snapshot on a request raised after the core reset for %0d ring cycles", $realtime, SNAPSHOT_CYCLES);
     end
   endtask
 
@@ -190,9 +227,13 @@ module arf_counters_tb;
       end
     join
     core_cycles(2);
+    raised_since_release = 2'b00;
+    released = 1'b1;
     rst_n = 1'b1;
-    first_after_reset = snapshots + 1;
-    wait_snapshots(first_after_reset);
+    first_after_reset = snapshots;
+    wait_fresh_snapshot();
+    if (snapshots > first_after_reset + 1)
+      $display("[%t] %0d snapshots from before the reset taken after the release", $realtime, snapshots - first_after_reset - 1);
     compare("first snapshot after the core reset", 16'h0000, 16'h0000);
 
     // Counting starts again from 0
