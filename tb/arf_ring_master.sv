@@ -32,6 +32,11 @@ module arf_ring_master (
   realtime     edge_before = 0;
   realtime     low_byte_edge = 0;
   realtime     fourth_byte_edge = 0;
+  int unsigned packets_sent = 0;
+
+  // echoes of the writes sent at once, checked with the next packet
+  logic [7:0]  echo_expected[$];
+  bit          echo_cut = 1'b0;
 
   // power-on reset: a falling edge, so that the asynchronous clears act from any start state
   initial begin
@@ -132,6 +137,8 @@ module arf_ring_master (
     packet[1] = hop;
     packet[2] = value[7:0];
     packet[3] = value[15:8];
+    if (echo_expected.size() > 0)
+      check_echoes();
     received.delete();
     for (int i = 0; i < 4; i++) begin
       if (gaps && i > 0 && next_random() % 4 == 0)
@@ -139,8 +146,10 @@ module arf_ring_master (
       send_byte(packet[i]);
       if (i == 2)
         low_byte_edge = capture_edge();
-      if (i == 3)
+      if (i == 3) begin
         fourth_byte_edge = capture_edge();
+        packets_sent++;
+      end
     end
     idle(1);
 
@@ -166,6 +175,61 @@ module arf_ring_master (
       ok = 1'b1;
     answer = {received[3], received[2]};
     received.delete();
+  endtask
+
+  // A write whose first byte follows the previous packet's last byte in the next cycle, or gap idle
+  // cycles later. Without a packet to follow, the bus goes idle in the cycle that captures the fourth
+  // byte, so the caller resumes just after that edge.
+  task automatic write_at_once(input logic [6:0] address, input logic [15:0] value,
+                               input int unsigned gap, input bit followed);
+    logic [7:0] packet[4];
+
+    packet[0] = {1'b1, address};
+    packet[1] = 8'h00;
+    packet[2] = value[7:0];
+    packet[3] = value[15:8];
+    if (gap > 0)
+      idle(gap);
+    for (int i = 0; i < 4; i++) begin
+      send_byte(packet[i]);
+      echo_expected.push_back(i == 1 ? 8'hFF : packet[i]);
+    end
+    fourth_byte_edge = capture_edge();
+    packets_sent++;
+    if (!followed)
+      idle(1);
+  endtask
+
+  // A ring reset drops the bytes in flight, so after one only those that came back are compared.
+  task automatic check_echoes();
+    int unsigned waited;
+
+    waited = 0;
+    while (received.size() < echo_expected.size() && !echo_cut && waited < ANSWER_TIMEOUT) begin
+      idle(1);
+      waited++;
+    end
+    if (!echo_cut && received.size() != echo_expected.size())
+      fail($sformatf("writes sent at once: %0d bytes came back instead of %0d", received.size(), echo_expected.size()));
+    for (int i = 0; i < received.size() && i < echo_expected.size(); i++)
+      if (received[i] !== echo_expected[i]) begin
+        fail($sformatf("writes sent at once: byte %0d came back as %02x, expected %02x", i, received[i], echo_expected[i]));
+        break;
+      end
+    echo_expected.delete();
+    received.delete();
+    echo_cut = 1'b0;
+  endtask
+
+  // Reset pulses placed by the testbench, in or between cycles
+  task automatic assert_reset();
+    if (received.size() < echo_expected.size())
+      echo_cut = 1'b1;
+    ring_rst_n = 1'b0;
+  endtask
+
+  task automatic release_quietly();
+    ring_rst_n = 1'b1;
   endtask
 
   task automatic write_register(input logic [6:0] address, input logic [15:0] value);
@@ -236,6 +300,8 @@ module arf_ring_master (
   task automatic status_write_burst(input int unsigned count);
     int unsigned waited;
 
+    if (echo_expected.size() > 0)
+      check_echoes();
     received.delete();
     for (int p = 0; p < count; p++) begin
       send_byte(8'h82);

@@ -25,6 +25,17 @@ module arf_tb;
   localparam int  BURST_WRITES    = 32;
   localparam int  PAIRS_MINIMUM   = 2;
 
+  // The interface specification has a control write take effect in the core within 13 ring cycles
+  // of the edge that takes its fourth byte, with one transfer in flight ahead of it. Later writes
+  // join the one pending, so no write finds more. Enable and the clear mask apply by then, and
+  // lambda and the output shift are in the shadow. Writes that change CONTROL.enable are timed to
+  // the change of s_axis_tready.
+  localparam int  EFFECT_BOUND    = 13;
+
+  // The enable state is judged 20 ring cycles after the last reset release, past the landing after a
+  // core reset (75 core cycles, 14.4 ring cycles) and the ring's resend after its own.
+  localparam int  ENABLE_SETTLE   = 20;
+
   // Samples of a block leave the 2-entry input FIFO at most one every 2 cycles (16 gates) or
   // 4 cycles (8 gates), so any 8 samples of one block span at least 5 of those intervals; the
   // other 3 allow for the FIFO and its output register.
@@ -275,6 +286,24 @@ module arf_tb;
   int unsigned     size_changes_moved;
   int unsigned     size_changes_stalled;
 
+  // control as the ring holds it, and writes timed from their fourth byte
+  bit              ring_enable;
+  int unsigned     effect_state;
+  bit              effect_enable;
+  int unsigned     effect_packet;
+  realtime         effect_start;
+  int unsigned     effects_timed;
+  real             effect_longest;
+  real             effect_latency;
+  realtime         last_release;
+
+  // enable state against the registers read over the ring
+  bit              enable_check;
+  bit              enable_check_value;
+  bit              enable_check_failed;
+  bit              refused_offer;
+  int unsigned     enable_checks;
+
   // driver's view of the last clock edge
   bit              accepted_now;
   bit              output_valid_now;
@@ -290,6 +319,10 @@ module arf_tb;
     state ^= state >> 17;
     state ^= state << 5;
     return state;
+  endfunction
+
+  function automatic int unsigned current_line();
+    return progress_marker < op_line.size() ? op_line[progress_marker] : 0;
   endfunction
 
   task automatic fail(input string message);
@@ -375,6 +408,38 @@ module arf_tb;
           fields = $sscanf(line, "Q %h %h %h %h", first, second, third, data);
           if (fields != 4 || first > 127 || second > 16'hFFFF || third > 16'hFFFF || data > 16'hFFFF)
             fail($sformatf("%s line %0d: bad read at once '%s'", path, line_number, line));
+        end
+        "A": begin
+          fields = $sscanf(line, "A %h %h %h", first, second, third);
+          if (fields != 3 || first > 127 || second > 16'hFFFF || third > 15)
+            fail($sformatf("%s line %0d: bad write at once '%s'", path, line_number, line));
+        end
+        "M": begin
+          fields = $sscanf(line, "M %h %h %h", first, second, third);
+          if (fields != 3 || first > 127 || second > 16'hFFFF || third > 16'hFFFF)
+            fail($sformatf("%s line %0d: bad read now '%s'", path, line_number, line));
+        end
+        "G": begin
+          fields = $sscanf(line, "G %h %h", first, second);
+          if (fields != 2 || first > 16'hFFFF || second > 16'hFFFF)
+            fail($sformatf("%s line %0d: bad enable check '%s'", path, line_number, line));
+        end
+        "P": begin
+          fields = $sscanf(line, "P %h %h %h", first, second, third);
+          if (fields != 3 || first > 1)
+            fail($sformatf("%s line %0d: bad reset pulse '%s'", path, line_number, line));
+          if (first == 0)
+            core_resets_in_stimulus++;
+        end
+        "U": begin
+          fields = $sscanf(line, "U %h %h", first, second);
+          if (fields != 2 || first > 1)
+            fail($sformatf("%s line %0d: bad reset release '%s'", path, line_number, line));
+        end
+        "J": begin
+          fields = $sscanf(line, "J %h", first);
+          if (fields != 1 || first == 0)
+            fail($sformatf("%s line %0d: bad wait after a write '%s'", path, line_number, line));
         end
         "C", "X", "I", "S": begin
           fields = $sscanf(line.substr(2, line.len() - 1), "%h", first);
@@ -604,8 +669,38 @@ module arf_tb;
           fail($sformatf("s_axis_tready high %0d cycles after the core reset release, before the control resend can have landed",
                          released));
         if (disabled_expected)
-          fail("s_axis_tready high while CONTROL.enable is 0");
+          fail($sformatf("s_axis_tready high while CONTROL.enable is 0, at stimulus line %0d", current_line()));
       end
+
+      // A CONTROL write that changes enable, from its fourth byte to the change of s_axis_tready.
+      // Judged only if tready showed the old state at the first edge after that byte.
+      if (effect_state == 1 && u_ring.packets_sent >= effect_packet && $realtime > u_ring.fourth_byte_edge) begin
+        effect_start = u_ring.fourth_byte_edge;
+        effect_state = core_rst_n && s_axis_tready != effect_enable ? 2 : 3;
+      end
+      if (effect_state == 2 && core_rst_n && s_axis_tready == effect_enable) begin
+        effect_state = 0;
+        effect_latency = ($realtime - period_ns - effect_start) / RING_PERIOD_NS;
+        effects_timed++;
+        if (effect_latency > effect_longest)
+          effect_longest = effect_latency;
+        disabled_expected = !effect_enable;
+      end else if (effect_state >= 2 && $realtime - effect_start > EFFECT_BOUND * RING_PERIOD_NS) begin
+        if (effect_state == 2)
+          fail($sformatf("run %s: s_axis_tready still %s %0d ring cycles after the fourth byte of a CONTROL write with enable %0d, at stimulus line %0d",
+                         test_name, effect_enable ? "low" : "high", EFFECT_BOUND, effect_enable, current_line()));
+        effect_state = 0;
+        disabled_expected = !effect_enable;
+      end
+
+      if (enable_check && core_rst_n && s_axis_tready !== enable_check_value && !enable_check_failed) begin
+        enable_check_failed = 1'b1;
+        fail($sformatf("run %s: s_axis_tready %b while CONTROL reads enable %0d, %0.1f ring cycles after the last reset release, at stimulus line %0d",
+                       test_name, s_axis_tready, enable_check_value, ($realtime - last_release) / RING_PERIOD_NS, current_line()));
+      end
+      if (refused_offer && core_rst_n && s_axis_tvalid && s_axis_tready)
+        fail($sformatf("run %s: an input beat was taken %0d cycles after a core reset release while CONTROL.enable is 0, at stimulus line %0d",
+                       test_name, released, current_line()));
 
       if (!core_rst_n || disabled_expected) begin
         landing_watch = 1'b0;
@@ -618,8 +713,8 @@ module arf_tb;
           landing_shortest = released;
       end else if (landing_watch && released >= LANDING_BOUND) begin
         landing_watch = 1'b0;
-        fail($sformatf("s_axis_tready still low %0d cycles after the core reset release, past the control resend's bound of %0d cycles",
-                       released, LANDING_BOUND));
+        fail($sformatf("s_axis_tready still low %0d cycles after the core reset release, past the control resend's bound of %0d cycles, at stimulus line %0d",
+                       released, LANDING_BOUND, current_line()));
       end
 
       if (core_rst_n && held_valid && held_epoch == reset_epoch) begin
@@ -920,7 +1015,10 @@ module arf_tb;
     previous_kind = user % 4;
   endtask
 
+  // A refused beat is withdrawn untaken, which a real source could not do. The design keeps nothing
+  // of an offered beat, since s_axis_tready never waits for s_axis_tvalid.
   task automatic stop_beats();
+    refused_offer = 1'b0;
     s_axis_tvalid = 1'b0;
     s_axis_tdata = {4{xorshift(source_random)}};
     s_axis_tuser = 3'(xorshift(source_random));
@@ -954,20 +1052,14 @@ module arf_tb;
   task automatic reset_core(input int unsigned cycles, input bit ring_access);
     stop_beats();
     wait_ring_idle();
-    frame_core_reset();
     #(period_ns * 0.37);
-    core_rst_n = 1'b0;
-    reset_epoch++;
+    assert_core_reset();
     $display("[%t] core reset %0d asserted for %0d cycles, %0d output beats of the segment received",
              $realtime, reset_epoch, cycles, expected_index - segment_start[segment]);
     timed_wait = 1'b1;
     repeat (cycles > 0 ? cycles : 1) core_sync();
     timed_wait = 1'b0;
-    core_rst_n = 1'b1;
-    release_cycle = cycle_now;
-    watch_landing();
-    first_after_reset = 1'b1;
-    core_resets_done++;
+    release_core_reset();
     if (ring_access) begin
       ring_busy = 1'b1;
       fork
@@ -981,16 +1073,170 @@ module arf_tb;
     end
   endtask
 
+  task automatic assert_core_reset();
+    frame_core_reset();
+    core_rst_n = 1'b0;
+    reset_epoch++;
+    effect_state = 0;
+  endtask
+
+  // A write completed before the release holds for the resend, so tready stays low from the release
+  // on if it cleared enable. We then offer a beat, which must not be taken.
+  task automatic release_core_reset();
+    core_rst_n = 1'b1;
+    release_cycle = core_cycle - 1;
+    last_release = $realtime;
+    watch_landing();
+    first_after_reset = 1'b1;
+    core_resets_done++;
+    disabled_expected = !ring_enable;
+    if (!ring_enable) begin
+      s_axis_tvalid = 1'b1;
+      s_axis_tdata = {4{32'h0002_0002}};
+      s_axis_tuser = 3'd0;
+      s_axis_tlast = 1'b0;
+      refused_offer = 1'b1;
+    end
+  endtask
+
+  task automatic assert_ring_reset();
+    u_ring.assert_reset();
+    ring_resets_done++;
+    ring_enable = 1'b1;
+    disabled_expected = 1'b0;
+    effect_state = 0;
+  endtask
+
+  task automatic release_ring_reset();
+    u_ring.release_quietly();
+    last_release = $realtime;
+  endtask
+
+  // Only a write that changes CONTROL.enable is timed.
+  task automatic watch_effect(input int unsigned address, input int unsigned value);
+    if (address == 0 && value[0] != ring_enable) begin
+      effect_enable = value[0];
+      effect_packet = u_ring.packets_sent + 1;
+      effect_state = 1;
+    end
+    if (address == 0 && value[0])
+      disabled_expected = 1'b0;
+  endtask
+
   task automatic write_register(input int unsigned address, input int unsigned value);
     stop_beats();
     wait_ring_idle();
-    if (address == 0 && value[0])
-      disabled_expected = 1'b0;
+    watch_effect(address, value);
     u_ring.write_register(7'(address), 16'(value));
+    if (address == 0)
+      ring_enable = value[0];
     ring_packets++;
     ring_wait(LANDING_WAIT);
-    if (address == 0 && !value[0])
-      disabled_expected = 1'b1;
+    core_sync();
+  endtask
+
+  // A write with no wait for its landing; a write that follows at once sends its first byte in
+  // the next ring cycle.
+  task automatic write_at_once(input int unsigned address, input int unsigned value, input int unsigned gap,
+                               input bit followed);
+    stop_beats();
+    wait_ring_idle();
+    watch_effect(address, value);
+    timed_wait = 1'b1;
+    u_ring.write_at_once(7'(address), 16'(value), gap, followed);
+    timed_wait = 1'b0;
+    if (address == 0)
+      ring_enable = value[0];
+    ring_packets++;
+  endtask
+
+  function automatic realtime after_fourth_byte(input int unsigned offset_ps);
+    return u_ring.fourth_byte_edge + real'(offset_ps) / 1000.0;
+  endfunction
+
+  task automatic wait_until(input realtime moment, input string what, input int unsigned line);
+    if (moment < $realtime) begin
+      fail($sformatf("run %s stimulus line %0d: %s %0.3f ns after the last write's fourth byte is already past",
+                     test_name, line, what, moment - u_ring.fourth_byte_edge));
+      return;
+    end
+    #(moment - $realtime);
+  endtask
+
+  // Reset pulse of either domain placed from the last write's fourth byte, or held for a later
+  // release when its width is 0
+  task automatic reset_pulse(input int unsigned target, input int unsigned offset_ps, input int unsigned width_ps,
+                             input int unsigned line);
+    stop_beats();
+    wait_ring_idle();
+    timed_wait = 1'b1;
+    wait_until(after_fourth_byte(offset_ps), "a reset", line);
+    if (target == 0)
+      assert_core_reset();
+    else
+      assert_ring_reset();
+    if (width_ps > 0) begin
+      #(real'(width_ps) / 1000.0);
+      if (target == 0)
+        release_core_reset();
+      else
+        release_ring_reset();
+    end
+    timed_wait = 1'b0;
+  endtask
+
+  task automatic reset_release(input int unsigned target, input int unsigned offset_ps, input int unsigned line);
+    timed_wait = 1'b1;
+    wait_until(after_fourth_byte(offset_ps), "a reset release", line);
+    if (target == 0)
+      release_core_reset();
+    else
+      release_ring_reset();
+    timed_wait = 1'b0;
+  endtask
+
+  task automatic wait_after_write(input int unsigned cycles, input int unsigned line);
+    stop_beats();
+    wait_ring_idle();
+    timed_wait = 1'b1;
+    wait_until(u_ring.fourth_byte_edge + cycles * RING_PERIOD_NS + DRIVE_DELAY_NS, "a wait", line);
+    timed_wait = 1'b0;
+  endtask
+
+  task automatic read_now(input int unsigned address, input int unsigned value, input int unsigned mask,
+                          input int unsigned line);
+    stop_beats();
+    wait_ring_idle();
+    u_ring.check_register(7'(address), 16'(value), 16'(mask),
+                          $sformatf("run %s stimulus line %0d, read with no wait", test_name, line));
+    ring_packets++;
+  endtask
+
+  // CONTROL and LAMBDA as the model has them, control_landed set, and s_axis_tready following
+  // CONTROL.enable throughout the reads
+  task automatic check_enable_state(input int unsigned control, input int unsigned lambda, input int unsigned line);
+    logic [15:0] status;
+    string       context_name;
+
+    wait_ring_idle();
+    timed_wait = 1'b1;
+    while ($realtime < last_release + ENABLE_SETTLE * RING_PERIOD_NS)
+      u_ring.wait_cycles(1);
+    context_name = $sformatf("run %s stimulus line %0d, enable state", test_name, line);
+    enable_check_value = control[0];
+    enable_check_failed = 1'b0;
+    enable_check = 1'b1;
+    u_ring.check_register(7'h00, 16'(control), 16'hFFFF, context_name);
+    u_ring.check_register(7'h01, 16'(lambda), 16'hFFFF, context_name);
+    u_ring.read_register(7'h02, status);
+    if (!status[10])
+      fail($sformatf("%s: STATUS reads %04x without control_landed %0.1f ring cycles after the last reset release",
+                     context_name, status, ($realtime - last_release) / RING_PERIOD_NS));
+    enable_check = 1'b0;
+    enable_checks++;
+    ring_packets += 3;
+    stop_beats();
+    timed_wait = 1'b0;
     core_sync();
   endtask
 
@@ -1072,6 +1318,7 @@ module arf_tb;
   task automatic sweep_reset_release();
     core_rst_n = 1'b1;
     release_cycle = core_cycle - 1;
+    last_release = $realtime;
     watch_landing();
     cal_valid = 1'b0;
     sine_valid = 1'b0;
@@ -1163,6 +1410,8 @@ module arf_tb;
     stop_beats();
     wait_ring_idle();
     disabled_expected = 1'b0;
+    ring_enable = 1'b1;
+    effect_state = 0;
     ring_busy = 1'b1;
     ring_resets_done++;
     fork
@@ -1193,6 +1442,12 @@ module arf_tb;
         "D": drain();
         "C": reset_core(op_first[op], op + 1 < op_code.size() && (op_code[op + 1] == "B" || op_code[op + 1] == "N"));
         "X": reset_ring(op_first[op]);
+        "A": write_at_once(op_first[op], op_second[op], op_third[op], op + 1 < op_code.size() && op_code[op + 1] == "A");
+        "M": read_now(op_first[op], op_second[op], op_third[op], op_line[op]);
+        "G": check_enable_state(op_first[op], op_second[op], op_line[op]);
+        "P": reset_pulse(op_first[op], op_second[op], op_third[op], op_line[op]);
+        "U": reset_release(op_first[op], op_second[op], op_line[op]);
+        "J": wait_after_write(op_first[op], op_line[op]);
         "I": begin
           stop_beats();
           timed_wait = 1'b1;
@@ -1272,6 +1527,12 @@ module arf_tb;
              test_name, landings_timed, landing_shortest, landing_longest, LANDING_BOUND, RESEND_MINIMUM);
     if (landings_timed == 0)
       fail($sformatf("run %s: no control landing after a core reset was timed", test_name));
+
+    if (effects_timed > 0)
+      $display("run %s: bound 2: %0d CONTROL writes timed from their fourth byte to the change of s_axis_tready, the longest %0.2f ring cycles against a bound of %0d",
+               test_name, effects_timed, effect_longest, EFFECT_BOUND);
+    if (enable_checks > 0)
+      $display("run %s: %0d enable states checked against CONTROL and control_landed", test_name, enable_checks);
 
     if (poll_reads > 0)
       $display("run %s: %0d DROPPED reads while orphans were taken, %0d of them with a byte boundary inside their window, values up to %0d ring cycles old at the read's start",
@@ -1357,6 +1618,20 @@ module arf_tb;
     landings_timed = 0;
     landing_longest = 0;
     landing_shortest = 32'hFFFF_FFFF;
+    ring_enable = 1;
+    effect_state = 0;
+    effect_enable = 0;
+    effect_packet = 0;
+    effect_start = 0;
+    effects_timed = 0;
+    effect_longest = 0;
+    effect_latency = 0;
+    last_release = 0;
+    enable_check = 0;
+    enable_check_value = 0;
+    enable_check_failed = 0;
+    refused_offer = 0;
+    enable_checks = 0;
     segment = 0;
     expected_index = 0;
     sink_epoch = 0;
@@ -1503,6 +1778,7 @@ module arf_tb;
     core_sync();
     core_rst_n = 1'b1;
     release_cycle = cycle_now;
+    last_release = $realtime;
     watch_landing();
     first_after_reset = 1'b1;
 
