@@ -497,7 +497,7 @@ def loads():
 
 def core_reset():
     rng = np.random.default_rng(1005)
-    model = arf_model.StreamModel()
+    model = TimedModel()
     responses = calibration(rng)
     words = cal_words(responses)
     model.write(CONTROL, 0x0003)
@@ -590,7 +590,62 @@ def core_reset():
     expect(model, DROPPED, 0)
     expect(model, CONTROL, 0x0003)
     expect(model, LAMBDA, 0x0100)
+
+    control_across_core_resets(model, rng, responses, reload)
     return model
+
+
+# Releases of a held core reset, one core cycle apart up to 5 ring cycles after the write
+HELD_STEPS = int(5 * RING_PERIOD_NS / CORE_PERIOD_NS) + 1
+
+# Steps of the sweep with CONTROL 0x000B that end in a block, each after a reload of both tables.
+# They come last, so the sweep ends with a block.
+SHIFT_BLOCK_STEPS = range(4, 11)
+
+
+def control_across_core_resets(model, rng, responses, reload):
+    def settle_control():
+        model.write_at_once(CONTROL, 0x0001)
+        model.write_at_once(LAMBDA, 0x0000)
+        model.after_write(EFFECT_BOUND)
+
+    # LAMBDA 0x1234 and, right behind it, CONTROL 0x0000, with a core reset pulse after the second
+    # write's fourth byte. Only control sent after the release may reach the core, so the input
+    # stays shut from the release on.
+    settle_control()
+    for step in range(SWEEP_STEPS):
+        model.write_at_once(LAMBDA, 0x1234)
+        model.write_at_once(CONTROL, 0x0000)
+        model.core_pulse(sweep_offset(step), core_pulse_width(step))
+        model.check_enable()
+        settle_control()
+
+    # CONTROL 0x0000 written while the core is held in reset, with the release from the write's fourth
+    # byte to 5 ring cycles after it and a beat offered from the release on. The reset comes once the
+    # write before has landed.
+    for step in range(HELD_STEPS):
+        model.core_pulse(EFFECT_BOUND * RING_PERIOD_NS + SWEEP_LEAD_NS, 0)
+        model.write_at_once(CONTROL, 0x0000)
+        model.release(0, sweep_offset(step))
+        model.check_enable()
+        model.write_at_once(CONTROL, 0x0001)
+    reload()
+    short_block(model, BlockData(rng, responses, *header_fields(rng, 0.99)), 2)
+    model.drain()
+
+    # The same pair with CONTROL 0x000B (enable, shift 5). Enable stays 1, so only a block shows
+    # whether the resend brought the output shift and the loading.
+    steps = [step for step in range(SWEEP_STEPS) if step not in SHIFT_BLOCK_STEPS] + list(SHIFT_BLOCK_STEPS)
+    for step in steps:
+        model.write_at_once(LAMBDA, 0x1234)
+        model.write_at_once(CONTROL, 0x000B)
+        model.core_pulse(sweep_offset(step), core_pulse_width(step))
+        model.check_enable()
+        if step in SHIFT_BLOCK_STEPS:
+            reload()
+            short_block(model, BlockData(rng, responses, *header_fields(rng, 1.01), amplitude=0.1 / 32), 2)
+            model.drain()
+        settle_control()
 
 
 def ring_reset():
