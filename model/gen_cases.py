@@ -650,7 +650,7 @@ def control_across_core_resets(model, rng, responses, reload):
 
 def ring_reset():
     rng = np.random.default_rng(1006)
-    model = arf_model.StreamModel()
+    model = TimedModel()
     responses = calibration(rng)
     sine_load(model)
     cal_load(model, cal_words(responses))
@@ -687,6 +687,18 @@ def ring_reset():
     short_block(model, BlockData(rng, responses, *header_fields(rng, 0.97), gates=16), 8)
     expect(model, BLOCKS, 4)
     expect(model, STATUS, VALID | arf_model.EARLY_CLOSE)
+
+    # CONTROL 0x000E (enable 0, shift 7) written after LAMBDA 0xFFFF has landed, with a ring reset
+    # pulse after its fourth byte. Whatever of the write reached the core, the ring's resend of its
+    # reset values must follow it, so the input opens and the block has no loading and no shift.
+    for step in range(SWEEP_STEPS):
+        model.write_at_once(LAMBDA, 0xFFFF)
+        model.after_write(EFFECT_BOUND)
+        model.write_at_once(CONTROL, 0x000E)
+        model.ring_pulse(sweep_offset(step), ring_pulse_width(step))
+        model.check_enable()
+        short_block(model, BlockData(rng, responses, *header_fields(rng, 1.0 + 0.001 * step)), 2)
+    expect(model, BLOCKS, 4 + SWEEP_STEPS)
     return model
 
 

@@ -86,6 +86,16 @@ module arf_tb;
   localparam int  SWEEP_ORPHANS   = 257;
   localparam int  SWEEP_SETTLE    = SNAPSHOT_AGE + 4;
 
+  // At the end of the ring_reset runs STATUS, BLOCKS and DROPPED are read once after each of a
+  // series of ring reset pulses. The interface specification has them read 0 after a ring reset
+  // until the first snapshot after the release, which comes within 16 ring cycles of it. The low
+  // byte comes 5 to 18 ring cycles after the release, the earliest that a packet sent after the
+  // node's own release allows, and the core holds a value with every register nonzero.
+  localparam int  RING_SWEEP_FIRST  = 5;
+  localparam int  RING_SWEEP_LAST   = 18;
+  localparam int  RING_SWEEP_LATEST = 16;
+  localparam int  RING_SWEEP_DROPS  = 3;
+
   // clocks, resets and ports
   logic         core_clk;
   logic         core_rst_n;
@@ -270,6 +280,10 @@ module arf_tb;
   realtime         sweep_release_time;
   real             sweep_old_longest;
   real             sweep_new_shortest;
+  int unsigned     ring_sweep_zero[6];
+  int unsigned     ring_sweep_core[6];
+  real             ring_sweep_zero_longest;
+  real             ring_sweep_core_shortest;
 
   // block-size change under watch
   bit              change_watch;
@@ -1406,6 +1420,72 @@ module arf_tb;
              test_name, sweep_old_longest, sweep_new_shortest, SWEEP_LATEST);
   endtask
 
+  // Each read after a ring reset shows 0 or the core's value, and from RING_SWEEP_LATEST ring cycles
+  // after the release only the core's value. The release falls at one of three places in the ring
+  // cycle and the pulse is 5 to 30 ns wide.
+  task automatic sweep_ring_release_reads();
+    logic [15:0] value;
+    logic [15:0] answer;
+    logic [15:0] later;
+    real         distance;
+    int unsigned probe;
+
+    u_ring.gaps = 1'b0;
+    repeat (RING_SWEEP_DROPS) send_beat(0, 0, {4{32'h0003_0003}});
+    stop_beats();
+    u_ring.wait_cycles(SNAPSHOT_AGE + 4);
+    probe = 0;
+    for (int lead = RING_SWEEP_FIRST; lead <= RING_SWEEP_LAST; lead++) begin
+      for (int address = 2; address <= 4; address++) begin
+        u_ring.read_register(7'(address), value);
+        if (value == 16'h0000)
+          fail($sformatf("run %s: register %02x reads 0 before the ring reset sweep, so the sweep cannot tell a snapshot from the reset value",
+                         test_name, address));
+
+        #(real'(probe % 3) * RING_PERIOD_NS / 3.0 + 1.0);
+        assert_ring_reset();
+        #(5.0 + real'((7 * probe) % 26));
+        release_ring_reset();
+        sweep_release_time = $realtime;
+        u_ring.wait_cycles(lead - 4);
+        u_ring.read_register(7'(address), answer);
+        distance = (u_ring.low_byte_edge - sweep_release_time) / RING_PERIOD_NS;
+        u_ring.wait_cycles(SNAPSHOT_AGE + 4);
+        u_ring.read_register(7'(address), later);
+        probe++;
+
+        if (later != value)
+          fail($sformatf("run %s: register %02x read %04x after a ring reset had settled, %04x before it, with no traffic in between",
+                         test_name, address, later, value));
+        if (answer == 16'h0000) begin
+          ring_sweep_zero[address]++;
+          if (distance > ring_sweep_zero_longest)
+            ring_sweep_zero_longest = distance;
+          if (distance >= RING_SWEEP_LATEST)
+            fail($sformatf("run %s: register %02x read 0 %0.2f ring cycles after a ring reset release, past the bound of %0d for the first snapshot",
+                           test_name, address, distance, RING_SWEEP_LATEST));
+        end else if (answer == later) begin
+          ring_sweep_core[address]++;
+          if (distance < ring_sweep_core_shortest)
+            ring_sweep_core_shortest = distance;
+        end else begin
+          fail($sformatf("run %s: register %02x read %04x %0.2f ring cycles after a ring reset release, neither 0 nor the core's value %04x",
+                         test_name, address, answer, distance, later));
+        end
+      end
+    end
+
+    for (int address = 2; address <= 4; address++) begin
+      $display("run %s: register %02x read 0 %0d times and the core's value %0d times after a ring reset",
+               test_name, address, ring_sweep_zero[address], ring_sweep_core[address]);
+      if (ring_sweep_zero[address] == 0 || ring_sweep_core[address] == 0)
+        fail($sformatf("run %s: the reads of register %02x did not straddle the first snapshot after a ring reset",
+                       test_name, address));
+    end
+    $display("run %s: bound 4: a read's low byte showed 0 up to %0.2f ring cycles after a ring reset release and the core's value from %0.2f on, against a bound of %0d",
+             test_name, ring_sweep_zero_longest, ring_sweep_core_shortest, RING_SWEEP_LATEST);
+  endtask
+
   task automatic reset_ring(input int unsigned cycles);
     stop_beats();
     wait_ring_idle();
@@ -1680,6 +1760,12 @@ module arf_tb;
     sweep_release_time = 0;
     sweep_old_longest = 0;
     sweep_new_shortest = 1000;
+    foreach (ring_sweep_zero[entry])
+      ring_sweep_zero[entry] = 0;
+    foreach (ring_sweep_core[entry])
+      ring_sweep_core[entry] = 0;
+    ring_sweep_zero_longest = 0;
+    ring_sweep_core_shortest = 1000;
     foreach (sweep_old[entry])
       sweep_old[entry] = 0;
     foreach (sweep_new[entry])
@@ -1786,6 +1872,8 @@ module arf_tb;
     finish_checks();
     if (test_name == "core_reset")
       sweep_torn_reads();
+    if (test_name == "ring_reset")
+      sweep_ring_release_reads();
     conclude();
   endtask
 
