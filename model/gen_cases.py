@@ -704,7 +704,7 @@ def ring_reset():
 
 def control():
     rng = np.random.default_rng(1007)
-    model = arf_model.StreamModel()
+    model = TimedModel()
     responses = calibration(rng)
     sine_load(model)
     cal_load(model, cal_words(responses))
@@ -778,7 +778,50 @@ def control():
     expect(model, STATUS, VALID | arf_model.EARLY_CLOSE | arf_model.OUTPUT_SATURATION,
            VALID | arf_model.EARLY_CLOSE | arf_model.OUTPUT_SATURATION)
     expect(model, BLOCKS, 5 + 2 * len(range(278, 333, 6)))
+
+    control_behind_transfers(model, rng, responses)
+    expect(model, BLOCKS, 5 + 2 * len(range(278, 333, 6)) + len(TRANSFER_GAPS) + len(CLEAR_GAPS))
     return model
+
+
+# Idle ring cycles before the CONTROL write behind two LAMBDA writes, with idle core cycles ahead of
+# the first, which move the ring edges against the core's; idle ring cycles before a STATUS clear
+TRANSFER_GAPS = [(0, idle) for idle in range(5)] + [(gap, 0) for gap in range(1, 6)]
+CLEAR_GAPS = range(3)
+
+
+def control_behind_transfers(model, rng, responses):
+    """CONTROL writes with a transfer in flight ahead of them, timed from their fourth byte.
+
+    The second LAMBDA write's transfer waits for the first's and is launched about a ring cycle
+    before the CONTROL write's fourth byte, the latest that writes back to back allow. A header
+    sent at the bound must take the new loading and output shift.
+    """
+    model.drain()
+    for gap, idle in TRANSFER_GAPS:
+        if idle:
+            model.idle(idle)
+        model.write_at_once(LAMBDA, 0x0100)
+        model.write_at_once(LAMBDA, 0x0180)
+        model.write_at_once(CONTROL, 0x0002, gap)
+        model.after_write(EFFECT_BOUND)
+        model.check_enable()
+
+        model.write_at_once(LAMBDA, 0x0100)
+        model.write_at_once(LAMBDA, 0x0300)
+        model.write_at_once(CONTROL, 0x0009, gap)
+        model.after_write(EFFECT_BOUND)
+        short_block(model, BlockData(rng, responses, *header_fields(rng, 1.0 - 0.01 * gap), amplitude=0.1 / 16), 2)
+
+    # A STATUS clear behind a transfer, read back when a snapshot at most 16 ring cycles old must
+    # show it: the low byte comes 4 ring cycles after the read starts.
+    for gap in CLEAR_GAPS:
+        expect(model, STATUS, VALID | arf_model.EARLY_CLOSE, VALID | arf_model.EARLY_CLOSE)
+        model.write_at_once(LAMBDA, 0x0300)
+        model.write_at_once(STATUS, FLAGS, gap)
+        model.after_write(EFFECT_BOUND + SNAPSHOT_AGE - 4)
+        model.read_now(STATUS)
+        short_block(model, BlockData(rng, responses, *header_fields(rng, 1.02)), 1)
 
 
 def singular(model):
