@@ -780,7 +780,7 @@ def control():
     expect(model, BLOCKS, 5 + 2 * len(range(278, 333, 6)))
 
     control_behind_transfers(model, rng, responses)
-    expect(model, BLOCKS, 5 + 2 * len(range(278, 333, 6)) + len(TRANSFER_GAPS) + len(CLEAR_GAPS))
+    expect(model, BLOCKS, 5 + 2 * len(range(278, 333, 6)) + 2 * len(TRANSFER_GAPS) + len(CLEAR_GAPS))
     return model
 
 
@@ -812,6 +812,15 @@ def control_behind_transfers(model, rng, responses):
         model.write_at_once(CONTROL, 0x0009, gap)
         model.after_write(EFFECT_BOUND)
         short_block(model, BlockData(rng, responses, *header_fields(rng, 1.0 - 0.01 * gap), amplitude=0.1 / 16), 2)
+
+        # The same with enable kept, so that only the block shows the shadow. The idle time lets
+        # the last solve pass its steering step, so the header is taken when it comes.
+        model.idle(300)
+        model.write_at_once(LAMBDA, 0x0100)
+        model.write_at_once(LAMBDA, 0x0280)
+        model.write_at_once(CONTROL, 0x0007, gap)
+        model.after_write(EFFECT_BOUND)
+        short_block(model, BlockData(rng, responses, *header_fields(rng, 1.0 + 0.01 * gap), amplitude=0.1 / 8), 2)
 
     # A STATUS clear behind a transfer, read back when a snapshot at most 16 ring cycles old must
     # show it: the low byte comes 4 ring cycles after the read starts.
