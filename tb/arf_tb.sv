@@ -96,6 +96,12 @@ module arf_tb;
   localparam int  RING_SWEEP_LATEST = 16;
   localparam int  RING_SWEEP_DROPS  = 3;
 
+  // Then DROPPED is read after ring resets held 24 ring cycles while orphans are taken. The core's
+  // request from before the reset holds a snapshot as old as the reset, so a read may show 0 or a
+  // snapshot at most 16 ring cycles old, never that one.
+  localparam int  RING_LONG_HOLD    = 24;
+  localparam int  RING_LONG_PROBES  = 8;
+
   // clocks, resets and ports
   logic         core_clk;
   logic         core_rst_n;
@@ -284,6 +290,9 @@ module arf_tb;
   int unsigned     ring_sweep_core[6];
   real             ring_sweep_zero_longest;
   real             ring_sweep_core_shortest;
+  int unsigned     ring_long_reads;
+  bit              streaming;
+  bit              streaming_ended;
 
   // block-size change under watch
   bit              change_watch;
@@ -1484,6 +1493,39 @@ module arf_tb;
     end
     $display("run %s: bound 4: a read's low byte showed 0 up to %0.2f ring cycles after a ring reset release and the core's value from %0.2f on, against a bound of %0d",
              test_name, ring_sweep_zero_longest, ring_sweep_core_shortest, RING_SWEEP_LATEST);
+
+    for (int lead = RING_SWEEP_FIRST; lead < RING_SWEEP_FIRST + RING_LONG_PROBES; lead++) begin
+      automatic int unsigned start;
+      automatic int unsigned lowest;
+
+      streaming = 1'b1;
+      fork
+        begin
+          while (streaming)
+            send_beat(0, 0, {4{32'h0004_0004}});
+          stop_beats();
+          streaming_ended = 1'b1;
+        end
+      join_none
+      u_ring.wait_cycles(SNAPSHOT_AGE);
+      assert_ring_reset();
+      u_ring.wait_cycles(RING_LONG_HOLD);
+      release_ring_reset();
+      u_ring.wait_cycles(lead - 4);
+      start = ring_cycle;
+      lowest = drop_history[(start - SNAPSHOT_AGE) % DROP_HISTORY];
+      u_ring.read_register(7'h04, answer);
+      distance = (u_ring.low_byte_edge - last_release) / RING_PERIOD_NS;
+      if (answer != 16'h0000 && (answer < lowest || answer > dropped_beats))
+        fail($sformatf("run %s: DROPPED read %04x %0.2f ring cycles after a ring reset held %0d cycles, neither 0 nor within %04x to %04x, the drops accepted from %0d ring cycles before the read to its end",
+                       test_name, answer, distance, RING_LONG_HOLD, lowest, dropped_beats, SNAPSHOT_AGE));
+      streaming = 1'b0;
+      wait (streaming_ended);
+      streaming_ended = 1'b0;
+      ring_long_reads++;
+    end
+    $display("run %s: %0d DROPPED reads after ring resets held %0d cycles while orphans were taken",
+             test_name, ring_long_reads, RING_LONG_HOLD);
   endtask
 
   task automatic reset_ring(input int unsigned cycles);
@@ -1766,6 +1808,9 @@ module arf_tb;
       ring_sweep_core[entry] = 0;
     ring_sweep_zero_longest = 0;
     ring_sweep_core_shortest = 1000;
+    ring_long_reads = 0;
+    streaming = 0;
+    streaming_ended = 0;
     foreach (sweep_old[entry])
       sweep_old[entry] = 0;
     foreach (sweep_new[entry])
