@@ -730,10 +730,96 @@ release's work.
      - minor
      - The size-change bound is also judged in cycles of moving output across a 300-cycle
        stall at every other size change in ``header_pairs``; ``s_axis_tready`` must rise
-       within 37.6 cycles of each core reset release; the core-reset runs end with 30
+       within the interface's bound of each core reset release (61 cycles since the
+       crossings were changed, C5); the core-reset runs end with 30
        resets whose release is swept from 5 ring cycles before to 4 after a read's first
        byte, reading ``STATUS``, ``BLOCKS`` and ``DROPPED``.
      - runs ``header_pairs`` and ``core_reset`` (two seeds); each check seen to fail once,
        on a copy without the size-change wait, a copy with one more synchronizer stage
        (seed 6 only) and release 2.0's read timing. ``BLOCKS`` stays 0 with the tables
        invalid, so a torn ``BLOCKS`` read is not shown by these runs
+
+Findings on the ring crossings across resets (after release 3.0)
+----------------------------------------------------------------
+
+The ring's two crossings were worked through again after release 3.0 for a reset of either
+side at any time and of any width, which the integration notes allow. Four failing cases
+came of it (C1 to C4), all at the top's ports, and the crossings were changed as the
+specification describes (Register ring, Resets). The changed crossings were then reviewed
+by a reader who had no part in the change, given the requirements, the plan, the changed
+RTL and specification. That review found no fault in the reset handling and corrected two
+of the bounds that the interface gives (C5 to C7).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - C1
+     - ``CONTROL`` = 0x000B written right behind a ``LAMBDA`` write, and a core reset of
+       3 core cycles 4 to 10 core cycles after its fourth byte. The ring took a
+       shortened acknowledge as the ``LAMBDA`` transfer's, the core landed that payload
+       again after its release, and its acknowledge completed the ``CONTROL`` transfer,
+       which never landed: every later block ran with shift 0 while ``CONTROL`` read
+       0x000B, and with ``CONTROL`` = 0 written instead the input opened.
+     - serious
+     - Two request lines with an acknowledge each, so an acknowledge completes only its
+       own transfer. A request seen up at the core's first true sample after its release
+       is acknowledged and not taken, and ``control_needed`` brings a resend launched
+       after the release.
+     - runs ``core_reset`` (two seeds): core reset pulses of 4 to 23 ns at every core
+       cycle over 60 cycles after the write, enable state at each step, checked blocks
+       after a reload
+   * - C2
+     - A ring reset pulse of 5 to 30 ns just after a control transfer's launch. The ring
+       resent its reset values, and the acknowledge that the core raised for the older
+       transfer completed that resend, so the core kept enable 0 and ``s_axis_tready``
+       stayed low for good.
+     - serious
+     - After its reset the ring launches only on true acknowledge samples with both
+       acknowledges low; the core drops any acknowledge within five core cycles of the
+       request falling, well inside the ring's reset and wait.
+     - runs ``ring_reset`` (two seeds): pulses of 5 to 30 ns at every core cycle over 60
+       cycles after the write, each step ending in the enable state and a checked block
+   * - C3
+     - ``CONTROL`` = 0 written during a held core reset. The ring had launched a resend
+       with the older control while the core was in reset, the core landed it after its
+       release, and the input opened for about 50 cycles.
+     - minor
+     - As C1: only a transfer launched after the release can open the input.
+     - runs ``core_reset``: held resets released 0 to 5 ring cycles after the write
+   * - C4
+     - A core reset opened the core's snapshot gate and rewrote the status payload while
+       the ring's synchronized request could still be up, so the ring could take a torn
+       or metastable snapshot. Zero-delay simulation cannot show the torn value.
+     - minor
+     - The snapshot gate is shut in reset and for 31 core cycles after it; a request seen
+       up at the ring's first true sample after its own reset is acknowledged and not
+       taken. Assertions on both sides check that a payload never changes while the
+       synchronized request is up for two edges in a row.
+     - the assertions in every run; the core-reset sweeps, which fail them with the
+       crossings of release 3.0
+   * - C5
+     - The interface's bound from a core reset's release to ``s_axis_tready`` was derived
+       with one extra edge of metastability at every synchronizer and left out the reset
+       synchronizer's edges: counted that way it is 77.8 cycles, and exactly 60.2.
+     - minor
+     - The bound is the exact worst case, 61 core cycles (interface, Top ports), since a
+       first stage that resolves late acts as a request that arrived after that edge.
+     - the core-reset runs' landing check
+   * - C6
+     - The bound on a control write's effect was given as 13 ring cycles; with the same
+       counting it is 14.2, and exactly 10.04.
+     - minor
+     - 11 ring cycles from the fourth byte (specification, Register ring).
+     - run ``control``: writes behind a transfer in flight, timed from the fourth byte
+   * - C7
+     - The review table's bench bound of 37.6 cycles from a core reset's release no
+       longer held once a resend launched during the reset has to be answered first.
+     - minor
+     - The row of R5 names the bench's bound as it now stands.
+     - this table

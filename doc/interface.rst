@@ -227,7 +227,8 @@ or none. A core reset clears both. ``REVISION`` reads 0x0300 in revision 3.0, 0x
 release 1.3 and revision 2.0, and 0 in earlier revisions, where 0x05 was unlisted.
 
 ``STATUS``, ``BLOCKS`` and ``DROPPED`` read the core's latest snapshot, which lags the
-core by at most about 16 ring cycles. A clear reaches the core with the next control
+core by at most about 16 ring cycles. After a core reset they read the last snapshot from
+before the reset until the first one after the release, at most 10 ring cycles after it. A clear reaches the core with the next control
 transfer, so a flag read right after its clear can still show the old value. If a flag
 is set again in the cycle its clear lands, it stays set.
 
