@@ -19,9 +19,9 @@ Clocks and resets
 Both resets are active low and may be asserted at any time. Each is released inside the
 block through a two-flop synchronizer of its own clock, so the chip needs no reset
 synchronizer for them. After a core reset ``s_axis_tready`` stays low until the ring
-has resent its control, which takes a few ring cycles. The ring ignores bytes until two
-``ring_clk`` edges after ``ring_rst_n`` rises, so the ring master should wait three
-cycles before its first packet.
+has resent its control (the bound is in the interface specification, Top ports). The
+ring ignores bytes until two ``ring_clk`` edges after ``ring_rst_n`` rises, so the ring
+master should wait three cycles before its first packet.
 
 Software sequence
 -----------------

@@ -139,7 +139,11 @@ sees ``s_axis_tready`` high for two beats in a row, then at the block's rate.
 
 ``s_axis_tready`` is low while ``core_rst_n`` is low, after a core reset until a control
 transfer launched after the release has landed, while ``CONTROL.enable`` is 0, and while
-both entries of the input FIFO are taken. ``m_axis_tvalid`` is low while the core is in reset.
+both entries of the input FIFO are taken. With the ring out of reset, it rises within 61
+core cycles of the release of ``core_rst_n``, also when a control transfer was in flight
+at the reset. ``CONTROL.enable`` = 0 only holds ``s_axis_tready`` low, and beats already
+taken are processed and output as usual. ``m_axis_tvalid`` is low while the core is in
+reset.
 
 Registers
 ---------
@@ -159,7 +163,8 @@ writes.
      - ``CONTROL``
      - read, write
      - 0x0001
-     - bit 0 ``enable``; bits 3:1 ``output_shift`` (gain 2\ :sup:`sh`)
+     - bit 0 ``enable``; bits 3:1 ``output_shift`` (gain 2\ :sup:`sh`); bits 15:4
+       read 0 and ignore writes
    * - 0x01
      - ``LAMBDA``
      - read, write
@@ -170,7 +175,8 @@ writes.
      - read; write 1 to clear bits 7:0
      - 0x0000
      - sticky flags in bits 7:0, then bit 8 ``cal_valid``, bit 9 ``sine_valid``,
-       bit 10 ``control_landed``
+       bit 10 ``control_landed``, 0 from a core reset until the control resent after it
+       has landed
    * - 0x03
      - ``BLOCKS``
      - read

@@ -135,6 +135,7 @@ Range blocks
   TLAST. A solve started for a group beyond the block's last group is discarded, and
   its coefficient entry is freed. Group and bin counting restart with the next block.
 - The beat that closed a block early is then handled by its own kind.
+- TLAST on a header is ignored.
 - A block with no samples produces no output.
 - TLAST goes out on the last gate (7 or 15) of the last bin of a group that ends on the
   block's last sample, on a sample with TLAST (on the last beat of a group nothing is
@@ -315,8 +316,8 @@ A lane thus buffers up to 64 gates in either size, 8 bins of 8 or 4 bins of 16. 
 numbering restarts at a size change only after every buffered gate has been started, so
 a 16-gate block always starts at a multiple of 16 and the gate within the bin is
 ``G[3:0]``. A sample beat is taken from the input FIFO only while fewer than 63 gates
-are buffered (entered and not yet started for apply), so a slot is never written before
-the apply of its previous gate has read it.
+are buffered (from its first sample beat until its apply starts), so a slot is never
+written before the apply of its previous gate has read it.
 
 Within a lane, a buffer read has priority over a write, and a write that meets a read
 waits in the lane's input register. A lane gets at most one sample beat every 8 cycles
@@ -463,8 +464,10 @@ applies ``enable`` and the clear mask 17 cycles later, once lambda has been scal
 places lambda and the output shift in its control shadow, which a header copies into
 the block's control. A new control value therefore never changes a block in flight. A
 write to ``CONTROL``, ``LAMBDA`` or ``STATUS`` starts a transfer, or marks one pending
-while another is in flight. A write to any other address, ``REVISION`` included, is
-ignored.
+while another is in flight. A write takes effect in the core within 11 ring cycles of
+its fourth byte, with one transfer in flight ahead of it: ``enable`` and the clear mask
+apply, and lambda and the output shift stand in the shadow for the next header. A write
+to any other address, ``REVISION`` included, is ignored.
 
 ``REVISION`` reads the revision as major and minor numbers. Revision 3.0 reads 0x0300.
 Revision 2.0 read 0x0103, as release 1.3 does, since it had 1.3's function and register
@@ -514,7 +517,9 @@ synchronizer in their own domain. ``scan_mode`` bypasses both synchronizers.
        packet. Bytes that arrive before the internal reset is released (two
        ``ring_clk`` edges after ``ring_rst_n`` rises) are neither forwarded nor read.
        After release the ring sends its control to the core once. The core goes on
-       working throughout, and the new control takes effect at the next header. The
+       working throughout, and the new control takes effect at the next header.
+       ``STATUS``, ``BLOCKS`` and ``DROPPED`` read 0 until the first snapshot after the
+       release, at most 12 ring cycles later. The
        framing of a 16-gate stream is untouched, since the block size comes with each
        header and no ring register holds it.
 
