@@ -17,23 +17,24 @@ module arf_tb;
   // 22 core cycles of the release.
   localparam int  RESEND_MINIMUM  = 22;
 
-  // The interface specification bounds the rise at 75 core cycles after the release at 7.692 ns core
-  // and 40 ns ring, in flight transfer or not. It counts one extra edge of metastability at every
-  // synchronizer, so a zero-delay run should stay near 62.
-  localparam int  LANDING_BOUND   = 75;
+  // The interface specification has s_axis_tready rise within 61 core cycles of the release of
+  // core_rst_n with the ring out of reset, also when a control transfer was in flight at the reset.
+  // We count the core edges after core_rst_n rises, so tready must be set by the 61st of them.
+  localparam int  LANDING_BOUND   = 61;
   localparam real DRIVE_DELAY_NS  = 0.1;
   localparam int  BURST_WRITES    = 32;
   localparam int  PAIRS_MINIMUM   = 2;
 
-  // The interface specification has a control write take effect in the core within 13 ring cycles
-  // of the edge that takes its fourth byte, with one transfer in flight ahead of it. Later writes
-  // join the one pending, so no write finds more. Enable and the clear mask apply by then, and
-  // lambda and the output shift are in the shadow. Writes that change CONTROL.enable are timed to
-  // the change of s_axis_tready.
-  localparam int  EFFECT_BOUND    = 13;
+  // The specification has a control write take effect in the core within 11 ring cycles of its
+  // fourth byte, with one transfer in flight ahead of it. Later writes join the one pending, so no
+  // write finds more. Enable and the clear mask apply by then, and lambda and the output shift are
+  // in the shadow. We count from the ring edge that takes the fourth byte. Enable shows at the ports
+  // only in s_axis_tready, so writes that change CONTROL.enable are timed to the core edge that
+  // changes tready.
+  localparam int  EFFECT_BOUND    = 11;
 
   // The enable state is judged 20 ring cycles after the last reset release, past the landing after a
-  // core reset (75 core cycles, 14.4 ring cycles) and the ring's resend after its own.
+  // core reset (61 core cycles, 11.7 ring cycles) and the ring's resend after its own.
   localparam int  ENABLE_SETTLE   = 20;
 
   // Samples of a block leave the 2-entry input FIFO at most one every 2 cycles (16 gates) or
@@ -71,29 +72,31 @@ module arf_tb;
   localparam int  POLL_CROSSINGS  = 16;
 
   // At the end of the core_reset runs STATUS, BLOCKS and DROPPED are read once across each of a
-  // series of core resets held 4 ring cycles. A read takes its value as its low byte passes. The
-  // interface specification has the registers show the last snapshot from before the reset until
-  // the first one after it, and that one within 11 ring cycles of the release. The core takes no
-  // snapshot for 31 core cycles after its release, so the old value can last about 6 ring cycles
-  // at the least. The release therefore comes from 13 down to 2 ring cycles before the low byte,
-  // and from 11 on only the cleared state may be read. Before each reset 257 orphans set a value
-  // with both bytes nonzero where the register allows it (BLOCKS stays 0, since no block can pass
-  // with the tables invalid).
+  // series of core resets held 4 ring cycles. The interface specification has them read the last
+  // snapshot from before the reset until the first one after the release, at most 10 ring cycles
+  // after it. A read takes its value as its low byte passes, so we count from the rise of core_rst_n
+  // to the ring edge that takes the low byte, and the old value read more than 10 ring cycles after
+  // the release fails. The core takes no snapshot for 31 core cycles after its release, so the old
+  // value can last about 6 ring cycles at the least. The release therefore comes from 13 ring cycles
+  // down to 2 before the low byte. Before each reset 257 orphans set a value with both bytes nonzero
+  // where the register allows it (BLOCKS stays 0, since no block can pass with the tables invalid).
   localparam int  SWEEP_OFFSETS   = 12;
   localparam int  SWEEP_LEAD      = 10;
-  localparam int  SWEEP_LATEST    = 11;
+  localparam int  SWEEP_LATEST    = 10;
   localparam int  SWEEP_HOLD      = 4;
   localparam int  SWEEP_ORPHANS   = 257;
   localparam int  SWEEP_SETTLE    = SNAPSHOT_AGE + 4;
 
   // At the end of the ring_reset runs STATUS, BLOCKS and DROPPED are read once after each of a
-  // series of ring reset pulses. The interface specification has them read 0 after a ring reset
-  // until the first snapshot after the release, which comes within 16 ring cycles of it. The low
-  // byte comes 5 to 18 ring cycles after the release, the earliest that a packet sent after the
-  // node's own release allows, and the core holds a value with every register nonzero.
+  // series of ring reset pulses. The specification has them read 0 after a ring reset until the
+  // first snapshot after the release, at most 12 ring cycles later. We count from the rise of
+  // ring_rst_n to the ring edge that takes the read's low byte, and 0 read more than 12 ring cycles
+  // after the release fails. The low byte comes 5 to 18 ring cycles after the release, the earliest
+  // that a packet sent after the node's own release allows, and the core holds a value with every
+  // register nonzero.
   localparam int  RING_SWEEP_FIRST  = 5;
   localparam int  RING_SWEEP_LAST   = 18;
-  localparam int  RING_SWEEP_LATEST = 16;
+  localparam int  RING_SWEEP_LATEST = 12;
   localparam int  RING_SWEEP_DROPS  = 3;
 
   // Then DROPPED is read after ring resets held 24 ring cycles while orphans are taken. The core's
@@ -1352,8 +1355,8 @@ module arf_tb;
   endtask
 
   // Each read must show one whole snapshot: the value from before the reset or the one after it
-  // (STATUS also without control_landed while the resend is on its way), and after SWEEP_LATEST
-  // ring cycles only the one after it.
+  // (STATUS also without control_landed while the resend is on its way), and more than SWEEP_LATEST
+  // ring cycles after the release only the one after it.
   task automatic sweep_torn_reads();
     logic [15:0] earlier;
     logic [15:0] answer;
@@ -1402,7 +1405,7 @@ module arf_tb;
           sweep_old[address]++;
           if (distance > sweep_old_longest)
             sweep_old_longest = distance;
-          if (distance >= SWEEP_LATEST)
+          if (distance > SWEEP_LATEST)
             fail($sformatf("run %s: register %02x read %04x, its value from before the core reset, %0.2f ring cycles after the release, past the bound of %0d",
                            test_name, address, answer, distance, SWEEP_LATEST));
         end
@@ -1429,8 +1432,8 @@ module arf_tb;
              test_name, sweep_old_longest, sweep_new_shortest, SWEEP_LATEST);
   endtask
 
-  // Each read after a ring reset shows 0 or the core's value, and from RING_SWEEP_LATEST ring cycles
-  // after the release only the core's value. The release falls at one of three places in the ring
+  // Each read after a ring reset shows 0 or the core's value, and more than RING_SWEEP_LATEST ring
+  // cycles after the release only the core's value. The release falls at one of three places in the ring
   // cycle and the pulse is 5 to 30 ns wide.
   task automatic sweep_ring_release_reads();
     logic [15:0] value;
@@ -1470,7 +1473,7 @@ module arf_tb;
           ring_sweep_zero[address]++;
           if (distance > ring_sweep_zero_longest)
             ring_sweep_zero_longest = distance;
-          if (distance >= RING_SWEEP_LATEST)
+          if (distance > RING_SWEEP_LATEST)
             fail($sformatf("run %s: register %02x read 0 %0.2f ring cycles after a ring reset release, past the bound of %0d for the first snapshot",
                            test_name, address, distance, RING_SWEEP_LATEST));
         end else if (answer == later) begin
