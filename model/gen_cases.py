@@ -231,9 +231,9 @@ VALID = arf_model.CAL_VALID | arf_model.SINE_VALID
 
 # Reset pulses across a control transfer
 
-# The interface specification's bounds for a control write to take effect, from its fourth byte,
-# and for the age of a status snapshot, in ring cycles
-EFFECT_BOUND = 13
+# The specification's bounds for a control write to take effect, from its fourth byte, and for the
+# age of a status snapshot, in ring cycles
+EFFECT_BOUND = 11
 SNAPSHOT_AGE = 16
 
 # Pulses shorter than a ring cycle step one core cycle at a time from just after the write's fourth
