@@ -732,11 +732,13 @@ release's work.
        stall at every other size change in ``header_pairs``; ``s_axis_tready`` must rise
        within the interface's bound of each core reset release (61 cycles since the
        crossings were changed, C5); the core-reset runs end with 30
-       resets whose release is swept from 5 ring cycles before to 4 after a read's first
-       byte, reading ``STATUS``, ``BLOCKS`` and ``DROPPED``.
+       resets whose release is swept from 13 to 2 ring cycles before a read's first byte,
+       reading ``STATUS``, ``BLOCKS`` and ``DROPPED``.
      - runs ``header_pairs`` and ``core_reset`` (two seeds); each check seen to fail once,
        on a copy without the size-change wait, a copy with one more synchronizer stage
-       (seed 6 only) and release 2.0's read timing. ``BLOCKS`` stays 0 with the tables
+       (seed 6 only, at the 37.6-cycle bound; at 61 cycles, a copy with one more stage on
+       the ring's control acknowledge) and release 2.0's read timing (with the sweep's
+       earlier window, 5 ring cycles before to 4 after the read). ``BLOCKS`` stays 0 with the tables
        invalid, so a torn ``BLOCKS`` read is not shown by these runs
 
 Findings on the ring crossings across resets (after release 3.0)
