@@ -547,6 +547,18 @@ follow the table.
      -
      - 0 (extra rules too)
      - 660,749 / 1,532,449
+   * - crossings record
+     - 8a01428
+     - lane, top, lane trial
+     - ring crossings changed (top only, 21 registers more), top laid out anew; whole make
+       signoff --record from a clean clone: SIGNOFF PASS at both levels and the trial; own
+       checks pass but the top's skew (0.402 ns) and spare rule (82 of 94), both pending
+     - lane +0.661, top +0.766 (sign-off)
+     - 0
+     - lane +0.066, top +0.058 (sign-off, fast)
+     -
+     - 0 (extra rules too)
+     - 660,749 / 1,533,667
 
 Records
 -------
@@ -567,3 +579,4 @@ Records
 - `Revision 3.0 through placement <revision_3.0.rst>`_
 - `Revision 3.0: first full pass and RTL freeze <revision_3.0_first_pass.rst>`_
 - `Release 3.0: the 16-gate derivative <release_3.0.rst>`_
+- `Ring crossings across resets: the top's new layout <crossings_reset.rst>`_
