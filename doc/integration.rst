@@ -368,6 +368,45 @@ simulation of revision 2.0's RTL). Software on
 those releases should read a counter twice and take two equal values. Revision 3.0 takes
 both bytes at once.
 
+After release 3.0: the ring crossings
+------------------------------------
+
+The main line changes the top's RTL in one place, the register ring's control and status
+crossings, so that they hold across a reset of either domain at any time and of any
+width (*Azimuth reconstruction filter bank: specification*, Resets). Pins, pin order,
+outline, supply straps, port budgets, the register interface and the lanes are release
+3.0's, and the top has a layout of its own. Its record run at 8a01428 gives these figures
+in place of release 3.0's above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 3.0
+     - main line
+   * - top's functional registers, mean insertion delay, slow and fast
+     - 3.22 and 1.37 ns
+     - 3.16 and 1.37 ns
+   * - their spread, slow and fast
+     - 0.224 and 0.130 ns
+     - 0.402 and 0.213 ns
+   * - power, 16-gate workload, typical
+     - 160.3 mW
+     - 161.0 mW (the top's own logic 29.8 mW)
+   * - IR drop, top and lane together
+     - 0.346%
+     - 0.358%
+   * - spare islands in the top
+     - 44, with 88 flops
+     - 47, with 94 flops
+
+On release 3.0 a reset pulse during a control transfer can leave the core with older
+control than the ring reads back, or, after a ring reset, with the input shut. Software on
+that release should make no control write while ``core_rst_n`` is low, and after each
+reset of either domain write ``LAMBDA`` and ``CONTROL`` again once ``STATUS`` shows
+``control_landed``. That advice follows from the failing cases (design review, C1 to C4)
+and was not simulated on release 3.0. The main line needs neither.
+
 Spare cells
 -----------
 

@@ -10,26 +10,29 @@ built in IHP SG13G2 as a top, `arf_top`, with four hardened lane partitions, `ar
 and 17 SRAMs. The main line is revision 3.0, the 16-gate derivative of release 2.0 (the
 130 MHz grade): it takes 8-gate range blocks at one beat every 4 cycles as release 2.0
 does, and 16-gate blocks at one beat every 2 cycles, with two apply MACs a lane, on its
-own outline. It is configured as `arf_lane_16gate` and `arf_top_16gate`. Release 2.0
-rebuilds from 025fdda, and releases 1.0 to 1.3 (the 115 MHz part) from their own commits.
+own outline. It is configured as `arf_lane_16gate` and `arf_top_16gate`. Since release
+3.0 the main line carries one change of the top's RTL: the register ring's control and
+status crossings hold across a reset of either side at any time and of any width, which
+took a new layout of the top on the same outline, pins and straps; the lanes are
+unchanged. Release 2.0 rebuilds from 025fdda, and releases 1.0 to 1.3 (the 115 MHz part)
+from their own commits.
 
 ![Routed top of revision 3.0: four lanes west to east between the north and south calibration banks](doc/images/arf_top_routed.png)
 
-**Status: release 3.0 (c24bd44), the 16-gate derivative. Its record run gives SIGNOFF PASS
-at `arf_lane_16gate`, `arf_top_16gate` and the lane's metal-only trial, and `signoff run
---release` passes on both levels; it is not signed off as a whole, since one own target
-stands open.** One `make signoff SIGNOFF_ARGS=--record` from a clean checkout of c24bd44
-rebuilt both levels to GDS and gave SIGNOFF PASS at `arf_lane_16gate` (29 checks),
-`arf_top_16gate` (30) and `arf_lane_16gate_metal_fix` (30), with the die-area goals of the
-frozen outline (lane 1,628.4 x 978.28 um, strip 6,633.6 x 1,658.28 um) in the limits. The
-kit's extra DRC rules passed on both levels, and every own check passed but one: at the
-top, 2 of the 88 spare flops see their clock at the fast corner 0.7 ps outside the range of
-the two functional registers within 250 um of them, whose arrivals are equal. That rule
-was missed by three different attempts, and it stands in `signoff/pending` with its best
-figure and what limits it (run records, *Release 3.0: the 16-gate derivative*). The RTL is
-frozen at 249edd8 but for one change after the freeze (`APPLY_MACS` reaches the
-sequencer and distributor, which stop elaboration at any value but 2), which leaves both
-netlists as they were.
+**Status: main line at 8a01428, revision 3.0 with the mended ring crossings. Its record run
+gives SIGNOFF PASS at `arf_lane_16gate`, `arf_top_16gate` and the lane's metal-only
+trial; it is not signed off as a whole, since two own targets stand open. Release 3.0
+(c24bd44) stays the released part.** One `make signoff SIGNOFF_ARGS=--record` from a clean
+checkout of 8a01428 rebuilt both levels to GDS and gave SIGNOFF PASS at `arf_lane_16gate`
+(29 checks), `arf_top_16gate` (30) and `arf_lane_16gate_metal_fix` (30). The lane's netlists,
+layout and timing are release 3.0's to the last digit, and its workload power reads 32.80
+mW against 32.81, since the workload run's resend after its reset now takes longer. The kit's extra DRC rules passed on both levels, and
+every own check passed but two, both on the top's new layout and both in
+`signoff/pending`: 12 of its 94 spare flops see their clock at the fast corner up to 1.9 ps
+outside the range of the functional registers within 250 um (release 3.0: 2 of 88, 0.7 ps;
+missed by three attempts), and its functional registers span 0.402 ns at the slow corner
+against the plan's 0.40 ns (release 3.0: 0.224 ns). The run record is *Ring crossings
+across resets: the top's new layout*.
 
 ## Releases
 
@@ -49,46 +52,46 @@ revision 3.0 fixes it, and the integration notes give the workaround for the ear
 ## Targets and results
 
 Slow corner (slow_1p08V_125C) with extracted parasitics unless stated; hold is the worst
-over the slow, typical and fast corners. Release 3.0's figures are from the sign-off
-reports and own checks of its record run at c24bd44 (the freeze's record run at 7fef63e
-gave the same figures), and release 2.0's from its clean run at c62a249.
+over the slow, typical and fast corners. The main line's figures are from the sign-off
+reports and own checks of its record run at 8a01428, and release 3.0's from its record run
+at c24bd44. The lane's layout is the same in both.
 
-| target | specification (revision 3.0) | 2.0 `arf_lane` | 2.0 `arf_top` | 3.0 `arf_lane` | 3.0 `arf_top` |
-| --- | --- | --- | --- | --- | --- |
-| core clock, setup in every mode | 7.692 ns, 260 ps uncertainty, 5% OCV | +0.687 ns | +0.976 ns | +0.661 ns | +0.709 ns |
-| hold, every mode and corner | 50 ps uncertainty; at least +0.030 ns at the fast corner (reserve for metal-only fixes) | +0.069 ns | +0.046 ns | +0.066 ns | +0.058 ns |
-| scan shift, setup | 40 ns | +13.843 ns | +3.859 ns | +13.719 ns | +2.900 ns |
-| flat timing, top with its lanes (own check) | no negative setup slack; hold at least +0.030 ns | | setup +0.442, hold +0.054 ns | | setup +0.415, hold +0.052 ns |
-| power, workload run, typical | at most 34.5 mW a lane and 166.0 mW for the block in the 16-gate workload (2.0: 24.0 and 118.0 mW, 8-gate) | 22.91 mW | 110.80 mW | 32.81 mW | 160.30 mW |
-| throughput | 16-gate blocks at most 2.0 cycles a beat, 8-gate blocks at most 4.0, headers included | | 8-gate 4.0 | | 16-gate 1.9998, 8-gate 3.9988 |
-| bench on RTL, synthesized and placed netlists | every run passes | | | 24 of 24 runs on netlists (sign-off gatesim, c24bd44) | 24 of 24 |
-| utilization, routed | lane 52% within 3 points, at most 55.0% with spares | 54.5% (53.9% without spares) | | 51.4% (50.9% without spares) | |
-| functional registers' skew, slow (own table) | at most 0.20 ns (lane) and 0.40 ns (top) | 0.168 ns | 0.211 ns | 0.163 ns | 0.224 ns |
-| spare flops' clocks (own check) | on functional leaves only; fast-corner arrival within the range of the functional registers within 250 um | 48 of 48 in range | 68 of 70 in range (pending) | 56 of 56 in range | 86 of 88 in range (pending) |
-| spare cells (own check) | at least 1% of the standard-cell area, every register within 250 um of an island | 24 islands, 1.25% | 35 islands, 2.54% | 28 islands, 1.28% | 44 islands, 2.87% |
-| cells after synthesis | ceiling 42,000 and 22,000 (2.0: 36,000 and 22,000) | 32,118 | 8,962 | 38,468 | 10,240 |
-| die area (outline) | 4:1 strip; revision 3.0: at most 1,594,000 um2 (lane) and 11,001,000 um2 (top) | 1,530 x 880 um | 6,240 x 1,560 um | 1,628.4 x 978.28 um (1,593,031 um2) | 6,633.6 x 1,658.28 um (11,000,366 um2) |
-| pin order, outline and strap lattice (own floorplan check) | the committed pin order (`flow/pin_order/`), outline and straps | release 1.0's | release 1.0's | 504 pins, 20 straps | 324 pins, 240 straps |
-| static IR drop | 2.0% lane, 1.0% top, 3% together | 0.114% | 0.155% (0.268% together) | 0.162% | 0.184% (0.346% together) |
-| current density, supply wires and vias at the fast corner (own check) | within the technology LEF's DC limits | 0.40 of the limit | 0.67 | 0.31 of the limit (Metal1) | 0.53 (Metal1; 0.37 on the DEF's rails) |
-| DRC with the kit's extra rules, LVS, antennas | clean | clean | clean | clean | clean |
-| strict antenna deck on the top's GDS (own check) | no marker | | 0 markers | | 0 markers |
-| equivalence of each routed level with the RTL (own check) | proved | proved | proved | proved | proved |
-| scan shift through every chain (own check) | all 11 chains | 2,141 and 2,140 flops | 2,001, 2,000 and 138 | 2,295 and 2,294 flops | 2,246, 2,245 and 146 |
-| mutants caught | 85% of 30, 70% of 20 in control | 30/30, 20/20 | 27/30, 15/20 | 30/30, 20/20 | 27/30, 15/20 |
-| coverage | 90% of lines and branches | 99.8%, 99.5% | 99.9%, 99.5% | 99.8%, 99.5% | 99.9%, 99.6% |
-| banned cells (own check) | none in any netlist | 0 | 0 | 0 | 0 |
-| channels between lanes, routing layers | at most 40 um; lane Metal1 to Metal5, top to TopMetal1 | Metal2 to Metal5 | 30 um, to TopMetal1 | Metal2 to Metal5 | 30 um, to TopMetal1 |
+| target | specification (revision 3.0) | `arf_lane` (3.0 and main line) | 3.0 `arf_top` | main line `arf_top` |
+| --- | --- | --- | --- | --- |
+| core clock, setup in every mode | 7.692 ns, 260 ps uncertainty, 5% OCV | +0.661 ns | +0.709 ns | +0.766 ns |
+| hold, every mode and corner | 50 ps uncertainty; at least +0.030 ns at the fast corner (reserve for metal-only fixes) | +0.066 ns | +0.058 ns | +0.058 ns |
+| scan shift, setup | 40 ns | +13.719 ns | +2.900 ns | +3.263 ns |
+| flat timing, top with its lanes (own check) | no negative setup slack; hold at least +0.030 ns | | setup +0.415, hold +0.052 ns | setup +0.415, hold +0.066 ns |
+| power, workload run, typical | at most 34.5 mW a lane and 166.0 mW for the block in the 16-gate workload | 32.80 mW (3.0: 32.81) | 160.30 mW | 161.03 mW |
+| throughput | 16-gate blocks at most 2.0 cycles a beat, 8-gate blocks at most 4.0, headers included | | 16-gate 1.9998, 8-gate 3.9988 | 16-gate 1.9998, 8-gate 3.9988 |
+| control after a reset of either side | the interface's bounds: `s_axis_tready` within 61 core cycles of a core reset's release, a control write in effect within 11 ring cycles | | not met (lost control, review C1 to C4) | 58 core cycles and 9.04 ring cycles at most in the bench |
+| bench on RTL, synthesized and routed netlists | every run passes | 24 of 24 runs on netlists (sign-off gatesim) | 24 of 24 | 24 of 24 |
+| utilization, routed | lane 52% within 3 points, at most 55.0% with spares | 51.4% (50.9% without spares) | | |
+| functional registers' skew, slow (own table) | at most 0.20 ns (lane) and 0.40 ns (top) | 0.163 ns | 0.224 ns | 0.402 ns (pending) |
+| spare flops' clocks (own check) | on functional leaves only; fast-corner arrival within the range of the functional registers within 250 um | 56 of 56 in range | 86 of 88 in range (pending) | 82 of 94 in range (pending) |
+| spare cells (own check) | at least 1% of the standard-cell area, every register within 250 um of an island | 28 islands, 1.28% | 44 islands, 2.87% | 47 islands, 3.02% |
+| cells after synthesis | ceiling 42,000 and 22,000 | 38,468 | 10,240 | 10,268 |
+| die area (outline) | 4:1 strip; at most 1,594,000 um2 (lane) and 11,001,000 um2 (top) | 1,628.4 x 978.28 um (1,593,031 um2) | 6,633.6 x 1,658.28 um (11,000,366 um2) | the same |
+| pin order, outline and strap lattice (own floorplan check) | the committed pin order (`flow/pin_order/`), outline and straps | 504 pins, 20 straps | 324 pins, 240 straps | the same |
+| static IR drop | 2.0% lane, 1.0% top, 3% together | 0.162% | 0.184% (0.346% together) | 0.196% (0.358% together) |
+| current density, supply wires and vias at the fast corner (own check) | within the technology LEF's DC limits | 0.31 of the limit (Metal1) | 0.53 (Metal1; 0.37 on the DEF's rails) | 0.55 (Metal1; 0.37 on the DEF's rails) |
+| DRC with the kit's extra rules, LVS, antennas | clean | clean | clean | clean |
+| strict antenna deck on the top's GDS (own check) | no marker | | 0 markers | 0 markers |
+| equivalence of each routed level with the RTL (own check) | proved | proved | proved | proved |
+| scan shift through every chain (own check) | all 11 chains | 2,295 and 2,294 flops | 2,246, 2,245 and 146 | 2,252, 2,251 and 155 |
+| mutants caught | 85% of 30, 70% of 20 in control | 30/30, 20/20 | 27/30, 15/20 | 27/30, 16/20 |
+| coverage | 90% of lines and branches | 99.8%, 99.5% | 99.9%, 99.6% | 99.9%, 99.6% |
+| banned cells (own check) | none in any netlist | 0 | 0 | 0 |
 
 Not run: the kit's density rules. The block carries no metal, Activ or poly fill, and
 density is judged on the whole die after the chip's fill, so the rules are the chip's; the
 integration notes (*Fill and density*) say what that fill must respect over the block. The top's IR figure feeds it at the crossings of the
 chip's TopMetal2 grid that the block assumes (*Azimuth reconstruction filter bank:
 integration notes*, Supply feed from TopMetal2), and the lane's at its own TopMetal1 pins.
-Two of the top's spare flops, in the south strip west of bank 4, see two functional
-registers within reach that arrive together, so their range has no width; they arrive
-0.7 ps later. Many spare flops share a gated leaf (32 of the lane's 56, 74 of the top's
-88), so a fix that replaces a free-running register with one of them also moves its clock
+In the main line's top, 11 spare flops lie up to 1.9 ps outside ranges a few
+picoseconds wide or of no width, and one flop of `spare_07`, in the south strip west of
+bank 4, has no functional register within reach. Many spare flops share a gated leaf (32
+of the lane's 56, 70 of the main line top's 94), so a fix that replaces a free-running register with one of them also moves its clock
 pin, or uses an island whose flops hang on a free-running leaf, as the lane's trial does;
 the hand-off spare lists give each flop's clock net and leaf, and the metal-only stage
 stops on a spare flop clocked or reset from another source than the register it replaces. The sign-off
@@ -116,7 +119,7 @@ clock table of the functional registers and the spare flops, IR of both levels t
 the feed points against the routed straps, strict antenna deck, counters' bench, banned
 cells, current density, the multiplier proof), signs off the lane's metal-only trial
 (`eco/trial_patch.txt`) against the routed lane, runs the kit's extra DRC rules on both
-levels, and writes hand-off set 3.0 (about 70 minutes on 8 threads at c24bd44). `make
+levels, and writes hand-off set 3.0 (about 67 minutes on 8 threads at 8a01428). `make
 gatesim-placed` runs the bench on both levels' synthesized and placed netlists. `make
 signoff-metal-fix` runs the trial alone, `make handoff` writes the hand-off set alone, and
 `make help` lists the other targets; `flow/flow.mk` holds the stages.
