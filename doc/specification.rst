@@ -1179,7 +1179,8 @@ for the lane and 11,001,000 um2 for the top.
 After the freeze
 ~~~~~~~~~~~~~~~~
 
-One RTL change followed the freeze, for a review finding (design review, R1).
+Two RTL changes followed the freeze. The first came from a review finding (design
+review, R1).
 ``APPLY_MACS`` is a parameter of ``arf_top``, default 2, which the top passes to the
 sequencer and the distributor. The derivative is built at 2 only. The sequencer's
 8-cycle gate spacing, the lanes' ``2l`` offsets, the distributor's 2-cycle pace in
@@ -1194,6 +1195,12 @@ spacing assertion, which fails as soon as two gate starts come less than 16 cycl
 apart, as they do in every 16-gate run. At 2 the
 synthesized netlists of both levels are byte for byte those of the freeze, and the
 routed netlists of the freeze's record run were proved equal to the changed RTL.
+
+The second, after release 3.0, changed the register ring's two crossings so that they
+hold across a reset of either side (Register ring, Resets; design review, C1 to C4). It
+adds 21 registers to the top, all in ``arf_control`` and ``arf_ring``, and leaves the
+lane's netlists as they were. The top was laid out again on the same outline, pins and
+straps.
 
 Kit release
 -----------
